@@ -1,0 +1,957 @@
+==========================
+Duisburg-TAA specification
+==========================
+
+Duisburg-TAA is the differential timing-advance aligner of a Ka-band
+non-terrestrial gNB uplink receiver. It keeps the last 16,384 samples of one
+spot beam in a circular window and lets eight timing groups read their own FFT
+windows out of it. Samples arrive as 64-bit AXI4-Stream words of two 32-bit I/Q
+samples at 491.52 Msps. At the core clock of 1.06 GHz (943 ps) the writer
+stores one word in 4.3 cycles on average. A symbol is 4,384 samples, a
+4,096-sample FFT window behind a 288-sample cyclic prefix. For each symbol the
+scheduler sends a descriptor that gives each of up to eight groups the start of
+its window, and each group reader streams its 4,096 samples, prefix excluded,
+to the group's FFT at up to two samples per cycle.
+
+The requirements are those of the Duisburg-TAA block implementation
+specification. Ports, formats and registers are given in the Duisburg-TAA
+interface document, and the notes for the chip team in the Duisburg-TAA
+integration notes.
+
+
+Levels and instances
+====================
+
+The block is hardened in two levels. The bank tile is hardened once and placed
+four times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 54
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - top
+     - ``duisburg_taa``
+     - 1
+     - Ingest and write distribution, write pointer, descriptor queue,
+       AXI4-Lite register block, stations between the partitions, reset
+       synchronizers, clock trunk.
+   * - bank tile
+     - ``taa_bank_tile``
+     - 4 (``u_tile0`` to ``u_tile3``)
+     - Write queue, request FIFOs, bank arbiter, 8 SRAM macros, return queues,
+       return arbiter, passing-bus stage, wait monitor.
+   * - extract
+     - ``taa_extract``
+     - 1 (``u_extract``)
+     - Eight group readers with command FIFOs, credit counters, landing FIFOs,
+       window alignment and output links.
+
+Each unit is one SystemVerilog module in a file of the same name. The SRAM
+(``fakeram_256x64``), the clock gate (``ICGx1_ASAP7_75t_R``) and the reset
+synchronizer sit behind the wrappers ``taa_sram``, ``taa_clock_gate`` and
+``taa_reset_sync``. The block has no asynchronous input other than the two
+resets and needs no data synchronizer.
+
+The sizes are in the package ``taa_pkg``. No module is instantiated with a
+parameter override. ``RETURN_DEPTH`` is the only size that may be moved (from 5
+to 8) to meet the planned cell count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Name
+     - Value
+     - Meaning
+   * - ``NUM_TILES``
+     - 4
+     - bank tiles
+   * - ``NUM_READERS``
+     - 8
+     - group readers, one per output link
+   * - ``MACROS_PER_TILE``
+     - 8
+     - ``fakeram_256x64`` macros per tile
+   * - ``WORD_W``
+     - 64
+     - word width, two 32-bit samples
+   * - ``WINDOW_WORDS``
+     - 8192
+     - window length in words (16,384 samples)
+   * - ``INDEX_W``
+     - 11
+     - word index inside a tile
+   * - ``COUNT_W``
+     - 32
+     - sample counts
+   * - ``WCOUNT_W``
+     - 31
+     - word counts
+   * - ``WINDOW_SAMPLES``
+     - 4096
+     - FFT window in samples
+   * - ``WINDOW_BEATS``
+     - 2048
+     - beats per output window
+   * - ``RETURN_DEPTH``
+     - 6
+     - return-queue entries per reader in each tile, and read credits per
+       reader per tile
+   * - ``LANDING_DEPTH``
+     - 4
+     - landing FIFO entries per tile in each reader, and landing credits per
+       reader in each tile
+   * - ``WRITE_DEPTH``
+     - 4
+     - write-queue entries per tile, and write credits per tile in the ingest
+   * - ``CMD_DEPTH``
+     - 4
+     - command FIFO entries per reader
+   * - ``INGEST_DEPTH``
+     - 8
+     - ingest buffer in words
+   * - ``DESC_PARTS``
+     - 32
+     - descriptor part FIFO entries in the top
+   * - ``DESC_SLOTS``
+     - 4
+     - descriptors held in the top
+   * - ``OVERRUN_MARGIN``
+     - 512
+     - overrun margin in words
+   * - ``RELEASE_LEAD``
+     - 512
+     - descriptor release lead in samples
+   * - ``STAMP_W``
+     - 12
+     - arrival stamp of the wait monitor
+   * - ``WAIT_W``
+     - 12
+     - longest-wait figure, saturating
+   * - ``OVERRUN_W``
+     - 16
+     - overrun count per group, saturating
+   * - ``DROP_W``
+     - 8
+     - pending-drop count per reader, saturating
+   * - ``PASS_W``
+     - 528
+     - passing bus
+   * - ``SCAN_TILE``, ``SCAN_EXTRACT``, ``SCAN_TOP_OWN``
+     - 4, 4, 2
+     - scan chains per tile, in the extract and of the top's own flops
+   * - ``SCAN_TOP``
+     - 22
+     - scan chains at the top, 4 x 4 + 4 + 2
+
+
+Counts and addressing
+=====================
+
+A sample is named by its 32-bit sample count ``s``. The origin is the first
+sample word accepted on ``s_sample`` after ``rst_n`` is released: its low
+sample has count 0 and its high sample count 1. ``SAMPLE_COUNT`` shows the
+count of the next sample to be accepted. A descriptor start is the count of
+the first FFT sample of a window, with the prefix excluded.
+
+Sample ``s`` lies in word ``w = s >> 1``, a 31-bit word count. An even sample
+is in bits 31:0 of its word and an odd sample in bits 63:32. Words are
+interleaved over the tiles, and a reader that walks its window visits tiles 0,
+1, 2, 3, 0 and so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Use
+   * - tile
+     - ``w[1:0]``
+     - bank tile that holds the word
+   * - tile index ``i``
+     - ``w[12:2]``
+     - word inside the tile (11 bits)
+   * - macro
+     - ``i[10:8]``
+     - one of the tile's eight macros
+   * - row
+     - ``i[7:0]``
+     - macro row
+
+Words ``w`` and ``w + 8192`` share one row. Counts are modular. Two counts are
+compared by their signed difference over the full width.
+This is correct while the two counts are less than 2^30 words (2^31 samples)
+apart, which is 2^31 / 491.52 Msps = 4.37 s of stream.
+
+The beamformer must resume its stream after ``rst_n`` at the first sample of a
+symbol's cyclic prefix, and the scheduler must restart its count there. The
+start of group ``g`` in symbol ``m`` is then ``4384 m + 288 + d(g)``, where
+``d(g)`` is the group's delay in samples. Terminals arrive at most 15 us apart
+after the common timing advance, which is 7,373 samples.
+
+
+Normal operation
+================
+
+Writing
+-------
+
+The ingest takes sample words into a buffer of ``INGEST_DEPTH`` = 8 words and
+sends word ``w`` to tile ``w[1:0]`` in order, at most one word per cycle over
+all tiles (``wr_valid``, ``wr_index``, ``wr_data``). A write has no ready. The
+ingest sends a word only when it holds a write credit for the word's tile. It
+holds ``WRITE_DEPTH`` = 4 credits per tile, one for each entry of the tile's
+write queue, and a credit returns with the tile's ``wr_done`` pulse when the
+SRAM write has been performed. ``s_sample_tready`` falls when the buffer is
+full. The credits run out only when writes wait at a tile. Before the late
+change a write wins its tile's next arbitration, and the credits last at any
+input rate up to one word per cycle.
+
+Write pointer
+-------------
+
+The ingest counts the writes performed by each tile, ``a(k)`` for tile ``k``
+(29 bits, one count per ``wr_done`` pulse). Tile ``k`` has then written the
+words ``k``, ``k + 4``, up to ``4 a(k) + k - 4``. The write pointer is
+
+    ``wptr = min over k of (4 a(k) + k)``
+
+a 31-bit word count, and the words 0 to ``wptr - 1`` are in their macros
+whatever order the tiles complete in. With ``a = (5, 5, 4, 4)`` the four terms
+are 20, 21, 18 and 19, and ``wptr`` is the smallest, 18. Word 17 (tile 1) is
+written, and word 18 (tile 2) is not, although tiles 0 and 1 have gone further.
+
+``wptr`` is registered in the ingest and reaches the extract on ``wptr_count``
+through one station. ``WRITE_POINTER`` shows ``2 wptr`` in samples.
+
+Descriptors
+-----------
+
+A descriptor is an ``s_desc`` packet of one to eight parts, one beat each, with
+``tlast`` on the last part. A part names a group and a start. The top keeps a
+part FIFO of ``DESC_PARTS`` = 32 entries and a descriptor FIFO of
+``DESC_SLOTS`` = 4 entries. A descriptor entry holds the earliest start among
+its parts, compared by signed difference, and its part count. ``s_desc_tready``
+is 1 while neither FIFO is full and the core is out of reset. Four descriptors
+of eight parts fill both FIFOs at once.
+
+The head descriptor is released when
+
+    ``signed(2 wptr + RELEASE_LEAD - earliest) >= 0``
+
+that is, once the samples written come within ``RELEASE_LEAD`` = 512 samples
+of its earliest window. Its parts then go out on ``desc_`` (``desc_valid``,
+``desc_group``, ``desc_start``) one per cycle, and the next descriptor may
+follow in the next cycle.
+
+Descriptors are held in the top so that a command FIFO contains only windows
+that are near. Let ``E`` be the earliest start of symbol ``m``. The latest
+group's window of that symbol starts at most at ``E + 7373`` and has been read
+when the pointer reaches ``E + 7373 + 4096 = E + 11469`` samples. By then the
+descriptors of symbols ``m + 1`` and ``m + 2`` have been released (at
+``E + 4384 - 512`` and ``E + 8768 - 512``), while that of ``m + 3`` is held
+until ``E + 12640``. A reader that keeps up therefore holds at most three
+commands, ``CMD_DEPTH`` = 4 leaves one entry to spare, and a full command FIFO
+means that the group's FFT has stalled.
+
+Reading
+-------
+
+Each reader takes a part for its group into its command FIFO
+(``CMD_DEPTH`` entries of start and pending-drop count) and carries out the
+commands in order. A part for a disabled group (``cfg_group_enable[g]`` = 0)
+is discarded. For start ``s`` the reader fetches the words ``s >> 1`` to
+``(s + 4095) >> 1``, which is 2,048 words for an even start and 2,049 for an
+odd one, and realigns them so that beat ``j`` carries the samples ``s + 2j``
+and ``s + 2j + 1``. The output format is given in the Duisburg-TAA interface
+document, section Output windows.
+
+A reader requests word ``w`` only when
+
+    ``signed(wptr - w) >= 1``
+
+for the ``wptr_count`` value in its register, that is, only once the word
+is in its macro. It also needs a read credit for the word's tile. It issues at
+most one request per cycle, in window order, on ``rd_req_valid``,
+``rd_req_tile`` and ``rd_req_index``.
+
+Bank tile
+---------
+
+A tile performs one SRAM access per cycle. Its arbiter grants the head of the
+write queue when there is one, and otherwise one of the eight reader request
+FIFOs in round robin among those that are not empty. The grant drives the
+macro address, chip enable and write enable in the same cycle. A read's word
+goes into that reader's return queue (``RETURN_DEPTH`` x 64 bits), which
+always has room because the reader holds a credit for it. A return arbiter
+picks one reader per cycle, in round robin among readers with a word waiting
+and a landing credit, and drives it onto the tile's return bus (``ret_valid``,
+``ret_reader``, ``ret_data``), which all eight readers see.
+
+Each reader has one landing FIFO per tile (``LANDING_DEPTH`` entries). It fills
+the FIFO of tile ``k`` from return bus ``k`` when ``ret_reader`` names it, and
+takes words out in interleave order, which restores the window order. Each
+word taken out sends a ``ret_credit`` pulse back to its tile. A read credit is
+spent when a request is issued and comes back when the word is written into
+the landing FIFO. A stalled FFT therefore fills only the queues of its reader
+and stops only that reader.
+
+Each tile measures the wait of each request, write or read, from its arrival
+in the write queue or request FIFO to its grant, with a free-running 12-bit
+stamp. ``mon_wait_max`` holds the longest wait since the last clear or reset,
+saturating at 4,095, and the register block shows it as ``BANK_WAIT_MAX``.
+Before the late change a wait is at most 64 cycles (section Longest wait), well
+inside the stamp's range.
+
+Register block
+--------------
+
+The register block in the top runs on ``reg_clk``. It holds ``GROUP_ENABLE``,
+which drives ``cfg_group_enable``, and turns writes to ``WAIT_CLEAR`` into the
+tiles' ``cfg_wait_clear``. It reads ``SAMPLE_COUNT`` and ``WRITE_POINTER``
+from the ingest, ``BANK_WAIT_MAX`` from the tiles and ``OVERRUN_COUNT`` from
+the extract. The map is given in the Duisburg-TAA interface document, section
+Register map.
+
+Passing bus
+-----------
+
+The passing bus crosses the block from ``pass_in`` on the west edge to
+``pass_out`` on the east edge with one flop stage in each tile.
+``pass_out`` in cycle ``n + 4`` equals ``pass_in`` in cycle ``n``. Its 528
+flops per tile are clocked by ``clk`` and have no reset and no clock gate. The
+top has no register on the bus.
+
+
+Pipeline and read latency
+=========================
+
+An uncontended read passes these registers. Cycle 0 is the cycle in which the
+reader's request register is loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Register loaded
+     - Place
+   * - 0
+     - reader request register
+     - extract, output port
+   * - 1
+     - request station
+     - top, south channel
+   * - 2
+     - tile request input register
+     - tile, south edge
+   * - 3
+     - request FIFO entry visible, grant drives address and enables, macro
+       captures at the end of the cycle
+     - tile
+   * - 4
+     - SRAM read data written into the reader's return queue
+     - tile
+   * - 5
+     - return bus register, loaded by the return arbiter
+     - tile, south edge
+   * - 6
+     - return station
+     - top, south channel
+   * - 7
+     - landing register
+     - extract
+
+The uncontended latency is 7 cycles against the block implementation
+specification's 11. The longest crossing is from reader 0 at the west end of
+the extract to tile 3 at the east end, about 400 um. Should one station not
+carry it, one more station in each direction gives 9 cycles, still within the
+bound. The read-latency check measures the latency of each reader from
+each tile.
+
+
+Credits and queue depths
+========================
+
+Read credits
+------------
+
+A read credit is spent in cycle 0 and can be spent again in cycle 8, after its
+word has landed in cycle 7. A reader at its peak of one word per cycle sends
+one request every 4 cycles to each tile, and 8 / 4 = 2 credits keep it running
+when nothing waits. ``RETURN_DEPTH`` = 6 gives four more, which let a request
+wait up to 6 x 4 - 8 = 16 cycles at a busy tile before the reader slows down.
+
+Landing credits
+---------------
+
+A landing credit is spent when the return bus register is loaded (cycle 5). The
+word lands in cycle 7 and is taken out in cycle 8, when the reader loads its
+``ret_credit`` register. The credit station loads in cycle 9, the tile's input
+register in cycle 10 and the credit count in cycle 11. The credit can then be
+spent again in cycle 12. At one word per 4 cycles per tile this 7-cycle loop
+needs two credits. ``LANDING_DEPTH`` = 4 gives two more, which let a landing
+FIFO hold words for up to 4 x 4 - 7 = 9 cycles while the reader waits for the
+word of the tile before it, without slowing this tile.
+
+Write credits
+-------------
+
+After the late change a write can wait up to 12 cycles before it ages and ranks
+first again. Writes reach one tile at most once every 4 cycles, because the
+ingest sends at most one word per cycle and the words rotate over the tiles.
+During a 12-cycle wait 12 / 4 = 3 more writes arrive, and the queue then holds
+1 + 3 = 4 writes and ``WRITE_DEPTH`` = 4 keeps the ingest sending. At the
+sample rate a tile sees one write every 4 x 4.3 = 17.2 cycles, and about one
+credit is in use.
+
+Longest wait
+------------
+
+A read request has at most ``RETURN_DEPTH - 1`` = 5 requests of the same reader
+ahead of it in its FIFO. The arbiter serves the non-empty reader FIFOs in round
+robin, and the request is granted within 6 rounds of 8 reads, 48 read grants.
+Writes take at most one slot in four at a tile, and 48 read grants therefore
+take at most 48 x 4 / 3 = 64 cycles. Before the late change a write is granted
+as soon as it reaches the head of its queue.
+
+
+Throughput
+==========
+
+The sustained workload is paced like a live beam. The writer stores one word
+every 4.3 cycles (43 cycles for 10 words), one descriptor arrives per symbol
+before its earliest group's data is written, and the eight groups keep fixed
+delays within 7,373 samples. A symbol of 2,192 words lasts
+2,192 x 4.3 = 9,425.6 cycles, and in it the eight groups deliver
+8 x 4,096 = 32,768 samples. The offered load is
+
+    32,768 / 9,425.6 = 3.476 samples per cycle,
+
+which is the rate of about 3.5 in the block implementation specification. The
+locked goal is 3.46, which a design that keeps up meets with room for
+rounding. At 943 ps the beam gives
+4.315 cycles per word, and the workload's 4.3 is slightly faster than a live
+beam.
+
+Per tile the workload needs 3.476 / 2 / 4 = 0.435 reads and
+1 / 17.2 = 0.058 writes per cycle, which is 49% of the tile's slots. An odd
+start adds one word per window (0.05%).
+
+With all eight readers on written data, each tile gives 1 - 0.058 = 0.942 of
+its slots to reads, and the four tiles deliver 3.77 words or 7.53 samples per
+cycle. The readers then offer 2 requests per cycle to each tile, each reader
+holds all its credits, and a request waits far longer than in the workload.
+This capacity is measured in a separate run.
+
+One link carries one beat, 2 samples, per cycle. With three groups at that peak
+the tiles serve 0.75 reads and 0.058 writes per cycle. Four groups at peak
+would need more than one access per cycle at each tile. The peak run therefore
+keeps at most three groups active.
+
+
+Special cases
+=============
+
+Dropped parts
+-------------
+
+A part that reaches its reader while the command FIFO is full is dropped. The
+reader adds one to the group's overrun count and one to its pending-drop count
+(8 bits, saturating at 255). The next part that is accepted stores the
+pending-drop count with its command, and the count is cleared. When the reader
+starts that command it first emits that many zero windows, each 2,048 beats of
+zero with ``tlast`` on the last beat, and then the window itself. The FFT thus
+receives one window per symbol in symbol order, with zeros for the symbols
+that were lost.
+
+Overrun
+-------
+
+While a window is active its reader checks
+
+    ``signed(wptr - w_next) >= WINDOW_WORDS - OVERRUN_MARGIN = 7680``
+
+where ``w_next`` is the next word of the window that has not been requested.
+When the check holds, the reader stops requesting for this window. Requests
+still outstanding come back, their words are discarded and their credits
+returned. The reader emits the remaining beats of the window as zeros with
+``tlast`` on beat 2,047 and adds one to the group's overrun count. An overrun
+window is counted once. A window whose start has already fallen behind the
+limit when it becomes active is emitted as zeros from its first beat.
+
+A word ``w`` that is requested while the check does not hold
+(``wptr - w < 7680``) is lost only if its tile performs word ``w + 8192``
+before the read is granted. The margin must therefore cover how far the tile
+can get ahead of the pointer value that the reader used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Term
+     - Words
+   * - Pointer lag of three registers (ingest, station, reader) at one word
+       per cycle
+     - 3
+   * - Writes sent but not performed, at most ``WRITE_DEPTH`` per tile, which
+       a tile can perform ahead of the slowest tile
+     - 16
+   * - Writes performed while the request travels to its tile (3 cycles) and
+       waits there (at most 64 cycles), at one write per 4 cycles at the tile
+       and 4 words per write: 17 x 4
+     - 68
+   * - Total
+     - 87
+
+``OVERRUN_MARGIN`` = 512 words leaves 425 words to spare, which also covers
+the longer waits of requests behind aged ones after the late change.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 18 12 44
+
+   * - Clock
+     - Port
+     - Period
+     - Edge
+     - Use
+   * - ``clk``
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - north
+     - everything but the register block
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 1,886 ps (530 MHz)
+     - west
+     - AXI4-Lite register block
+
+The periods apply at the slow corner (SS, 0.63 V, 100 C). Setup uncertainty is
+28 ps and hold uncertainty 8 ps for both clocks. ``reg_clk`` is divided from
+``clk`` by two outside the block and enters on its own port, with its rising
+edges on rising edges of ``clk``. The constraints declare it as a generated
+clock on that port::
+
+    create_generated_clock -name reg_clk -divide_by 2 -source [get_ports clk] [get_ports reg_clk]
+
+All paths between the two clocks are then timed as synchronous. The rising
+edges of ``clk`` and ``reg_clk`` may differ by at most 30 ps at the pins, at
+each corner. The constraints add this skew to the uncertainty of the paths
+between the clocks, which gives 28 + 30 = 58 ps for setup and 8 + 30 = 38 ps
+for hold. Paths within one clock keep 28 ps and 8 ps.
+
+The paths between the clocks are the group enables and the wait clear
+(``reg_clk`` to ``clk``) and the figures read by the register block (``clk``
+to ``reg_clk``). Each of them has one ``clk`` period in its worst phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Mode
+     - Clocks
+     - Settings
+   * - ``func``
+     - ``clk`` 943 ps, ``reg_clk`` 1,886 ps
+     - ``scan_en`` = ``scan_mode`` = 0
+   * - ``shift``
+     - both ports at 10 ns (100 MHz) from the tester, in phase
+     - ``scan_en`` = ``scan_mode`` = 1
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``reg_rst_n`` the register domain. Both
+are asynchronous at the pins and active low. Each enters a ``taa_reset_sync``
+in the top, two ``DFFASRHQNx1`` flops that assert the output as soon as the pin
+falls and release it two edges after the pin rises. In ``scan_mode`` the
+synchronizer is bypassed and the pin drives the reset directly. From the
+synchronizer on, the reset is a synchronous signal that reaches each partition
+through one register per station. All other flops have a synchronous reset or
+none, since the ASAP7 scan flops have no asynchronous reset. A clock gate
+whose registers have a reset is enabled while that reset is asserted, and a
+gated register cannot keep its old value through a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - The window is counted empty. ``SAMPLE_COUNT`` and ``wptr`` restart at
+       0, and the first word accepted after the reset holds samples 0 and 1.
+       All FIFOs, credits, descriptors, commands, pending drops, overrun
+       counts and wait monitors are cleared. A window in progress on a link
+       ends without ``tlast``. The registers of the register domain keep their
+       values, and the core figures read 0 while the core is in reset.
+   * - ``reg_rst_n`` alone
+     - The registers return to their reset values, and ``GROUP_ENABLE``
+       becomes 0xFF, which enables all groups. A register access in progress
+       is lost. Core traffic goes on, and the core figures read correctly once
+       the register block is out of reset.
+   * - both
+     - Both of the above.
+
+No port accepts a transfer while the logic behind it is in reset. In a core
+reset ``s_sample_tready`` and ``s_desc_tready`` are 0 and the extract holds
+``m_group_tvalid`` at 0. The top keeps its readies at 0 until the reset has
+been released in the partitions, since the partitions see the release after
+the top. In a register reset the register block holds ``s_axil_awready``,
+``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``
+at 0. The ports reach these values by the fourth edge of the domain's clock
+after the pin falls. After the pin rises the core ports are ready again within
+8 ``clk`` cycles and the register ports within 4 ``reg_clk`` cycles.
+
+A reset must be held at its pin until it has cleared the farthest register of
+its domain. The path is the synchronizer's two stages, one station register and
+the partitions' single-cycle clear, 2 + 1 + 1 = 4 cycles of the domain's
+clock. ``reg_rst_n`` must be low for at least 4 ``reg_clk`` cycles. ``rst_n``
+must be low for at least 8 ``clk`` cycles, the same 4 cycles counted in
+``reg_clk``, because the register block reads the core figures and sends the
+wait clear on ``reg_clk`` edges, which come every second ``clk`` cycle.
+
+
+Floorplan
+=========
+
+Outline and bands
+-----------------
+
+The die is about 524 by 160 um, a rectangle about three times as wide as tall.
+This outline is a first estimate. It is redone from the counted cells at 52%
+utilization for the tiles and 55% for the extract. Utilization is the
+standard-cell area, taps included, after scan insertion and before the clock
+tree and repair, over the core area less the macros and their halos. The
+project's own script measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 22 28
+
+   * -
+     - Bank tile
+     - Extract
+     - Top (own cells)
+   * - Planned cells
+     - 20,000 and 8 macros
+     - 22,000
+     - 11,000
+   * - **Counted cells (first synthesis)**
+     - **to be filled from the first synthesis**
+     - **to be filled from the first synthesis**
+     - **to be filled from the first synthesis**
+   * - Starting utilization
+     - 52%
+     - 55%
+     -
+   * - Outline
+     - 122 x 114 um, placed 4 times
+     - 510 x 18 um
+     - die 524 x 160 um
+
+The die is built in three bands along the data flow, from north to south.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Band
+     - Height
+     - Contents
+   * - north band
+     - 16 um
+     - Sample and descriptor pins, ingest, write distribution, descriptor
+       queue, reset synchronizers and the clock trunk. The register block sits
+       at the west end beside the ``s_axil_`` pins.
+   * - tile row
+     - 114 um
+     - The four tiles from west to east in the order of the passing bus,
+       with 8 um channels between them (4 x 122 + 3 x 8 = 512 um).
+   * - south channel
+     - 10 um
+     - Request, return and credit stations.
+   * - extract
+     - 18 um
+     - ``u_extract``, 510 by 18 um along the south edge. Its eight reader
+       slices run from west to east in link order above their ``m_group_``
+       pins.
+
+The bands add up to 158 um, and the rest of the outline is edge margin.
+Descriptor commands and the write pointer reach the extract through the
+channel between tiles 1 and 2. No channel between partitions is wider
+than 12 um.
+
+Bank tile
+---------
+
+A tile is about 122 by 114 um. Its 8 macros (16.72 by 42 um) stand in four
+columns of two in the northern 86 um. A macro has all its signal pins on M4
+along one long edge, with the address, enables and clock at one end. In the
+LEF orientation (R0) the pins are on the west edge and the address end is at
+the north. Each macro is turned so that its pins face a channel and its
+address end faces south towards the arbiter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 20 36
+
+   * - Column, west to east
+     - Width
+     - Orientation
+     - Pins
+   * - column A
+     - 16.72 um
+     - R180
+     - east, into channel 1
+   * - channel 1
+     - 18 um
+     -
+     - address, write data and read multiplexer of A and B
+   * - column B
+     - 16.72 um
+     - MX
+     - west, into channel 1
+   * - centre channel
+     - 18 um
+     -
+     - passing-bus flops, no macro pins
+   * - column C
+     - 16.72 um
+     - R180
+     - east, into channel 2
+   * - channel 2
+     - 18 um
+     -
+     - address, write data and read multiplexer of C and D
+   * - column D
+     - 16.72 um
+     - MX
+     - west, into channel 2
+
+The columns and channels take 4 x 16.72 + 3 x 18 = 120.9 um of the 122 um.
+With the macros' 2 um halo, an 18 um channel keeps 14 um of rows. The southern
+28 um holds the request FIFOs, the arbiter, the return queues and the return
+arbiter.
+
+The passing bus crosses the tile on M6 over the macros, and its 528 flops sit
+in the centre channel. Its west and east pins stand at the same heights, and
+the buses between tiles run straight across the 8 um channels.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Level
+     - Edge
+     - Pins
+   * - top
+     - north
+     - ``clk``, ``rst_n``, ``s_sample_``, ``s_desc_``, ``scan_``
+   * - top
+     - west
+     - ``reg_clk``, ``reg_rst_n``, ``s_axil_``, ``pass_in``
+   * - top
+     - east
+     - ``pass_out``
+   * - top
+     - south
+     - ``m_group_``
+   * - tile
+     - north
+     - ``clk``, ``rst_n``, ``scan_``, ``wr_``, ``cfg_wait_clear``,
+       ``mon_wait_max``
+   * - tile
+     - south
+     - ``rd_req_``, ``ret_``
+   * - tile
+     - west, east
+     - ``pass_in``, ``pass_out`` on M6
+   * - extract
+     - north
+     - ``clk``, ``rst_n``, ``scan_``, ``rd_req_``, ``ret_``, ``desc_``,
+       ``wptr_``, ``cfg_``, ``mon_``
+   * - extract
+     - south
+     - ``m_group_``, link ``g`` below reader slice ``g``
+
+The pin order of the passing bus is written by the flow.
+
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Layer
+     - Partitions
+     - Top
+   * - M1, M2
+     - rails
+     - rails
+   * - M5
+     - straps, which also reach the macros' M4 supply pins
+     -
+   * - M6
+     - straps, with the partition's supply pins
+     -
+   * - M7
+     -
+     - straps over the whole die, joined to the partitions' M6 pins
+   * - M8, M9
+     -
+     - straps, supply bumps on M9 at most 50 um apart
+
+M8 and M9 carry power only. Static IR drop is limited to 3% per rail. Since the
+drops of the two levels add, the limit is shared out as 0.5% in each partition
+and 2.5% in the top. Each macro is taken at 3.5 mW, its power at one access
+per cycle. This is pessimistic for the grid as a whole, since a tile accesses
+one macro per cycle. It puts 8 x 3.5 = 28 mW on each tile's 0.0139 mm2, which
+is 2.0 W/mm2.
+
+
+Routing and cells
+=================
+
+Partitions route signals on M2 to M6 and the top on M2 to M7. The flow uses
+LVT, RVT and SLVT cells, and SLVT stays at or below 32% of the cells in each
+partition and in the flat design.
+
+
+Scan and clock gating
+=====================
+
+All flops but the four synchronizer flops are scan flops. Scan is inserted by
+the project's own OpenROAD script after the floorplan. It swaps each flop for
+``SDFHx1_ASAP7_75t_R`` and then stitches the chains by location, since
+``scan_replace`` does not work on ASAP7. A chain stays inside one partition and
+one clock, and no chain ends on a synchronizer flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Level
+     - Chains
+     - Top ``scan_in`` and ``scan_out`` bits
+   * - tile ``k``
+     - 4
+     - ``4k + 3`` to ``4k``
+   * - extract
+     - 4
+     - 19 to 16
+   * - top, ``clk``
+     - 1
+     - 20
+   * - top, ``reg_clk``
+     - 1
+     - 21
+
+The RTL declares ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` at
+every level and drives ``scan_out`` to 0 until insertion. Each register group
+with an enable sits behind a ``taa_clock_gate`` whose test enable is
+``scan_en``: return-queue entries, request FIFO entries, landing FIFO entries,
+command FIFOs, descriptor FIFOs and the register block. The passing bus has no
+qualifier and is not gated.
+
+
+Clock tree
+==========
+
+The clock enters on the north edge, and a trunk in the north band feeds each
+partition's clock pin and the top's own registers. Each partition holds its
+insertion delay to about 250 ps at the slow corner. The top delays its own
+registers to the partitions' register arrival, taken from their timing views
+at each corner. The top port budgets that end at a partition register
+(``pass_out``, ``m_group_``) and the station paths then see the same clock.
+The ``reg_clk`` tree serves the register block and is built to the same
+arrival, which leaves the paths between the clocks with the pin skew and
+little more.
+
+
+Partition port budgets
+======================
+
+These are the team's budgets for the partitions, in ``func``, counted from the
+mean clock arrival at the partition's registers. Each partition port is
+registered on the partition side, and a crossing is flop, pin, top wire and
+station, pin, flop. An input budget at a partition is the top's station
+clock-to-output plus the top wire. There are two exceptions. The passing bus
+has its one flop stage in the centre of each tile, and ``m_group_tready``
+drives the select of a two-entry skid buffer at each link directly, because a
+registered ready would lose a beat or halve the link rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 12 12 26
+
+   * - Ports
+     - Partition
+     - Input
+     - Output
+     - Left inside at 943 ps
+   * - ``rst_n``, ``wr_``, ``rd_req_``, ``ret_``, ``desc_``, ``wptr_``,
+       ``cfg_``, ``mon_``
+     - tile, extract
+     - 250 ps
+     - 250 ps
+     - about 690 ps
+   * - ``pass_in``, ``pass_out``
+     - tile
+     - 470 ps
+     - 470 ps
+     - about half a period each side of the centre flop
+   * - ``m_group_tvalid``, ``m_group_tdata``, ``m_group_tlast``
+     - extract
+     -
+     - 440 ps
+     - about 500 ps
+   * - ``m_group_tready``
+     - extract
+     - 440 ps
+     -
+     - about 500 ps into the skid select
+
+The ``m_group_`` figure is the top's 420 ps plus the short top wire to the
+south edge. The ``cfg_`` and ``mon_`` ports are ``clk`` ports at the
+partition, and the top times their crossing to ``reg_clk`` with the added skew.
+
+
+Protocol model
+==============
+
+The message model and the tile pipeline model are in ``model/murphi`` and are
+run by ``make model``.
+
+
+Late change
+===========
+
+After the first sign-off, a request that has waited 12 cycles wins its bank's
+next arbitration, and aged writes rank above aged reads. Only the tile's
+arbiter changes, as a patch in ``eco/`` and a script on the signed-off tile
+database. The tile outline, pins and macros stay fixed, and the extract and top
+databases are reused, which is why writes are acknowledged by ``wr_done`` from
+the first design. The aging logic lands on the grant-to-address path, which
+must therefore keep 60 ps of setup slack at 943 ps in the first design, after
+placement and at sign-off. The
+heads of the FIFOs, their valid bits and the round-robin pointer come straight
+from flops to keep that path short. With the change, the sustained workload
+must show no request waiting over 24 cycles at a bank, and all original
+targets must hold flat.

@@ -1,0 +1,85 @@
+import pytest
+
+import taa_model as model
+
+
+def test_pack_and_unpack():
+    beat = model.pack_part(5, 0x12345678)
+    assert beat == 0x5_12345678
+    assert model.unpack_part(beat) == (5, 0x12345678)
+
+
+def test_reserved_bits_ignored():
+    assert model.unpack_part((0xABCDEF << 35) | (3 << 32) | 77) == (3, 77)
+
+
+def test_pack_range():
+    with pytest.raises(ValueError):
+        model.pack_part(8, 0)
+    with pytest.raises(ValueError):
+        model.pack_part(0, 1 << 32)
+
+
+def test_earliest_start_across_wrap():
+    assert model.earliest_start([300, 100, 200]) == 100
+    assert model.earliest_start([50, 0xFFFFFF00, 10]) == 0xFFFFFF00
+
+
+def test_release_at_lead():
+    earliest = 100_000
+    assert model.RELEASE_LEAD == 512
+    wptr = (earliest - 512) // 2
+    assert model.descriptor_released(wptr, earliest)
+    assert not model.descriptor_released(wptr - 1, earliest)
+    assert model.descriptor_released(wptr + 3000, earliest)
+
+
+def test_release_across_wrap():
+    assert model.descriptor_released(0, 500)
+    assert not model.descriptor_released(((1 << 32) - 600) >> 1, 100)
+    assert model.descriptor_released(((1 << 32) - 400) >> 1, 100)
+    assert not model.descriptor_released(0x7FFFFFFF, 0x7FFFFFFF)
+
+
+def push_packet(queue, parts):
+    for number, (group, start) in enumerate(parts):
+        assert queue.push(model.pack_part(group, start), number == len(parts) - 1)
+
+
+def test_queue_releases_in_order():
+    queue = model.DescriptorQueue()
+    push_packet(queue, [(0, 5000), (1, 4700), (2, 6000)])
+    push_packet(queue, [(3, 1000)])
+    assert queue.release((4700 - 512) // 2 - 1) == []
+    assert queue.release((4700 - 512) // 2) == [(0, 5000), (1, 4700), (2, 6000)]
+    assert queue.release((4700 - 512) // 2) == [(3, 1000)]
+    assert queue.release(1 << 20) == []
+
+
+def test_queue_holds_four_descriptors():
+    queue = model.DescriptorQueue()
+    for n in range(model.DESC_SLOTS):
+        push_packet(queue, [(g, 1000 * n + g) for g in range(8)])
+    assert not queue.ready()
+    assert not queue.push(model.pack_part(0, 0), True)
+    queue.release(1 << 20)
+    assert queue.ready()
+
+
+def test_queue_full_parts_stop_the_stream():
+    queue = model.DescriptorQueue()
+    for n in range(3):
+        push_packet(queue, [(g, 8 * n + g) for g in range(8)])
+    for g in range(8):
+        assert queue.ready()
+        assert queue.push(model.pack_part(g, 100 + g), g == 7)
+    assert len(queue.parts) == model.DESC_PARTS
+    assert not queue.ready()
+
+
+def test_queue_rejects_ninth_part():
+    queue = model.DescriptorQueue()
+    for g in range(8):
+        queue.push(model.pack_part(g, g), False)
+    with pytest.raises(ValueError):
+        queue.push(model.pack_part(0, 9), True)
