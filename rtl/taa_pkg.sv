@@ -12,7 +12,7 @@ package taa_pkg;
   localparam int PASS_W = 528;
 
   // queue depths
-  localparam int RETURN_DEPTH = 6;
+  localparam int RETURN_DEPTH = 8;
   localparam int LANDING_DEPTH = 4;
   localparam int WRITE_DEPTH = 4;
   localparam int CMD_DEPTH = 4;
