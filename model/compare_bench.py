@@ -8,6 +8,9 @@ import taa_model
 WINDOW_LINE = re.compile(
     r"WINDOW group=(\d+) index=(\d+) start=(\d+) kind=(data|zero) crc=([0-9A-Fa-f]{8})"
 )
+CUT_LINE = re.compile(
+    r"WINDOW_CUT group=(\d+) index=(\d+) start=(\d+) zero_from=(\d+) crc=([0-9A-Fa-f]{8})"
+)
 FIGURE_LINE = re.compile(r"FIGURE (\w+) ([-+]?(?:\d+\.?\d*|\.\d+)(?:[eE][-+]?\d+)?)")
 LOAD_TOLERANCE = 0.005
 
@@ -22,6 +25,19 @@ def check_window(match):
     expected = taa_model.Window(kind, start).crc()
     if crc != expected:
         return f"group {group} window {index} start {start} {kind}: crc {crc:08x}, model {expected:08x}"
+    return None
+
+
+def check_cut(match):
+    group, index, start = int(match[1]), int(match[2]), int(match[3])
+    zero_from, crc = int(match[4]), int(match[5], 16)
+    if group >= taa_model.NUM_READERS:
+        return f"group {group} out of range"
+    if not 0 < zero_from < taa_model.WINDOW_BEATS:
+        return f"group {group} window {index}: zero_from {zero_from} is not inside the window"
+    expected = taa_model.beats_crc(taa_model.window_beats(start & taa_model.COUNT_MASK, zero_from))
+    if crc != expected:
+        return f"group {group} window {index} start {start} cut at {zero_from}: crc {crc:08x}, model {expected:08x}"
     return None
 
 
@@ -41,10 +57,17 @@ def compare(lines, required_figures=()):
     figures = {}
     for number, line in enumerate(lines, 1):
         fields = line.split()
-        if not fields or fields[0] not in ("WINDOW", "FIGURE"):
+        if not fields or fields[0] not in ("WINDOW", "WINDOW_CUT", "FIGURE"):
             continue
         text = " ".join(fields)
-        if fields[0] == "WINDOW":
+        if fields[0] == "WINDOW_CUT":
+            match = CUT_LINE.fullmatch(text)
+            if match is None:
+                failures.append(f"line {number}: unparsed cut window line: {text}")
+                continue
+            windows += 1
+            fault = check_cut(match)
+        elif fields[0] == "WINDOW":
             match = WINDOW_LINE.fullmatch(text)
             if match is None:
                 failures.append(f"line {number}: unparsed window line: {text}")

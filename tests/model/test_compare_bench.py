@@ -14,7 +14,7 @@ def run_compare(root, log, *options):
 def test_good_log_passes(root):
     result = run_compare(root, root / "tests" / "cases" / "bench_log_good.txt")
     assert result.returncode == 0, result.stdout
-    assert "18 windows" in result.stdout
+    assert "19 windows" in result.stdout
 
 
 def test_bad_log_fails(root):
@@ -22,6 +22,7 @@ def test_bad_log_fails(root):
     assert result.returncode == 1
     assert "line 15: group 5 window 1 start 23343" in result.stdout
     assert "offered load" in result.stdout
+    assert "cut at 343" in result.stdout
 
 
 def test_missing_log_fails(root, tmp_path):
@@ -73,3 +74,8 @@ def test_required_figure():
     window = f"WINDOW group=0 index=0 start=0 kind=data crc={model.window_crc(0):08x}"
     failures, _, _ = compare_bench.compare([window], ["output_samples_per_cycle"])
     assert failures == ["no FIGURE output_samples_per_cycle in the log"]
+
+
+def test_unparsed_cut_line_fails():
+    cut = "WINDOW_CUT group=2 index=0 start=1292 zero_from=x crc=1f1b0ce0"
+    assert len(compare_bench.compare([cut])[0]) >= 1
