@@ -1,0 +1,57 @@
+include = "signoff/taa_extract.limits.toml"
+design = "designs/taa_extract.json"
+
+[files]
+synth = "build/taa_extract/synth.v"
+odb = "build/taa_extract/final.odb"
+gds = "build/taa_extract/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/taa_extract.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/taa_extract.shift.sdc"]
+
+# port budgets in func, from the mean clock arrival
+[[timing.port]]
+name = ["m_group_*"]
+modes = ["func"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "rd_req_*", "ret_*", "desc_*", "wptr_*", "cfg_*", "mon_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# tester budget in shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode only bypasses the reset synchronizers, which sit in the top, and is declared here to keep one scan interface at every level"
