@@ -45,18 +45,19 @@ cover marked open does not exist yet.
        overflows and the word is lost.
      - Four write credits per tile in the ingest, returned by ``wr_done``.
        Aged writes rank above aged reads.
-     - credits (write credits at their limit). Open: aging in the message
-       model, and a run in which aged reads take every slot, both need the
-       late change.
+     - credits (write credits at their limit), Murphi message and tile
+       pipeline models with aging (pass). Open: a run in which aged reads
+       take every slot needs the late change.
    * - DR-4
      - serious
      - A pointer that counted ``wr_done`` pulses ran ahead when tile 1
        finished word 4n + 1 before tile 0 finished 4n. A reader could then
        fetch a word of the previous lap.
      - The pointer is the smallest ``4 a(k) + k`` over the tiles.
-     - message model (tiles finishing in any order). Open: a bench run with
-       out-of-order completion needs the late change, since writes finish in
-       order before it.
+     - Murphi message model, with tiles finishing in any order (a variant
+       with the old pointer rule fails in 4 steps, the rule as built passes).
+       Bench cover open until the late change, since writes finish in order
+       before it.
    * - DR-5
      - serious
      - With descriptors held only in the top, one stalled FFT kept the next
@@ -124,7 +125,7 @@ cover marked open does not exist yet.
      - The overrun margin was not derived, although a request can wait tens
        of cycles at a busy tile after its check.
      - The specification derives the margin from the pointer lag, the writes
-       in flight and the longest wait (87 of 512 words).
+       in flight and the longest wait (111 of 512 words).
      - overrun (directed test at the margin).
    * - DR-14
      - minor

@@ -17,7 +17,11 @@ Top ports
 Budgets are the input and output delays at the pin in ``func``, counted from
 the mean clock arrival at the block's registers, with a ``BUFx4_ASAP7_75t_R``
 driver and a 10 fF load. Every output is driven from a register, and no output
-depends combinationally on an input.
+depends combinationally on an input apart from the reset pins through the
+synchronizers. ``s_sample_tready``, ``s_desc_tready``, ``m_group_tvalid`` and
+the AXI4-Lite readies and valids are gated by the output of their domain's
+reset synchronizer, which asserts as soon as the pin falls, and they fall to 0
+without waiting for a clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -381,9 +385,17 @@ the order of the parts. A window for start ``s`` is 2,048 beats.
      - 1 for ``j`` = 2,047, else 0
 
 A zero window stands for a dropped part. It has 2,048 beats of zero with
-``tlast`` on the last, and comes ahead of the next accepted window. A window
-that overruns delivers its first beats correctly and the rest as zeros, with
-``tlast`` on beat 2,047 as usual.
+``tlast`` on the last, and comes ahead of the next accepted window.
+
+A window overruns when the writer comes too close to the words its reader has
+not yet requested (Duisburg-TAA specification, section Overrun). The reader
+then stops requesting words for that window. The words it requested before
+the overrun are delivered as data. Every beat that needs a word that was not
+requested is zero, up to beat 2,047, which carries ``tlast``, and
+``OVERRUN_COUNT g`` adds one for the window. An overrun window is therefore a
+prefix of correct beats followed by zero beats. Where the prefix ends depends
+on timing, and it is empty when the window's start is already past the limit
+as the reader starts it.
 
 A link runs at up to one beat per cycle. Back-pressure on one link holds only
 that link's reader, and the other links go on.
@@ -406,9 +418,10 @@ transfer on a channel happens on a rising ``reg_clk`` edge at which its valid
 and ready are both 1.
 
 - Write address and write data are taken in the same cycle.
-  ``s_axil_awready`` and ``s_axil_wready`` are 1 together, in a cycle in which
-  ``s_axil_awvalid`` and ``s_axil_wvalid`` are both 1 and no write response is
-  pending. An address or data beat alone waits.
+  ``s_axil_awready`` and ``s_axil_wready`` are registered. They rise together
+  for one cycle, one ``reg_clk`` cycle after ``s_axil_awvalid`` and
+  ``s_axil_wvalid`` have both been seen at 1 with no write response pending.
+  An address or data beat alone waits.
 - One write and one read may be outstanding at once. A new write is taken
   after ``s_axil_bvalid`` has been accepted, and a new read after
   ``s_axil_rvalid`` has been accepted.
@@ -478,7 +491,10 @@ Register map
 
 All other addresses from 0x000 to 0xFFF are unmapped. Bits above the fields
 read 0. ``GROUP_ENABLE`` and ``WAIT_CLEAR`` reach the core, and the core
-figures reach the register block, within eight ``clk`` cycles.
+figures reach the register block, within eight ``clk`` cycles. A read of
+``BANK_WAIT_MAX k`` whose address is taken at least 4 ``reg_clk`` cycles after
+a write of 1 to bit ``k`` of ``WAIT_CLEAR`` sees the cleared figure, which
+holds only the waits granted since the clear.
 
 A group whose enable is 0 discards its descriptor parts without a count.
 Windows that its reader has already accepted are still delivered.
@@ -524,9 +540,8 @@ Where requests meet
      - A part that reaches its reader within eight ``clk`` cycles of the
        change may see either value.
    * - Overrun
-     - The rest of the window is zeros, with ``tlast`` on beat 2,047, and
-       ``OVERRUN_COUNT g`` adds one for the window. A window whose start is
-       already past the limit is all zeros.
+     - Correct beats up to the first beat that needs a word not requested,
+       zeros from there to beat 2,047, as in section Output windows.
    * - Descriptor FIFOs full
      - ``s_desc_tready`` is 0 until the head descriptor has been released and
        both FIFOs have room again.

@@ -57,8 +57,11 @@ synchronizer sit behind the wrappers ``taa_sram``, ``taa_clock_gate`` and
 resets and needs no data synchronizer.
 
 The sizes are in the package ``taa_pkg``. No module is instantiated with a
-parameter override. ``RETURN_DEPTH`` is the only size that may be moved (from 5
-to 8) to meet the planned cell count.
+parameter override. ``RETURN_DEPTH`` was left open between 5 and 8 to meet the
+planned 20,000 cells per tile. The tile synthesized to 12,860 cells with
+``RETURN_DEPTH`` = 6 (ORFS synthesis, slow corner, 2026-12-25), and
+``RETURN_DEPTH`` is set to 8, the value in that range that comes nearest the
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +101,7 @@ to 8) to meet the planned cell count.
      - 2048
      - beats per output window
    * - ``RETURN_DEPTH``
-     - 6
+     - 8
      - return-queue entries per reader in each tile, and read credits per
        reader per tile
    * - ``LANDING_DEPTH``
@@ -285,28 +288,32 @@ Bank tile
 
 A tile performs one SRAM access per cycle. Its arbiter grants the head of the
 write queue when there is one, and otherwise one of the eight reader request
-FIFOs in round robin among those that are not empty. The grant drives the
-macro address, chip enable and write enable in the same cycle. A read's word
-goes into that reader's return queue (``RETURN_DEPTH`` x 64 bits), which
-always has room because the reader holds a credit for it. A return arbiter
-picks one reader per cycle, in round robin among readers with a word waiting
-and a landing credit, and drives it onto the tile's return bus (``ret_valid``,
-``ret_reader``, ``ret_data``), which all eight readers see.
+FIFOs in round robin among those that are not empty. The write queue and each
+request FIFO hold their head in a register of its own, with a store behind it,
+so the arbiter and the address multiplexer see only flops. The grant drives
+the macro address, chip enable and write enable in the same cycle. A read's
+word goes from the SRAM output into that reader's return queue
+(``RETURN_DEPTH`` x 64 bits), which always has room because the reader holds
+a credit for it. A return arbiter picks one reader per cycle, in round robin
+among readers with a word waiting and a landing credit, and loads it into the
+tile's return bus register (``ret_valid``, ``ret_reader``, ``ret_data``),
+which all eight readers see. The return bus is loaded from the return queues
+only, with no bypass from the SRAM output.
 
 Each reader has one landing FIFO per tile (``LANDING_DEPTH`` entries). It fills
 the FIFO of tile ``k`` from return bus ``k`` when ``ret_reader`` names it, and
 takes words out in interleave order, which restores the window order. Each
-word taken out sends a ``ret_credit`` pulse back to its tile. A read credit is
-spent when a request is issued and comes back when the word is written into
-the landing FIFO. A stalled FFT therefore fills only the queues of its reader
-and stops only that reader.
+word taken out sends a ``ret_credit`` pulse back to its tile, which returns
+the landing credit. A read credit is spent when a request is issued and comes
+back when the word is written into the landing FIFO. A stalled FFT therefore
+fills only the queues of its reader and stops only that reader.
 
 Each tile measures the wait of each request, write or read, from its arrival
 in the write queue or request FIFO to its grant, with a free-running 12-bit
 stamp. ``mon_wait_max`` holds the longest wait since the last clear or reset,
 saturating at 4,095, and the register block shows it as ``BANK_WAIT_MAX``.
-Before the late change a wait is at most 64 cycles (section Longest wait), well
-inside the stamp's range.
+Before the late change a wait is at most about 85 cycles (section Longest
+wait), well inside the stamp's range.
 
 Register block
 --------------
@@ -331,8 +338,9 @@ top has no register on the bus.
 Pipeline and read latency
 =========================
 
-An uncontended read passes these registers. Cycle 0 is the cycle in which the
-reader's request register is loaded.
+An uncontended read passes these registers. A cycle number is the clock edge
+at which the register is loaded, and cycle 0 loads the reader's request
+register.
 
 .. list-table::
    :header-rows: 1
@@ -351,28 +359,35 @@ reader's request register is loaded.
      - tile request input register
      - tile, south edge
    * - 3
-     - request FIFO entry visible, grant drives address and enables, macro
-       captures at the end of the cycle
+     - request FIFO head register. In the following cycle the arbiter grants
+       it and drives the macro address and enables.
      - tile
    * - 4
-     - SRAM read data written into the reader's return queue
+     - SRAM macro, which captures the address. The read data leaves the macro
+       in the following cycle.
      - tile
    * - 5
+     - reader's return queue, written from the SRAM output
+     - tile
+   * - 6
      - return bus register, loaded by the return arbiter
      - tile, south edge
-   * - 6
+   * - 7
      - return station
      - top, south channel
-   * - 7
+   * - 8
      - landing register
      - extract
 
-The uncontended latency is 7 cycles against the block implementation
-specification's 11. The longest crossing is from reader 0 at the west end of
-the extract to tile 3 at the east end, about 400 um. Should one station not
-carry it, one more station in each direction gives 9 cycles, still within the
-bound. The read-latency check measures the latency of each reader from
-each tile.
+The uncontended latency is 8 cycles against the block implementation
+specification's 11. Of these, 5 cycles are spent inside the tile, from the
+request at its input pins to the word at its return bus pins, because the
+tile keeps both its input register and the FIFO head register, and both the
+return queue and the return bus register, with no bypass. The longest
+crossing is from reader 0 at the west end of the extract to tile 3 at the east
+end, about 400 um. Should one station not carry it, one more station in each
+direction gives 10 cycles, still within the bound. The read-latency check
+measures the latency of each reader from each tile.
 
 
 Credits and queue depths
@@ -381,23 +396,27 @@ Credits and queue depths
 Read credits
 ------------
 
-A read credit is spent in cycle 0 and can be spent again in cycle 8, after its
-word has landed in cycle 7. A reader at its peak of one word per cycle sends
-one request every 4 cycles to each tile, and 8 / 4 = 2 credits keep it running
-when nothing waits. ``RETURN_DEPTH`` = 6 gives four more, which let a request
-wait up to 6 x 4 - 8 = 16 cycles at a busy tile before the reader slows down.
+A read credit is spent when the request register is loaded in cycle 0. Its
+word reaches the landing register in cycle 8 and is written into the landing
+FIFO in cycle 9, when the credit returns to the reader's count. The credit is
+out for 9 cycles and can be spent again on the request loaded in cycle 10. A
+reader at its peak of one word per cycle sends one request every 4 cycles to
+each tile, and 3 credits, 10 / 4 rounded up, keep it running when nothing
+waits. ``RETURN_DEPTH`` = 8 gives five more, which let a request wait up to
+8 x 4 - 10 = 22 cycles at a busy tile before the reader slows down.
 
 Landing credits
 ---------------
 
-A landing credit is spent when the return bus register is loaded (cycle 5). The
-word lands in cycle 7 and is taken out in cycle 8, when the reader loads its
-``ret_credit`` register. The credit station loads in cycle 9, the tile's input
-register in cycle 10 and the credit count in cycle 11. The credit can then be
-spent again in cycle 12. At one word per 4 cycles per tile this 7-cycle loop
-needs two credits. ``LANDING_DEPTH`` = 4 gives two more, which let a landing
-FIFO hold words for up to 4 x 4 - 7 = 9 cycles while the reader waits for the
-word of the tile before it, without slowing this tile.
+A landing credit is spent when the return bus register is loaded (cycle 6). The
+word reaches the landing register in cycle 8, is written into the landing FIFO
+in cycle 9 and is taken out at the earliest in cycle 10, when the reader loads
+its ``ret_credit`` register. The credit station loads in cycle 11, the tile's
+input register in cycle 12 and the credit count in cycle 13. The credit can
+then be spent again in cycle 14. At one word per 4 cycles per tile this
+8-cycle loop needs two credits. ``LANDING_DEPTH`` = 4 gives two more, which
+let a landing FIFO hold words for up to 4 x 4 - 8 = 8 cycles while the reader
+waits for the word of the tile before it, without slowing this tile.
 
 Write credits
 -------------
@@ -410,15 +429,20 @@ During a 12-cycle wait 12 / 4 = 3 more writes arrive, and the queue then holds
 sample rate a tile sees one write every 4 x 4.3 = 17.2 cycles, and about one
 credit is in use.
 
+The write queue is a head register with a store of three entries behind it.
+Before the late change a write is granted in the first cycle its head is
+visible, and the store is never filled. It is kept for the late change, in
+which aged reads can delay a write.
+
 Longest wait
 ------------
 
-A read request has at most ``RETURN_DEPTH - 1`` = 5 requests of the same reader
+A read request has at most ``RETURN_DEPTH - 1`` = 7 requests of the same reader
 ahead of it in its FIFO. The arbiter serves the non-empty reader FIFOs in round
-robin, and the request is granted within 6 rounds of 8 reads, 48 read grants.
-Writes take at most one slot in four at a tile, and 48 read grants therefore
-take at most 48 x 4 / 3 = 64 cycles. Before the late change a write is granted
-as soon as it reaches the head of its queue.
+robin, and the request is granted within 8 rounds of 8 reads, 64 read grants.
+Writes take at most one slot in four at a tile, and 64 read grants therefore
+take at most 64 x 4 / 3 = 85 cycles (``RETURN_DEPTH`` x 8 x 4 / 3). Before the
+late change a write is granted as soon as it reaches the head of its queue.
 
 
 Throughput
@@ -478,12 +502,16 @@ While a window is active its reader checks
     ``signed(wptr - w_next) >= WINDOW_WORDS - OVERRUN_MARGIN = 7680``
 
 where ``w_next`` is the next word of the window that has not been requested.
-When the check holds, the reader stops requesting for this window. Requests
-still outstanding come back, their words are discarded and their credits
-returned. The reader emits the remaining beats of the window as zeros with
-``tlast`` on beat 2,047 and adds one to the group's overrun count. An overrun
-window is counted once. A window whose start has already fallen behind the
-limit when it becomes active is emitted as zeros from its first beat.
+When the check holds, the reader stops requesting for this window and adds one
+to the group's overrun count, once for the window. The words it requested
+before are still delivered as data, because they were requested inside the
+margin. Every beat that needs a word that was not requested is zero, up to
+beat 2,047, which carries ``tlast``. An overrun window is therefore a prefix
+of correct beats followed by zero beats, and where the prefix ends depends on
+timing. A window whose start has already fallen behind the limit when it
+becomes active has no requested word and is all zeros. The window ends only
+after every word it requested has been taken out of the landing FIFOs, so the
+next window receives no word of it.
 
 A word ``w`` that is requested while the check does not hold
 (``wptr - w < 7680``) is lost only if its tile performs word ``w + 8192``
@@ -496,20 +524,22 @@ can get ahead of the pointer value that the reader used.
 
    * - Term
      - Words
-   * - Pointer lag of three registers (ingest, station, reader) at one word
-       per cycle
-     - 3
+   * - Pointer lag at one word per cycle, over the seven registers from a
+       write to the reader's check (the tile's ``wr_done`` register, the
+       ingest's done register, completion count and pointer register, the
+       station, the extract's input register and the reader's check register)
+     - 7
    * - Writes sent but not performed, at most ``WRITE_DEPTH`` per tile, which
        a tile can perform ahead of the slowest tile
      - 16
-   * - Writes performed while the request travels to its tile (3 cycles) and
-       waits there (at most 64 cycles), at one write per 4 cycles at the tile
-       and 4 words per write: 17 x 4
-     - 68
+   * - Writes performed while the request travels to its FIFO head (3 cycles)
+       and waits there (at most 85 cycles), at one write per 4 cycles at the
+       tile and 4 words per write: 22 x 4
+     - 88
    * - Total
-     - 87
+     - 111
 
-``OVERRUN_MARGIN`` = 512 words leaves 425 words to spare, which also covers
+``OVERRUN_MARGIN`` = 512 words leaves 401 words to spare, which also covers
 the longer waits of requests behind aged ones after the late change.
 
 
@@ -605,14 +635,15 @@ gated register cannot keep its old value through a reset.
      - Both of the above.
 
 No port accepts a transfer while the logic behind it is in reset. In a core
-reset ``s_sample_tready`` and ``s_desc_tready`` are 0 and the extract holds
-``m_group_tvalid`` at 0. The top keeps its readies at 0 until the reset has
-been released in the partitions, since the partitions see the release after
-the top. In a register reset the register block holds ``s_axil_awready``,
-``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid``
-at 0. The ports reach these values by the fourth edge of the domain's clock
-after the pin falls. After the pin rises the core ports are ready again within
-8 ``clk`` cycles and the register ports within 4 ``reg_clk`` cycles.
+reset ``s_sample_tready``, ``s_desc_tready`` and ``m_group_tvalid`` are 0.
+The top keeps its readies at 0 until the reset has been released in the
+partitions, since the partitions see the release after the top. In a register
+reset ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. These outputs are gated by the
+output of their domain's synchronizer, which asserts as soon as the pin falls,
+and they reach 0 without waiting for a clock edge. After the pin rises the
+core ports are ready again within 8 ``clk`` cycles and the register ports
+within 4 ``reg_clk`` cycles.
 
 A reset must be held at its pin until it has cleared the farthest register of
 its domain. The path is the synchronizer's two stages, one station register and
@@ -870,6 +901,9 @@ with an enable sits behind a ``taa_clock_gate`` whose test enable is
 command FIFOs, descriptor FIFOs and the register block. The passing bus has no
 qualifier and is not gated.
 
+``scan_mode`` only bypasses the reset synchronizers in the top. The
+``scan_mode`` inputs of the tile and the extract are not used.
+
 
 Clock tree
 ==========
@@ -936,22 +970,212 @@ partition, and the top times their crossing to ``reg_clk`` with the added skew.
 Protocol model
 ==============
 
-The message model and the tile pipeline model are in ``model/murphi`` and are
-run by ``make model``.
+Models
+------
+
+The credit and return protocol and the write pointer rule are checked on two
+reduced models, written in Murphi and explored exhaustively with rumur. They
+are in ``model/murphi`` and are run by ``make model`` (``model/murphi/run.sh``),
+which fails when a variant that must pass reports an error, when the variant
+with the old pointer rule does not fail, or when a variant runs past 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Model
+     - Contents
+     - Sizes
+   * - message model (``taa_messages.m``)
+     - The ingest, two tiles and two readers exchange messages, with every
+       action interleaved freely. The return path is a channel of any delay,
+       ``wr_done`` and the landing credits are counters of any delay, and the
+       write, request and pointer stations have no delay.
+     - ``RETURN_DEPTH`` 2, ``LANDING_DEPTH`` 1, ``WRITE_DEPTH`` 1, a window
+       of 6 words (3 rows per tile), 8 words written so that words 6 and 7
+       overwrite words 0 and 1, reader windows of 3 words from word 0 or 3,
+       overrun at 5 words
+   * - tile pipeline model (``taa_tile_pipeline.m``)
+     - One tile, two readers and the writer, cycle by cycle, with the
+       registers of section Pipeline and read latency. The writer reaches the
+       tile at most once every 4 cycles.
+     - ``RETURN_DEPTH`` 2, ``LANDING_DEPTH`` 1, ``WRITE_DEPTH`` 2, 3 words
+       written, both readers read words 0 to 2
+
+With two tiles the pointer rule becomes ``min over k of (2 a(k) + k)``. The
+stations left out of the message model are in-order links whose sender does
+not wait for them. No delay there is the tightest case for ownership, and a
+later pointer only holds the readers back.
+
+The models were run while the tile and extract RTL was being written, and the
+RTL follows the tile pipeline model. The arbiter works on registered FIFO
+heads, the SRAM output is written into the return queue with no bypass to the
+return bus, and a request granted in the first cycle it is visible has a wait
+of 0.
+
+Properties
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Property
+     - Check
+   * - Ownership
+     - Every push into a return queue, request FIFO, write queue or landing
+       FIFO asserts a free entry. Three invariants hold in every state. Write
+       credits plus writes in flight, queued or acknowledged equal
+       ``WRITE_DEPTH`` per tile. Read credits plus requests and words between
+       the reader and its landing FIFO equal ``RETURN_DEPTH`` per reader and
+       tile. Landing credits plus words on the return path, words in the
+       landing FIFO and credit pulses in flight equal ``LANDING_DEPTH``. A
+       credit below 0 or above its depth is an error, and so is a message
+       that arrives where none is expected (a return with no request
+       outstanding, a write into a full write queue, a request into a full
+       request FIFO, a ``wr_done`` with no write outstanding).
+   * - Data and lap
+     - Every word carries the word count that was written. The reader checks
+       that each word it passes on is the word it asked for, that it was
+       written rather than reset contents, and that it belongs to the lap
+       asked for.
+   * - Order
+     - The reader takes words out of its landing FIFOs in window order and
+       checks the count of each, which catches a tile that answers out of
+       order and a wrong reassembly.
+   * - Write pointer
+     - Every word below the published pointer has been performed in its
+       tile, and the pointer seen by a reader is never ahead of it.
+   * - Deadlock
+     - The message model reports a state with no enabled rule other than the
+       finished state. A reader whose FFT has stopped for good counts as
+       finished, so the writer and the other reader must still complete.
+       Counts in this model only grow, and its state graph has no cycle other
+       than the finished state, which rules out a livelock as well. The
+       pipeline model starts a finished run again and reports a state that no
+       input choice changes. Ages and counters saturate, so a deadlock always
+       reaches such a state.
+   * - Wait bound with aging
+     - The pipeline model records the longest wait from arrival in the
+       request FIFO or write queue to grant. With aging it asserts that no
+       wait exceeds ``AGE_LIMIT + READERS``, because the aged write and the
+       other aged reader can win first.
+
+Results
+-------
+
+Results of ``make model`` on 2026-12-25 (rumur v2025.02.02-1, cc 12.4.0, 2
+threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 10 44
+
+   * - Variant
+     - States
+     - Time
+     - Verdict
+   * - ``messages``
+     - 1,794,104
+     - 80 s
+     - pass
+   * - ``messages_aging``
+     - 3,076,276
+     - 137 s
+     - pass
+   * - ``messages_count_pointer``
+     - 27
+     - 0 s
+     - fails as intended (DR-4)
+   * - ``pipeline``
+     - 386,901
+     - 68 s
+     - pass, worst wait 3 cycles
+   * - ``pipeline_aging``
+     - 386,893
+     - 73 s
+     - pass, worst wait 3 cycles
+
+The one counterexample is that of the pointer counted from ``wr_done`` pulses
+(DR-4), which ``messages_count_pointer`` must report as the failed invariant
+"pointer passes only written words". In 4 steps the ingest sends word 0 to
+tile 0 and word 1 to tile 1, tile 1 performs word 1 first, the ingest takes
+its ``wr_done``, and the count pointer reads 1 while word 0 is not in its
+macro. A reader may then request word 0 and receive the word of the previous
+lap. The pointer rule of section Write pointer passes every state of the
+other variants.
+
+The bench test for this case keeps tile 0 busy while tiles 1 to 3 complete
+their writes. After every ``wr_done`` it checks that ``wptr_count`` never
+exceeds ``min over k of (4 a(k) + k)`` and that a reader fetching word
+``4n`` receives the current lap. Before the late change a write wins its
+tile's next arbitration, the writes complete in order, and no read can keep
+tile 0 busy. The test therefore needs the aged reads of the late change.
+
+Limits
+------
+
+The overwrite side of the data property is a timing property, which the
+message model cannot check because a station there may delay a message
+without bound. The model assumes that the margin holds. A write is not
+performed on a row while an earlier-lap request for that row still waits, and
+a reader does not request a word whose next-lap write has been performed. The
+pipeline model writes each row once and has no overrun or lap wrap. The
+overrun margin rests on its derivation (section Overrun) and on the directed
+overrun test at the margin (DR-13).
+
+The worst wait of 3 cycles, with two readers and an age limit of 2, shows the
+arbiter rule and not the figure of the block. The testbench measures the
+worst wait with eight readers.
+
+The models load the landing FIFO straight from the return station, without
+the extract's landing register. A larger message model with every station
+delayed (a window of 8 words, 10 words written, ``WRITE_DEPTH`` 2, windows of
+4 words) did not finish within 5 minutes and is not part of the run. The constants ``WRITE_STATION``, ``REQUEST_STATION`` and
+``POINTER_STATION`` switch those stations back on.
+
+In the message model age is counted in grants at the tile, with an age limit
+of 1, and its arbiters choose freely among the eligible readers, which
+includes round robin. The aged variant keeps both readers at window start 0
+to finish within the time limit and does not cover a reader that starts
+behind the writer. A stalled FFT is modelled as reader 0 stopping for good in
+the message model and as any reader skipping any pop in the pipeline model.
+
+Decisions
+---------
+
+The models settled three points that were open when they were written, and
+the design takes them over.
+
+- A read credit comes back when its word is written into the landing FIFO,
+  not when it is taken out. This is the earlier of the two points, and
+  ownership holds with it.
+- The aging rule of the late change is read as follows. Every entry ages
+  from its arrival in the write queue or request FIFO. Only the write-queue
+  head and the request FIFO heads compete, which keeps the order of each
+  reader. An aged write wins first, then aged reads in round robin, then a
+  write, then reads in round robin. A wait is then bounded by the age limit
+  plus the aged requests ahead of it rather than by the age limit alone, and
+  the bound of 24 cycles holds under the paced workload.
+- An overrun window ends only after every word it requested has come back.
+  The models discard those words, and the design delivers them as data
+  (section Overrun). In both cases the next window receives no word of the
+  overrun one.
 
 
 Late change
 ===========
 
 After the first sign-off, a request that has waited 12 cycles wins its bank's
-next arbitration, and aged writes rank above aged reads. Only the tile's
-arbiter changes, as a patch in ``eco/`` and a script on the signed-off tile
-database. The tile outline, pins and macros stay fixed, and the extract and top
-databases are reused, which is why writes are acknowledged by ``wr_done`` from
-the first design. The aging logic lands on the grant-to-address path, which
-must therefore keep 60 ps of setup slack at 943 ps in the first design, after
-placement and at sign-off. The
-heads of the FIFOs, their valid bits and the round-robin pointer come straight
-from flops to keep that path short. With the change, the sustained workload
-must show no request waiting over 24 cycles at a bank, and all original
-targets must hold flat.
+next arbitration, and aged writes rank above aged reads. The order of grant
+among aged and other requests is given in section Protocol model, Decisions.
+Only the tile's arbiter changes, as a patch in ``eco/`` and a script on the
+signed-off tile database. The tile outline, pins and macros stay fixed, and
+the extract and top databases are reused, which is why writes are
+acknowledged by ``wr_done`` from the first design. The aging logic lands on
+the grant-to-address path, which must therefore keep 60 ps of setup slack at
+943 ps in the first design, after placement and at sign-off. The heads of the
+FIFOs, their valid bits and the round-robin pointer come straight from flops
+to keep that path short. With the change, the sustained workload must show no
+request waiting over 24 cycles at a bank, and all original targets must hold
+flat.
