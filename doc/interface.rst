@@ -410,6 +410,36 @@ so ``pass_out`` is unknown for the first four cycles after power-up. Its flops
 are on the scan chains, and in ``shift`` the bus carries scan data.
 
 
+Reset release
+=============
+
+A reset pin that rises with setup time before a rising edge of its clock is
+seen at that edge, which is counted as edge 1. The release then passes the
+two synchronizer flops, one station register and the register that drives
+the ready, so the readies of the domain rise at edge 4 and take their first
+transfer at edge 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Pin
+     - Readies
+     - Rise at
+   * - ``rst_n``
+     - ``s_sample_tready`` and ``s_desc_tready``
+     - ``clk`` edge 4
+   * - ``reg_rst_n``
+     - ``s_axil_arready``, and ``s_axil_awready`` with ``s_axil_wready``
+       when ``s_axil_awvalid`` and ``s_axil_wvalid`` are held at 1 through
+       the release
+     - ``reg_clk`` edge 4
+
+These figures were measured on the RTL by the testbench, which checks them at
+every release (``signoff run signoff/duisburg_taa.toml --only bench,mutants``,
+2026-12-25).
+
+
 Register interface
 ==================
 

@@ -16,6 +16,7 @@ module duisburg_taa_tb;
   localparam int OVERRUN_WORDS = 7680;
   localparam int RING_FLOOR = 1100;
   localparam int INGEST_WORDS = 8;
+  localparam int PAUSE_CYCLES = 500;
   localparam int PASS_BITS = 528;
   localparam logic [31:0] SAMPLE_STEP = 32'h9E37_79B1;
 
@@ -26,6 +27,12 @@ module duisburg_taa_tb;
   localparam int CORE_READY_CYCLES = 8;
   localparam int REG_READY_CYCLES = 4;
   localparam int CROSSING_CYCLES = 8;
+  localparam int CORE_RELEASE_EDGES = 4;
+  localparam int REG_RELEASE_EDGES = 4;
+
+  // bank waits
+  localparam int WAIT_BOUND = 85;
+  localparam int UNCONTENDED_WAIT = 0;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -226,6 +233,20 @@ module duisburg_taa_tb;
   realtime ar_time = 0;
   realtime reg_reset_end = 0;
 
+  // reset release, in edges of the domain's clock
+  bit core_pin_seen = 1'b0;
+  int core_edges = 0;
+  int sample_ready_edges = -1;
+  int desc_ready_edges = -1;
+  bit core_release_judged = 1'b0;
+  int core_releases = 0;
+  bit reg_pin_seen = 1'b0;
+  int reg_edges = 0;
+  int arready_edges = -1;
+  int awready_edges = -1;
+  bit reg_release_judged = 1'b0;
+  int reg_releases = 0;
+
   // inputs are applied on the falling clk edge and outputs sampled a quarter period before the rising edge
   event clk_sample;
   event reg_sample;
@@ -351,6 +372,7 @@ module duisburg_taa_tb;
     tick_source();
     tick_descriptors();
     tick_passbus();
+    tick_core_release();
     cycle = cycle + 1;
     core_reset_age = rst_n ? 0 : core_reset_age + 1;
     if (cycle >= watchdog_cycles) begin
@@ -555,7 +577,11 @@ module duisburg_taa_tb;
       window_zero[g] = 1'b1;
     end else begin
       window_data[g] = 1'b1;
-      if (!window_fault[g] && window_zero[g]) begin
+      if (!window_fault[g] && $signed(32'(2 * words_accepted) - window.start - 32'(2 * beat + 2)) < 0) begin
+        fail($sformatf("link %0d window start=%0d beat %0d delivered with %0d samples accepted", g, window.start,
+                       beat, 2 * words_accepted));
+        window_fault[g] = 1'b1;
+      end else if (!window_fault[g] && window_zero[g]) begin
         fail($sformatf("link %0d window start=%0d beat %0d carries data after zero fill", g, window.start, beat));
         window_fault[g] = 1'b1;
       end else if (!window_fault[g] && data != want) begin
@@ -654,6 +680,64 @@ module duisburg_taa_tb;
     next_pass_in = random_pass();
   endfunction
 
+  // reset release, counted from the first rising edge that sees the pin high
+
+  function automatic void tick_core_release();
+    if (!core_pin_seen) begin
+      core_edges = 0;
+      sample_ready_edges = -1;
+      desc_ready_edges = -1;
+      core_release_judged = 1'b0;
+    end else if (!core_release_judged) begin
+      core_edges++;
+      if (sample_ready_edges < 0 && s_sample_tready) begin
+        sample_ready_edges = core_edges;
+      end
+      if (desc_ready_edges < 0 && s_desc_tready) begin
+        desc_ready_edges = core_edges;
+      end
+      if (sample_ready_edges >= 0 && desc_ready_edges >= 0) begin
+        core_release_judged = 1'b1;
+        core_releases++;
+        if (sample_ready_edges != CORE_RELEASE_EDGES || desc_ready_edges != CORE_RELEASE_EDGES) begin
+          fail($sformatf("s_sample_tready rose %0d and s_desc_tready %0d clk edges after rst_n, %0d expected",
+                         sample_ready_edges, desc_ready_edges, CORE_RELEASE_EDGES));
+        end
+      end else if (core_edges > CORE_READY_CYCLES + 1 && rst_n) begin
+        core_release_judged = 1'b1;
+        fail($sformatf("stream ports not ready %0d clk edges after rst_n rose", core_edges));
+      end
+    end
+    core_pin_seen = rst_n;
+  endfunction
+
+  function automatic void tick_reg_release();
+    if (!reg_pin_seen) begin
+      reg_edges = 0;
+      arready_edges = -1;
+      awready_edges = -1;
+      reg_release_judged = 1'b0;
+    end else begin
+      reg_edges++;
+      if (awready_edges < 0 && s_axil_awready) begin
+        awready_edges = reg_edges;
+      end
+      if (!reg_release_judged && s_axil_arready) begin
+        arready_edges = reg_edges;
+        reg_release_judged = 1'b1;
+        reg_releases++;
+        if (arready_edges != REG_RELEASE_EDGES) begin
+          fail($sformatf("s_axil_arready rose %0d reg_clk edges after reg_rst_n, %0d expected", arready_edges,
+                         REG_RELEASE_EDGES));
+        end
+      end else if (!reg_release_judged && reg_edges > REG_READY_CYCLES + 1 && reg_rst_n) begin
+        reg_release_judged = 1'b1;
+        fail($sformatf("s_axil_arready not ready %0d reg_clk edges after reg_rst_n rose", reg_edges));
+      end
+    end
+    reg_pin_seen = reg_rst_n;
+  endfunction
+
   // register port rules
 
   always @(reg_sample) begin
@@ -679,6 +763,7 @@ module duisburg_taa_tb;
       r_held = 1'b0;
     end
     reg_reset_age = reg_rst_n ? 0 : reg_reset_age + 1;
+    tick_reg_release();
   end
 
   // register access
@@ -1020,11 +1105,23 @@ module duisburg_taa_tb;
     end
   endtask
 
+  task automatic check_wait_bound(input string what);
+    int largest;
+    read_wait_max(largest);
+    if (largest > WAIT_BOUND) begin
+      fail($sformatf("%s: BANK_WAIT_MAX reads %0d, a wait is at most %0d cycles", what, largest, WAIT_BOUND));
+    end
+  endtask
+
   task automatic finish_test();
     wait_windows();
     wait_cycles(200);
     check_counts("end of run");
     check_pointer("end of run");
+    check_wait_bound("end of run");
+    if (core_releases == 0 || reg_releases == 0) begin
+      fail($sformatf("reset release timed %0d times for rst_n and %0d for reg_rst_n", core_releases, reg_releases));
+    end
   endtask
 
   // resets
@@ -1130,6 +1227,10 @@ module duisburg_taa_tb;
     source_mode = SOURCE_OFF;
     read_wait_max(largest);
     $display("FIGURE max_bank_wait_cycles %0d", largest);
+    if (largest > WAIT_BOUND) begin
+      fail($sformatf("a request waited %0d cycles at a bank in the sustained workload, at most %0d expected", largest,
+                     WAIT_BOUND));
+    end
     if (wait_limit > 0 && largest > wait_limit) begin
       fail($sformatf("a request waited %0d cycles at a bank, limit %0d", largest, wait_limit));
     end
@@ -1536,7 +1637,7 @@ module duisburg_taa_tb;
     wait_windows();
     check_counts("overrun counts");
 
-    // bank waits under contention, then clear one tile at a time
+    // bank waits under contention
     for (int g = 0; g < GROUPS; g++) begin
       push_part(g, 32'(2 * (word - 2500) + 16 * g), EXPECT_DATA, g == GROUPS - 1);
     end
@@ -1548,6 +1649,31 @@ module duisburg_taa_tb;
     if (largest == 0) begin
       fail("eight readers and the writer on four tiles left BANK_WAIT_MAX at zero");
     end
+    if (largest > WAIT_BOUND) begin
+      fail($sformatf("eight readers and the writer gave BANK_WAIT_MAX %0d, at most %0d expected", largest, WAIT_BOUND));
+    end
+
+    // a register reset alone keeps the core figures
+    begin
+      logic [31:0] waits [TILES];
+      logic [31:0] counts [GROUPS];
+      for (int k = 0; k < TILES; k++) begin
+        read_reg(REG_BANK_WAIT_MAX + 12'(4 * k), waits[k]);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        read_reg(REG_OVERRUN_COUNT + 12'(4 * g), counts[g]);
+      end
+      reg_reset();
+      enable_model = 8'hFF;
+      for (int k = 0; k < TILES; k++) begin
+        expect_reg(REG_BANK_WAIT_MAX + 12'(4 * k), waits[k], "register reset alone");
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), counts[g], "register reset alone");
+      end
+    end
+
+    // clear one tile at a time
     for (int k = 0; k < TILES; k++) begin
       logic [31:0] previous [TILES];
       for (int t = 0; t < TILES; t++) begin
@@ -1564,6 +1690,21 @@ module duisburg_taa_tb;
     end
     expect_reg(REG_WAIT_CLEAR, 32'h0, "WAIT_CLEAR read");
 
+    // one reader at a time on a still stream, so every request is granted as it arrives
+    write_reg(REG_WAIT_CLEAR, 32'hF);
+    wait_cycles(16);
+    word = words_accepted;
+    for (int i = 0; i < 3; i++) begin
+      int g;
+      g = 3 * i + 1;
+      wait_cycles($urandom_range(500, 1));
+      push_window(g, 32'(2 * (word - 2100 - 700 * i) + i), EXPECT_DATA);
+      wait_windows();
+      for (int k = 0; k < TILES; k++) begin
+        expect_reg(REG_BANK_WAIT_MAX + 12'(4 * k), 32'(UNCONTENDED_WAIT), $sformatf("uncontended reads of link %0d", g));
+      end
+    end
+
     // core figures read zero while the core is in reset, reg values stay
     write_reg(REG_GROUP_ENABLE, 32'h0000_007E);
     word = words_accepted;
@@ -1571,6 +1712,16 @@ module duisburg_taa_tb;
     push_part(2, 32'(2 * (word - 2500)), EXPECT_DATA, 1'b1);
     source_mode = SOURCE_FULL;
     wait_windows();
+    begin
+      int overruns;
+      overruns = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        overruns += windows_cut[g];
+      end
+      if (overruns == 0) begin
+        fail("no overrun count left for the core reset to clear");
+      end
+    end
     fork
       core_reset(400);
       begin
@@ -1588,6 +1739,14 @@ module duisburg_taa_tb;
       end
     join
     wait_core_ready("after core reset");
+
+    // a core reset alone clears them
+    source_mode = SOURCE_OFF;
+    wait_cycles(2 * CROSSING_CYCLES);
+    for (int k = 0; k < TILES; k++) begin
+      expect_reg(REG_BANK_WAIT_MAX + 12'(4 * k), 32'h0, "after core reset alone");
+    end
+    check_counts("after core reset alone");
     write_reg(REG_GROUP_ENABLE, 32'h0000_00FF);
     fill_words(3000);
     for (int g = 0; g < GROUPS; g++) begin
@@ -1702,6 +1861,32 @@ module duisburg_taa_tb;
     end
     check_pointer("after register resets");
     check_counts("after register resets");
+
+    // a write and a read offered through a register reset are taken at its release
+    fork
+      reg_reset();
+      begin
+        logic [1:0] write_resp;
+        while (reg_rst_n) begin
+          @(clk_sample);
+        end
+        fork
+          axi_write(REG_GROUP_ENABLE, 32'h0000_00B7, 4'hF, write_resp);
+          axi_read(REG_ID, data, resp);
+        join
+        if (write_resp != RESP_OKAY || resp != RESP_OKAY || data != ID_VALUE) begin
+          fail($sformatf("transfers held through a register reset gave bresp %0d, rresp %0d, rdata %08x", write_resp,
+                         resp, data));
+        end
+      end
+    join
+    if (awready_edges != REG_RELEASE_EDGES) begin
+      fail($sformatf("s_axil_awready rose %0d reg_clk edges after reg_rst_n with a write waiting, %0d expected",
+                     awready_edges, REG_RELEASE_EDGES));
+    end
+    enable_model = 8'hB7;
+    expect_reg(REG_GROUP_ENABLE, 32'h0000_00B7, "write held through a register reset");
+    write_reg(REG_GROUP_ENABLE, 32'h0000_00DF);
 
     // both resets together at their minimum lengths
     source_mode = SOURCE_FULL;
@@ -1878,6 +2063,20 @@ module duisburg_taa_tb;
     finish_test();
   endtask
 
+  // with the stream stopped, each link has sent every beat whose samples were accepted, and no more
+  task automatic check_written_beats(input logic [31:0] starts [GROUPS], input string what);
+    int written;
+    for (int g = 0; g < GROUPS; g++) begin
+      written = $signed(32'(2 * words_accepted) - starts[g]) / 2;
+      if (expect_q[g].size() == 0 || expect_q[g][0].start != starts[g]) begin
+        fail($sformatf("%s: link %0d is not on the window start=%0d", what, g, starts[g]));
+      end else if (beat_index[g] != written) begin
+        fail($sformatf("%s: link %0d sent %0d beats of start=%0d, %0d samples accepted give %0d", what, g,
+                       beat_index[g], starts[g], 2 * words_accepted, written));
+      end
+    end
+  endtask
+
   // laps, early descriptors, the origin and dropped parts
 
   task automatic run_laps();
@@ -1886,6 +2085,7 @@ module duisburg_taa_tb;
     longint base;
     longint held_before;
     int drops;
+    logic [31:0] starts [GROUPS];
     set_ready_all(READY_ON);
 
     // the origin is the first sample after rst_n
@@ -1936,6 +2136,36 @@ module duisburg_taa_tb;
       fail($sformatf("eight parts to a stalled reader dropped %0d, at least 3 expected", drops));
     end
     check_counts("after dropped parts");
+
+    // every reader catches up with a write pointer that stands still, one lap after the rows were written
+    source_mode = SOURCE_OFF;
+    wait_cycles(40);
+    word = words_accepted;
+    for (int g = 0; g < GROUPS; g++) begin
+      starts[g] = 32'(2 * (word - 40 - 24 * g) + g % 2);
+      push_part(g, starts[g], EXPECT_DATA, g == GROUPS - 1);
+    end
+    wait_cycles(PAUSE_CYCLES);
+    check_written_beats(starts, "readers at a still write pointer");
+
+    // single words far apart, each one taken up by every reader before the next is written
+    for (int i = 0; i < 24; i++) begin
+      fill_words(words_accepted + 1);
+      wait_cycles(32);
+    end
+    wait_cycles(100);
+    check_written_beats(starts, "readers behind single words");
+
+    // the stream stops again while the readers follow it
+    source_mode = SOURCE_RANDOM;
+    source_percent = 35;
+    wait_words(word + 700);
+    source_mode = SOURCE_OFF;
+    wait_cycles(PAUSE_CYCLES);
+    check_written_beats(starts, "readers behind a paused stream");
+    source_mode = SOURCE_FULL;
+    wait_windows();
+    source_mode = SOURCE_OFF;
 
     // the origin restarts after a core reset
     core_reset();
