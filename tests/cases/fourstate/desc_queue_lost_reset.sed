@@ -1,0 +1,1 @@
+/^      parts_held_q <= '0;$/d
