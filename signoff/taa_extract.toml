@@ -55,3 +55,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode only bypasses the reset synchronizers, which sit in the top, and is declared here to keep one scan interface at every level"
+
+# the bench runs the extract inside the whole block, whose tiles hold the SRAMs
+[[macro]]
+name = "fakeram_256x64"

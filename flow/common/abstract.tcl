@@ -1,0 +1,53 @@
+# Views of a hardened partition for the top: the LEF abstract, or the Liberty model of one
+# corner. Each corner is written in a session of its own, because with several corners
+# loaded every model takes the slow corner's clock-to-output, which hides hold at the top.
+
+set platform_dir $::env(PLATFORM_DIR)
+set level $::env(LEVEL)
+set kind $::env(VIEW_KIND)
+set view_dir $::env(VIEW_DIR)
+source $platform_dir/liberty_suppressions.tcl
+
+read_db $::env(VIEW_DB)
+
+# abstract
+if {$kind eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+  exit
+}
+
+# libraries of the corner
+set process [dict get {slow SS typical TT fast FF} $kind]
+foreach vt $::env(ASAP7_USE_VT) {
+  foreach file {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+    SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_[format $file $vt $process]
+  }
+}
+# the SRAM has a typical view only
+read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+
+# The partition's own SDC, read with TIMING_VIEW set so that the clock pin has no driving
+# cell, whose delay write_timing_model would add to every arc.
+set ::clock_tree_built $::env(CLOCK_TREE_BUILT)
+read_sdc $::env(FUNC_SDC)
+
+# parasitics
+source $platform_dir/setRC.tcl
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+# The model must not hold the source latency of the partition's clock pin.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$kind -cell_name $level $view_dir/${level}_$kind.lib
+puts "view $view_dir/${level}_$kind.lib from $::env(VIEW_DB), clock tree built: $::clock_tree_built, routed: $routed"

@@ -1,0 +1,77 @@
+source flow/common/libraries.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner $::env(TILE_VIEWS)/taa_bank_tile_$corner.lib
+  read_liberty -corner $corner $::env(EXTRACT_VIEWS)/taa_extract_$corner.lib
+}
+source flow/common/cell_counts.tcl
+source flow/common/utilization.tcl
+source flow/common/scan_stitch.tcl
+source flow/common/reports.tcl
+source flow/duisburg_taa/scan_stitch.tcl
+source flow/duisburg_taa/reports.tcl
+
+read_db $::env(BUILD_DIR)/scan.odb
+source flow/common/timing.tcl
+set block [ord::get_db_block]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+# global placement around the fixed partitions
+global_placement -timing_driven -routability_driven -density 0.6
+stitch_top_chains $::env(BUILD_DIR)/scan_chains.txt {clk 20 reg_clk 21}
+write_db $::env(BUILD_DIR)/place_global.odb
+
+# port buffers
+# Every port meets a buffer of its own, the ports wired straight to a partition too. They
+# are added after global placement, which stops on them otherwise (RSZ-2008).
+buffer_ports -inputs -outputs
+
+# repair at the slow corner
+# The margin and the second pass cover what legalization takes back on the long paths of
+# the top, such as core_sync_n to the m_group_tvalid gates along the south edge.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 20
+write_db $::env(BUILD_DIR)/place_repair.odb
+
+# legalize
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# reports
+report_cell_mix
+report_utilization
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set partitions [$inst getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
+  }
+}
+lassign [dict get $partitions u_tile0] west_x0 tile_y0 west_x1 tile_y1
+set east_x1 [lindex [dict get $partitions u_tile3] 2]
+set extract_y0 [lindex [dict get $partitions u_extract] 1]
+set extract_y1 [lindex [dict get $partitions u_extract] 3]
+set die [$block getDieArea]
+set die_x1 [expr {[$die xMax] / $dbu}]
+set die_y1 [expr {[$die yMax] / $dbu}]
+report_band_utilization [dict create \
+  north_band [list 0 $tile_y1 $die_x1 $die_y1] \
+  west_side [list 0 $tile_y0 $west_x0 $tile_y1] \
+  east_side [list $east_x1 $tile_y0 $die_x1 $tile_y1] \
+  south_channel [list 0 $extract_y1 $die_x1 $tile_y0] \
+  south_strip [list 0 0 $die_x1 $extract_y0]]
+
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_path_classes
+report_limiting_paths 20
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/place_paths.rpt
+
+write_db $::env(BUILD_DIR)/place.odb
