@@ -16,6 +16,10 @@ module duisburg_taa_tb;
   localparam int OVERRUN_WORDS = 7680;
   localparam int RING_FLOOR = 1100;
   localparam int INGEST_WORDS = 8;
+  localparam int CMD_DEPTH = 4;
+  localparam int MANY_DROPS = 1025;
+  localparam int EDGE_WRITES = 200;
+  localparam int EDGE_ISSUED = 50;
   localparam int PAUSE_CYCLES = 500;
   localparam int PASS_BITS = 528;
   localparam logic [31:0] SAMPLE_STEP = 32'h9E37_79B1;
@@ -51,6 +55,8 @@ module duisburg_taa_tb;
   localparam int EXPECT_ZERO = 1;
   localparam int EXPECT_ANY = 2;
   localparam int EXPECT_CUT = 3;
+  localparam int EXPECT_DROP = 4;
+  localparam int EXPECT_LIMIT = 5;
 
   // source and ready modes
   localparam int SOURCE_OFF = 0;
@@ -529,6 +535,10 @@ module duisburg_taa_tb;
     if (window.policy == EXPECT_ZERO && window_data[g]) begin
       fail($sformatf("link %0d window start=%0d carried data, a zero window expected", g, window.start));
     end
+    if (window.policy == EXPECT_DROP && window_data[g]) begin
+      fail($sformatf("link %0d carried data where the zero window of the dropped part start=%0d was due", g,
+                     window.start));
+    end
     if (window.policy == EXPECT_CUT && !window_zero[g]) begin
       fail($sformatf("link %0d window start=%0d was not cut short by an overrun", g, window.start));
     end
@@ -543,6 +553,21 @@ module duisburg_taa_tb;
     window_open[g] = 1'b0;
     beat_index[g] = 0;
     void'(expect_q[g].pop_front());
+  endfunction
+
+  // An overrun zero-fills a window from its first word that was not requested, and that word had to be at the
+  // limit of a pointer that cannot be ahead of the words accepted. Beat 0 of an odd start may lack its lower word.
+  function automatic void check_limit(int g, logic [31:0] start, int beat);
+    longint word;
+    if (beat == 0) begin
+      word = longint'(start >> 1);
+    end else begin
+      word = longint'((start + 32'(2 * beat + 1)) >> 1);
+    end
+    if (words_accepted - word < OVERRUN_WORDS) begin
+      fail($sformatf("link %0d window start=%0d zero from beat %0d, whose word %0d is %0d words behind the writer, %0d needed",
+                     g, start, beat, word, words_accepted - word, OVERRUN_WORDS));
+    end
   endfunction
 
   function automatic void take_beat(int g, logic [63:0] data, logic last);
@@ -573,6 +598,9 @@ module duisburg_taa_tb;
     if (data == 64'd0) begin
       if (!window_zero[g]) begin
         window_first_zero[g] = beat;
+        if (window.policy == EXPECT_ZERO || window.policy == EXPECT_CUT || window.policy == EXPECT_LIMIT) begin
+          check_limit(g, window.start, beat);
+        end
       end
       window_zero[g] = 1'b1;
     end else begin
@@ -1454,6 +1482,56 @@ module duisburg_taa_tb;
     finish_test();
   endtask
 
+  // The readers stall with their credits spent, the writer stops one word short of the limit, and each FFT
+  // resumes a few cycles either side of the last write, so that some reader issues the word before the limit
+  // in the very cycle in which the pointer makes its successor reach it.
+  task automatic edge_round(int round);
+    longint limit;
+    int shift [GROUPS];
+    int resume [GROUPS];
+    int base_shift;
+    int base_resume;
+    int write_step;
+    int edge_odd = 0;
+    base_shift = 0;
+    base_resume = 0;
+    write_step = 8;
+    void'($value$plusargs("edge_shift=%d", base_shift));
+    void'($value$plusargs("edge_resume=%d", base_resume));
+    void'($value$plusargs("edge_odd=%d", edge_odd));
+    set_ready_all(READY_OFF);
+    source_mode = SOURCE_OFF;
+    wait_cycles(40);
+    limit = words_accepted + EDGE_WRITES;
+    for (int g = 0; g < GROUPS; g++) begin
+      shift[g] = base_shift;
+      resume[g] = base_resume + g;
+      push_part(g, 32'(2 * (limit - OVERRUN_WORDS - EDGE_ISSUED - shift[g]) + edge_odd), EXPECT_LIMIT, g == GROUPS - 1);
+    end
+    wait_cycles(300);
+    fill_words(limit - 1);
+    wait_cycles(40);
+    for (int step = 0; step < 40; step++) begin
+      if (step == write_step) begin
+        source_mode = SOURCE_FULL;
+        source_limit = limit;
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        if (step == resume[g]) begin
+          set_ready(g, READY_ON);
+        end
+      end
+      @(clk_sample);
+    end
+    wait_windows();
+    for (int g = 0; g < GROUPS; g++) begin
+      note($sformatf("edge group %0d shift %0d resume %0d: first zero beat %0d", g, shift[g], resume[g],
+                     window_zero[g] ? window_first_zero[g] : -1));
+    end
+    source_mode = SOURCE_OFF;
+    source_limit = 64'h7FFF_FFFF_FFFF;
+  endtask
+
   // overruns at and past the margin
 
   task automatic run_overrun();
@@ -1470,6 +1548,7 @@ module duisburg_taa_tb;
     push_window(2, 32'(2 * (word - OVERRUN_WORDS) + 1), EXPECT_ZERO);
     push_window(3, 32'(2 * (word - OVERRUN_WORDS + 1) + 1), EXPECT_DATA);
     wait_windows();
+    edge_round(0);
 
     // writer catches up with slow readers
     source_mode = SOURCE_FULL;
@@ -1722,6 +1801,36 @@ module duisburg_taa_tb;
         fail("no overrun count left for the core reset to clear");
       end
     end
+
+    // past 1023 dropped parts per group, counted exactly; the core reset clears the zero windows still pending
+    write_reg(REG_GROUP_ENABLE, 32'h0000_00FF);
+    source_mode = SOURCE_OFF;
+    wait_cycles(40);
+    word = words_accepted;
+    begin
+      int done [GROUPS];
+      for (int g = 0; g < GROUPS; g++) begin
+        done[g] = windows_done[g];
+        push_part(g, 32'(2 * (word - 3000) + 16 * g), EXPECT_DATA, g == GROUPS - 1);
+      end
+      stall_mid_window(done);
+    end
+    for (int i = 1; i <= CMD_DEPTH; i++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        push_part(g, 32'(2 * (word - 3000) + 512 * i + 16 * g), EXPECT_DATA, g == GROUPS - 1);
+      end
+    end
+    for (int i = 0; i < MANY_DROPS; i++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        push_part(g, 32'(2 * (word - 2000) + 2 * i + g), EXPECT_DROP, g == GROUPS - 1);
+      end
+    end
+    wait_parts();
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g] + MANY_DROPS), "parts dropped past 1023");
+    end
+    write_reg(REG_GROUP_ENABLE, 32'h0000_007E);
+    source_mode = SOURCE_FULL;
     fork
       core_reset(400);
       begin
@@ -1739,6 +1848,7 @@ module duisburg_taa_tb;
       end
     join
     wait_core_ready("after core reset");
+    set_ready_all(READY_ON);
 
     // a core reset alone clears them
     source_mode = SOURCE_OFF;
@@ -2063,6 +2173,46 @@ module duisburg_taa_tb;
     finish_test();
   endtask
 
+  // each link stops taking beats a hundred beats into the window after the given count
+  task automatic stall_mid_window(input int done [GROUPS]);
+    bit stalled [GROUPS];
+    int count;
+    longint limit;
+    count = 0;
+    limit = cycle + 20000;
+    for (int g = 0; g < GROUPS; g++) begin
+      stalled[g] = 1'b0;
+    end
+    while (count < GROUPS) begin
+      @(clk_sample);
+      for (int g = 0; g < GROUPS; g++) begin
+        if (!stalled[g] && windows_done[g] == done[g] && beat_index[g] >= 100) begin
+          set_ready(g, READY_OFF);
+          stalled[g] = 1'b1;
+          count++;
+        end
+      end
+      if (cycle > limit) begin
+        fail($sformatf("only %0d links reached the middle of their window", count));
+        return;
+      end
+    end
+  endtask
+
+  // every part has been taken and has reached its reader
+  task automatic wait_parts();
+    longint limit;
+    limit = cycle + 40000;
+    while (desc_queue.size() > 0) begin
+      @(clk_sample);
+      if (cycle > limit) begin
+        fail($sformatf("%0d descriptor parts never accepted", desc_queue.size()));
+        return;
+      end
+    end
+    wait_cycles(40);
+  endtask
+
   // with the stream stopped, each link has sent every beat whose samples were accepted, and no more
   task automatic check_written_beats(input logic [31:0] starts [GROUPS], input string what);
     int written;
@@ -2084,7 +2234,8 @@ module duisburg_taa_tb;
     longint past;
     longint base;
     longint held_before;
-    int drops;
+    int drops [GROUPS];
+    int done [GROUPS];
     logic [31:0] starts [GROUPS];
     set_ready_all(READY_ON);
 
@@ -2114,27 +2265,50 @@ module duisburg_taa_tb;
     end
     check_counts("after early descriptors");
 
-    // dropped parts come out as zero windows ahead of the next real one
+    // every group drops one to three parts while its FFT stalls in mid-window
     source_mode = SOURCE_OFF;
     wait_cycles(40);
     word = words_accepted;
-    set_ready(6, READY_OFF);
-    drops = windows_done[6];
-    for (int i = 0; i < 8; i++) begin
-      push_window(6, 32'(2 * (word - 4000) + 512 * i), i < 3 ? EXPECT_DATA : EXPECT_ANY);
+    for (int g = 0; g < GROUPS; g++) begin
+      drops[g] = 3 - g % 3;
+      done[g] = windows_done[g];
+      push_part(g, 32'(2 * (word - 4000) + 8 * g + g % 2), EXPECT_DATA, g == GROUPS - 1);
     end
-    wait_cycles(400);
-    set_ready(6, READY_ON);
-    while (windows_done[6] < drops + 2) begin
-      @(clk_sample);
+    stall_mid_window(done);
+    for (int i = 1; i <= CMD_DEPTH; i++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        push_part(g, 32'(2 * (word - 4000) + 512 * i + 8 * g + (g + i) % 2), EXPECT_DATA, g == GROUPS - 1);
+      end
     end
-    push_window(6, 32'(2 * (word - 2600)), EXPECT_DATA);
+    wait_parts();
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g]), $sformatf("%0d parts queued behind a stalled FFT",
+                 CMD_DEPTH));
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (i < drops[g]) begin
+          push_window(g, 32'(2 * (word - 3500) + 256 * i + 3 * g), EXPECT_DROP);
+        end
+      end
+    end
+    wait_parts();
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g] + drops[g]), $sformatf("%0d parts dropped",
+                 drops[g]));
+    end
+
+    // the zero windows follow the queued ones and precede the next accepted part
+    set_ready_all(READY_ON);
+    for (int g = 0; g < GROUPS; g++) begin
+      while (windows_done[g] == done[g]) begin
+        @(clk_sample);
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      push_part(g, 32'(2 * (word - 2600) + 5 * g), EXPECT_DATA, g == GROUPS - 1);
+    end
     wait_windows();
-    drops = windows_cut[6];
-    note($sformatf("%0d of 8 parts for the stalled group were dropped", drops));
-    if (drops < 3) begin
-      fail($sformatf("eight parts to a stalled reader dropped %0d, at least 3 expected", drops));
-    end
     check_counts("after dropped parts");
 
     // every reader catches up with a write pointer that stands still, one lap after the rows were written
