@@ -569,12 +569,15 @@ Clocks and modes
 The periods apply at the slow corner (SS, 0.63 V, 100 C). Setup uncertainty is
 28 ps and hold uncertainty 8 ps for both clocks. ``reg_clk`` is divided from
 ``clk`` by two outside the block and enters on its own port, with its rising
-edges on rising edges of ``clk``. The constraints declare it as a generated
-clock on that port::
+edges on rising edges of ``clk``. The constraints declare it as a clock of its
+own on that port, with its rising edge at time 0 like ``clk``::
 
-    create_generated_clock -name reg_clk -divide_by 2 -source [get_ports clk] [get_ports reg_clk]
+    create_clock -name reg_clk -period 1886 -waveform {0 943} [get_ports reg_clk]
 
-All paths between the two clocks are then timed as synchronous. The rising
+A generated clock of the ``clk`` port was not used, because no path inside the
+block leads from the ``clk`` pin to the ``reg_clk`` pin and the timer then
+reports the generated clock as unconnected. The two clocks are not declared
+asynchronous, so all paths between them are timed as synchronous. The rising
 edges of ``clk`` and ``reg_clk`` may differ by at most 30 ps at the pins, at
 each corner. The constraints add this skew to the uncertainty of the paths
 between the clocks, which gives 28 + 30 = 58 ps for setup and 8 + 30 = 38 ps
@@ -679,18 +682,32 @@ project's own script measures it.
      - 20,000 and 8 macros
      - 22,000
      - 11,000
-   * - **Counted cells (first synthesis)**
-     - **to be filled from the first synthesis**
-     - **to be filled from the first synthesis**
-     - **to be filled from the first synthesis**
+   * - Counted cells, first synthesis (``RETURN_DEPTH`` = 6)
+     - 12,854 and 8 macros
+     - 34,491
+     - 7,724
+   * - Counted cells, ``RETURN_DEPTH`` = 8
+     - 15,621 and 8 macros (22% under)
+     - 35,478 (61% over)
+     - 7,724 (30% under)
    * - Starting utilization
      - 52%
      - 55%
      -
-   * - Outline
+   * - Planned outline
      - 122 x 114 um, placed 4 times
      - 510 x 18 um
      - die 524 x 160 um
+   * - Outline from the counted cells
+     - 121.986 x 113.400 um (52.1%)
+     - 511.920 x 25.380 um (54.9%)
+     - die 524.448 x 166.860 um
+
+The counts are those of ``make synth-LEVEL`` on 2026-12-25, without macros, and the
+outlines those of ``make place`` and ``make place-duisburg_taa`` on the same day, with the
+utilization measured after scan insertion. The tile keeps the planned outline to within
+1 um. The extract needs 25.4 um of height instead of 18 um, because its storage alone is
+about 11,000 flops, and the die grows to 166.9 um in height.
 
 The die is built in three bands along the data flow, from north to south.
 
