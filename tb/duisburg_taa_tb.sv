@@ -18,8 +18,14 @@ module duisburg_taa_tb;
   localparam int INGEST_WORDS = 8;
   localparam int CMD_DEPTH = 4;
   localparam int MANY_DROPS = 1025;
-  localparam int EDGE_WRITES = 200;
-  localparam int EDGE_ISSUED = 50;
+  // words a reader requests with its FFT stalled, its read and landing credits in every tile and the two skid
+  // entries, and one word more for an odd start
+  localparam int EDGE_ISSUED = 4 * (8 + 4) + 2;
+  localparam int EDGE_WRITES = 100;
+  // cycles from offering a word to raising tready, found by sweeping the RTL, so that the reader's first issue
+  // falls in the cycle in which that word reaches the pointer
+  localparam int EDGE_RESUME = 1;
+  localparam int EDGE_BURST = 8;
   localparam int PAUSE_CYCLES = 500;
   localparam int PASS_BITS = 528;
   localparam logic [31:0] SAMPLE_STEP = 32'h9E37_79B1;
@@ -72,12 +78,15 @@ module duisburg_taa_tb;
   typedef struct {
     logic [31:0] start;
     int policy;
+    int floor;
+    longint pointer;
   } window_t;
 
   typedef struct {
     logic [63:0] data;
     logic last;
     int policy;
+    int floor;
   } part_t;
 
   // dut ports
@@ -466,6 +475,8 @@ module duisburg_taa_tb;
     if (enable_model[group]) begin
       window.start = part.data[31:0];
       window.policy = part.policy;
+      window.floor = part.floor;
+      window.pointer = -1;
       expect_q[group].push_back(window);
     end
   endfunction
@@ -557,16 +568,18 @@ module duisburg_taa_tb;
 
   // An overrun zero-fills a window from its first word that was not requested, and that word had to be at the
   // limit of a pointer that cannot be ahead of the words accepted. Beat 0 of an odd start may lack its lower word.
-  function automatic void check_limit(int g, logic [31:0] start, int beat);
-    longint word;
+  function automatic void check_limit(int g, logic [31:0] start, int beat, longint pointer);
+    logic [30:0] word;
+    logic [30:0] distance;
     if (beat == 0) begin
-      word = longint'(start >> 1);
+      word = start[31:1];
     end else begin
-      word = longint'((start + 32'(2 * beat + 1)) >> 1);
+      word = 31'((start + 32'(2 * beat + 1)) >> 1);
     end
-    if (words_accepted - word < OVERRUN_WORDS) begin
+    distance = 31'(pointer) - word;
+    if (distance[30] || distance < 31'(OVERRUN_WORDS)) begin
       fail($sformatf("link %0d window start=%0d zero from beat %0d, whose word %0d is %0d words behind the writer, %0d needed",
-                     g, start, beat, word, words_accepted - word, OVERRUN_WORDS));
+                     g, start, beat, word, $signed(distance), OVERRUN_WORDS));
     end
   endfunction
 
@@ -599,7 +612,11 @@ module duisburg_taa_tb;
       if (!window_zero[g]) begin
         window_first_zero[g] = beat;
         if (window.policy == EXPECT_ZERO || window.policy == EXPECT_CUT || window.policy == EXPECT_LIMIT) begin
-          check_limit(g, window.start, beat);
+          check_limit(g, window.start, beat, window.pointer < 0 ? words_accepted : window.pointer);
+        end
+        if (beat < window.floor) begin
+          fail($sformatf("link %0d window start=%0d zero from beat %0d, the words of %0d beats were requested", g,
+                         window.start, beat, window.floor));
         end
       end
       window_zero[g] = 1'b1;
@@ -1041,6 +1058,7 @@ module duisburg_taa_tb;
     part.data = {29'd0, 3'(group), start};
     part.last = last;
     part.policy = policy;
+    part.floor = 0;
     desc_queue.push_back(part);
   endfunction
 
@@ -1482,52 +1500,53 @@ module duisburg_taa_tb;
     finish_test();
   endtask
 
-  // The readers stall with their credits spent, the writer stops one word short of the limit, and each FFT
-  // resumes a few cycles either side of the last write, so that some reader issues the word before the limit
-  // in the very cycle in which the pointer makes its successor reach it.
+  // Every reader stalls with its credits spent, and the writer then stops short of the limit of all of them.
+  // It moves on one word at a time, and each word brings two readers to the limit. One of them has its FFT
+  // take a few beats so that it issues its last word in the very cycle of that write, which leaves its next
+  // word one word inside the limit. The other resumes only when all words are written and must be cut there.
+  // An overrun count seen before the next write bounds the pointer that the reader used.
   task automatic edge_round(int round);
     longint limit;
-    int shift [GROUPS];
-    int resume [GROUPS];
-    int base_shift;
-    int base_resume;
-    int write_step;
-    int edge_odd = 0;
-    base_shift = 0;
-    base_resume = 0;
-    write_step = 8;
-    void'($value$plusargs("edge_shift=%d", base_shift));
-    void'($value$plusargs("edge_resume=%d", base_resume));
-    void'($value$plusargs("edge_odd=%d", edge_odd));
+    longint first;
+    logic [31:0] count [GROUPS];
+    logic [31:0] data;
+    int odd;
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(REG_OVERRUN_COUNT + 12'(4 * g), count[g]);
+    end
     set_ready_all(READY_OFF);
     source_mode = SOURCE_OFF;
     wait_cycles(40);
     limit = words_accepted + EDGE_WRITES;
     for (int g = 0; g < GROUPS; g++) begin
-      shift[g] = base_shift;
-      resume[g] = base_resume + g;
-      push_part(g, 32'(2 * (limit - OVERRUN_WORDS - EDGE_ISSUED - shift[g]) + edge_odd), EXPECT_LIMIT, g == GROUPS - 1);
+      odd = (g / 2 + round) % 2;
+      first = limit + g / 2 - OVERRUN_WORDS - EDGE_ISSUED - odd;
+      push_part(g, 32'(2 * first + odd), (g + round) % 2 == 0 ? EXPECT_LIMIT : EXPECT_CUT, g == GROUPS - 1);
+      desc_queue[$].floor = EDGE_ISSUED;
     end
-    wait_cycles(300);
+    wait_cycles(200);
     fill_words(limit - 1);
     wait_cycles(40);
-    for (int step = 0; step < 40; step++) begin
-      if (step == write_step) begin
-        source_mode = SOURCE_FULL;
-        source_limit = limit;
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        if (step == resume[g]) begin
-          set_ready(g, READY_ON);
+
+    for (int step = 0; step < GROUPS / 2; step++) begin
+      int g;
+      g = 2 * step + round % 2;
+      source_mode = SOURCE_FULL;
+      source_limit = limit + step;
+      wait_cycles(EDGE_RESUME);
+      set_ready(g, READY_ON);
+      wait_cycles(EDGE_BURST);
+      set_ready(g, READY_OFF);
+      wait_cycles(40);
+      for (int pair = 2 * step; pair < 2 * step + 2; pair++) begin
+        read_reg(REG_OVERRUN_COUNT + 12'(4 * pair), data);
+        if (data != count[pair] && expect_q[pair].size() > 0) begin
+          expect_q[pair][0].pointer = words_accepted;
         end
       end
-      @(clk_sample);
     end
+    set_ready_all(READY_ON);
     wait_windows();
-    for (int g = 0; g < GROUPS; g++) begin
-      note($sformatf("edge group %0d shift %0d resume %0d: first zero beat %0d", g, shift[g], resume[g],
-                     window_zero[g] ? window_first_zero[g] : -1));
-    end
     source_mode = SOURCE_OFF;
     source_limit = 64'h7FFF_FFFF_FFFF;
   endtask
@@ -1548,7 +1567,10 @@ module duisburg_taa_tb;
     push_window(2, 32'(2 * (word - OVERRUN_WORDS) + 1), EXPECT_ZERO);
     push_window(3, 32'(2 * (word - OVERRUN_WORDS + 1) + 1), EXPECT_DATA);
     wait_windows();
+
+    // the word after the one issued reaches the limit, or stops one word inside it
     edge_round(0);
+    edge_round(1);
 
     // writer catches up with slow readers
     source_mode = SOURCE_FULL;
@@ -2236,6 +2258,7 @@ module duisburg_taa_tb;
     longint held_before;
     int drops [GROUPS];
     int done [GROUPS];
+    longint stop;
     logic [31:0] starts [GROUPS];
     set_ready_all(READY_ON);
 
@@ -2266,23 +2289,33 @@ module duisburg_taa_tb;
     check_counts("after early descriptors");
 
     // every group drops one to three parts while its FFT stalls in mid-window
+    // Most windows here are overrun ones, which need no bank reads and so keep the run short.
     source_mode = SOURCE_OFF;
     wait_cycles(40);
     word = words_accepted;
+    past = word - OVERRUN_WORDS - 2000;
     for (int g = 0; g < GROUPS; g++) begin
       drops[g] = 3 - g % 3;
       done[g] = windows_done[g];
-      push_part(g, 32'(2 * (word - 4000) + 8 * g + g % 2), EXPECT_DATA, g == GROUPS - 1);
+      if (g % 2 == 0) begin
+        push_part(g, 32'(2 * (word - 4000) + 8 * g), EXPECT_DATA, g == GROUPS - 1);
+      end else begin
+        push_part(g, 32'(2 * past + 8 * g + 1), EXPECT_ZERO, g == GROUPS - 1);
+      end
     end
     stall_mid_window(done);
     for (int i = 1; i <= CMD_DEPTH; i++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        push_part(g, 32'(2 * (word - 4000) + 512 * i + 8 * g + (g + i) % 2), EXPECT_DATA, g == GROUPS - 1);
+        if ((g + i) % 4 == 0) begin
+          push_part(g, 32'(2 * (word - 4000) + 512 * i + 8 * g + (g + i) % 2), EXPECT_DATA, g == GROUPS - 1);
+        end else begin
+          push_part(g, 32'(2 * past + 512 * i + 8 * g), EXPECT_ZERO, g == GROUPS - 1);
+        end
       end
     end
     wait_parts();
     for (int g = 0; g < GROUPS; g++) begin
-      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g]), $sformatf("%0d parts queued behind a stalled FFT",
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g] + g % 2), $sformatf("%0d parts queued behind a stalled FFT",
                  CMD_DEPTH));
     end
     for (int i = 0; i < 3; i++) begin
@@ -2294,21 +2327,22 @@ module duisburg_taa_tb;
     end
     wait_parts();
     for (int g = 0; g < GROUPS; g++) begin
-      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g] + drops[g]), $sformatf("%0d parts dropped",
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'(windows_cut[g] + g % 2 + drops[g]), $sformatf("%0d parts dropped",
                  drops[g]));
     end
 
     // the zero windows follow the queued ones and precede the next accepted part
+    stop = cycle + 10000;
     set_ready_all(READY_ON);
     for (int g = 0; g < GROUPS; g++) begin
-      while (windows_done[g] == done[g]) begin
+      while (windows_done[g] == done[g] && cycle < stop) begin
         @(clk_sample);
       end
     end
     for (int g = 0; g < GROUPS; g++) begin
       push_part(g, 32'(2 * (word - 2600) + 5 * g), EXPECT_DATA, g == GROUPS - 1);
     end
-    wait_windows();
+    wait_windows(30000);
     check_counts("after dropped parts");
 
     // every reader catches up with a write pointer that stands still, one lap after the rows were written
