@@ -37,7 +37,7 @@ on the SRAM, whose view is typical only, so every placement figure is an estimat
 | Cells, top's own | about 11,000 | 7,724 (30% under) | `make synth-duisburg_taa` |
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone |
-| Scan shift through every chain | every chain | 30 chains, all pass | `make check-scan` |
+| Scan shift through every chain | every chain | 30 chains (4 per partition, 22 through the top), all pass on the placed databases | `make check-scan`, 21:19 |
 | Static IR drop | 3% (0.5% per partition, 2.5% top) | not measured | open |
 | Routing layers | M2 to M6 partitions, M2 to M7 top | flow settings only, not routed | open |
 | Sign-off | SIGNOFF PASS at every level | not run | open |
@@ -47,7 +47,7 @@ end of its range, because the tile synthesized to 12,854 cells at 6. The extract
 estimate because of its storage (landing FIFOs alone are 8,192 flops). Neither level was
 padded or cut. Run records are in `runs/`. The placement figures come from the tree at
 commit 025ff36, and RTL, constraints and flow have not changed since. The coverage and
-mutant figures come from `.ci/run` on a clean clone of the commit that added them (15 min
+mutant figures come from `.ci/run` on a clean clone of commit 74eb77d (15 min
 48 s on this machine). The one surviving mutant of the top (the reset value of the station's
 wait clear) is masked by the tile's own delayed reset and cannot be seen at the ports.
 
