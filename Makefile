@@ -11,6 +11,9 @@ include tests/checks.mk
 LEVELS := taa_bank_tile taa_extract duisburg_taa
 SIGNOFF_JOBS ?= 4
 
+include flow/handoff.mk
+include flow/flat.mk
+
 .PHONY: model test check-latency check-placed-bad $(LEVELS:%=check-placed-%) $(LEVELS:%=check-floorplan-%) $(LEVELS:%=bench-%) \
 	$(LEVELS:%=early-%) bench early ci
 
@@ -54,5 +57,27 @@ $(LEVELS:%=early-%): early-%:
 early: $(LEVELS:%=early-%)
 
 # the test command of the README
-ci: test check-latency check-fourstate check-fourstate-bad check-placed-taa_bank_tile check-placed-bad \
+ci: test check-latency check-fourstate check-fourstate-bad check-vt-share-bad check-placed-taa_bank_tile check-placed-bad \
 	check-floorplan-taa_bank_tile bench early
+
+# whole sign-off of every level, the partitions first, then the project's own checks
+.PHONY: signoff $(LEVELS:%=signoff-%) check-vt-share check-vt-share-bad check-scan-final own-checks
+$(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+
+signoff-duisburg_taa: build/taa_bank_tile/views/taa_bank_tile.lef build/taa_extract/views/taa_extract.lef \
+	$(PARTITION_LIBS) signoff-taa_bank_tile signoff-taa_extract
+
+check-vt-share: $(LEVELS:%=build/%/final.odb)
+	python3 scripts/check_vt_share.py --stage final
+
+check-vt-share-bad:
+	tests/vtshare/run_bad_case.sh
+
+check-scan-final: $(LEVELS:%=build/%/final.odb)
+	status=0; for level in $(LEVELS); do python3 tests/scan/check_scan.py $$level --stage final || status=1; done; exit $$status
+
+own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share \
+	$(PARTITIONS:%=check-floorplan-%)
+
+signoff: $(LEVELS:%=signoff-%) own-checks handoff

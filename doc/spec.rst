@@ -709,6 +709,17 @@ utilization measured after scan insertion. The tile keeps the planned outline to
 1 um. The extract needs 25.4 um of height instead of 18 um, because its storage alone is
 about 11,000 flops, and the die grows to 166.9 um in height.
 
+RTL freeze
+----------
+
+The RTL is frozen at the state of 2026-12-26. The first full pass through clock
+tree, routing and sign-off called for no change to it, since every miss it
+showed lies in the clock tree, the routing or the floorplan. The outline that the
+specification's utilization gives from the counted cells is the one above:
+tiles of 121.986 x 113.400 um (52.1%), an extract of 511.920 x 25.380 um (54.9%),
+and a die of 524.448 x 166.860 um, 87,509 um2. Later changes to the design are
+made as ECOs on the frozen database.
+
 The die is built in three bands along the data flow, from north to south.
 
 .. list-table::
@@ -934,6 +945,25 @@ at each corner. The top port budgets that end at a partition register
 The ``reg_clk`` tree serves the register block and is built to the same
 arrival, which leaves the paths between the clocks with the pin skew and
 little more.
+
+In each partition the tree is built by OpenROAD's tree builder from SLVT
+``BUFx12f`` and ``BUFx8`` buffers, with the clock wire estimated on M5. The
+builder puts the clock gates on a tree of their own, ahead of the registers,
+and clusters them in groups of at most eight within 30 um. The SRAM clock pins
+are taken off the clock net before the tree is built, because the builder would
+give the macros a separate tree clocked well ahead of the registers. Each SRAM
+then gets a driver of its own, fed from the net above the nearest leaf buffer
+of the register tree. The SRAM is so clocked one buffer ahead of the registers
+around it, which pays part of its hold requirement on every input out of the
+setup slack of the address path.
+
+Each partition's mean register arrival at every corner is written beside its
+timing views. At the top the partitions' clock pins are taken off the net
+before the tree is built, and a trunk of its own feeds them from the ``clk``
+pin. A chain of buffers ahead of the top's ``clk`` tree then moves the mean
+arrival at the top's registers onto the partitions' mean register arrival at
+the slow corner, and a second chain moves the ``reg_clk`` registers onto the
+same arrival. The chains scale with the corner as the partitions' trees do.
 
 
 Partition port budgets

@@ -82,3 +82,80 @@ $(PARTITIONS:%=build/%/place.odb): build/%/place.odb: build/%/place.stamp
 	magick build/$*/place.png PNG8:runs/place_$*.png
 
 FORCE:
+
+# clock tree and the backend stages
+# The tree is built from SLVT BUFx12f and BUFx8 on M5 wires, which holds a partition's
+# insertion delay near 250 ps at the slow corner. The clock gates form a tree of their own,
+# clustered in eights within 30 um, to keep the gated branches close to the free ones.
+CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+# Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
+HOLD_MARGIN := 6
+# The extract's strip is 25 um tall, so every bus along it shares a few hundred
+# horizontal tracks. Its global route gives M2 more tracks and stops after 8 rounds
+# with what overflow is left, and no repair follows, since each incremental round
+# with that overflow loses the routes (EST-0005).
+GRT_SETTINGS_taa_bank_tile := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=100 GRT_ARGS= GRT_REPAIR=1
+GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=8 GRT_ARGS=-allow_congestion GRT_REPAIR=0
+
+# The extract's global route leaves some 57,000 edges over their capacity on M2, M4 and
+# M6, which the detailed router can't settle, so it stops after three rounds. The tile
+# was down to 4 markers after six rounds and stayed there.
+DRT_END_ITERATION_taa_bank_tile := 8
+DRT_END_ITERATION_taa_extract := 3
+BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) $(GRT_SETTINGS_$*)
+CTS_TCL := $(addprefix flow/common/,cts.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+ROUTE_TCL := $(addprefix flow/common/,route.tcl libraries.tcl timing.tcl)
+FINAL_TCL := $(addprefix flow/common/,final.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+
+.PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=final-%) \
+	$(PARTITIONS:%=gds-%)
+$(PARTITIONS:%=cts-%): cts-%: build/%/cts.odb
+$(PARTITIONS:%=grt-%): grt-%: build/%/grt.odb
+$(PARTITIONS:%=route-%): route-%: build/%/route.odb
+$(PARTITIONS:%=final-%): final-%: build/%/final.odb
+$(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
+
+$(PARTITIONS:%=build/%/cts.stamp): build/%/cts.stamp: build/%/place.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(CTS_TCL) -- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS)
+
+$(PARTITIONS:%=build/%/cts.odb): build/%/cts.odb: build/%/cts.stamp
+	$(BACKEND_ENV) $(OPENROAD) -log build/$*/cts.log flow/common/cts.tcl
+
+$(PARTITIONS:%=build/%/grt.stamp): build/%/grt.stamp: build/%/cts.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(GRT_TCL) -- $(HOLD_MARGIN) $(DONT_USE_CELLS) $(GRT_SETTINGS_$*)
+
+$(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
+	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
+
+$(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*)
+
+$(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
+	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
+
+$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/route.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
+
+$(PARTITIONS:%=build/%/final.odb): build/%/final.odb: build/%/final.stamp
+	$(BACKEND_ENV) $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
+	mkdir -p runs
+	magick build/$*/final.png -resize 1000x1000 PNG8:runs/final_$*.png
+
+# GDS, the cells' layouts merged under the routed DEF
+# The technology file is written with absolute LEF paths, since KLayout resolves relative
+# ones from the DEF's folder and would drop the vias of a DEF read from elsewhere.
+GDS_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(PARTITIONS:%=build/%/final.gds): build/%/final.gds: build/%/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output build/$*/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir build/$*
+	GDS_ALLOW_EMPTY='fakeram_256x64' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* \
+		-rd in_def=build/$*/final.def -rd in_files='$(GDS_CELLS)' -rd seal_file= \
+		-rd out_file=$@.partial -rd tech_file=build/$*/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > build/$*/gds.log 2>&1
+	mv $@.partial $@

@@ -2,7 +2,7 @@ TOP := duisburg_taa
 TOP_DIR := build/$(TOP)
 
 # partition database that the views are taken from
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 VIEW_CORNERS := slow typical fast
 
 TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) FUNC_SDC=$(SDC_DIR)/$(TOP).func.sdc \
@@ -14,7 +14,7 @@ TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) FUNC_SDC=$(SDC_DIR)/$(TOP).func.sdc 
 .PHONY: $(PARTITIONS:%=views-%) synth-$(TOP) floorplan-$(TOP) scan-$(TOP) place-$(TOP) pass-pin-order
 
 # partition views
-VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' TIMING_VIEW=1 \
+VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' TIMING_VIEW=1 QT_QPA_PLATFORM=offscreen \
 	CLOCK_TREE_BUILT=$(if $(filter floorplan scan place,$(ABSTRACT_STAGE)),0,1)
 
 define partition_views
@@ -26,13 +26,13 @@ build/$(1)/views.stamp: build/$(1)/$$(ABSTRACT_STAGE).odb FORCE
 build/$(1)/views/$(1).lef: build/$(1)/views.stamp
 	mkdir -p $$(@D)
 	$$(VIEW_ENV) LEVEL=$(1) VIEW_DB=build/$(1)/$$(ABSTRACT_STAGE).odb FUNC_SDC=$$(SDC_DIR)/$(1).func.sdc \
-		VIEW_DIR=$$(@D) VIEW_KIND=lef $$(OPENROAD) -log $$(@D)/lef.log flow/common/abstract.tcl
+		VIEW_SPEF=build/$(1)/$$(ABSTRACT_STAGE).spef VIEW_DIR=$$(@D) VIEW_KIND=lef $$(OPENROAD) -log $$(@D)/lef.log flow/common/abstract.tcl
 
 $(foreach corner,$(VIEW_CORNERS),
 build/$(1)/views/$(1)_$(corner).lib: build/$(1)/views.stamp
 	mkdir -p $$(@D)
 	$$(VIEW_ENV) LEVEL=$(1) VIEW_DB=build/$(1)/$$(ABSTRACT_STAGE).odb FUNC_SDC=$$(SDC_DIR)/$(1).func.sdc \
-		VIEW_DIR=$$(@D) VIEW_KIND=$(corner) $$(OPENROAD) -log $$(@D)/$(corner).log flow/common/abstract.tcl
+		VIEW_SPEF=build/$(1)/$$(ABSTRACT_STAGE).spef VIEW_DIR=$$(@D) VIEW_KIND=$(corner) $$(OPENROAD) -log $$(@D)/$(corner).log flow/common/abstract.tcl
 )
 endef
 $(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
@@ -107,3 +107,58 @@ runs/place_$(TOP).png: $(TOP_DIR)/place.odb flow/$(TOP)/picture.tcl
 	PICTURE_DB=$< PICTURE_FILE=$(TOP_DIR)/place_full.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -log $(TOP_DIR)/picture.log flow/$(TOP)/picture.tcl
 	convert $(TOP_DIR)/place_full.png -resize 1400x $@
+
+# clock trunk and tree, routing, fill and GDS
+# The top's global route stops after 10 rounds with what overflow is left, and its
+# detailed route after 10.
+GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=10 GRT_ARGS=-allow_congestion GRT_REPAIR=1
+TOP_BACKEND_ENV = $(TOP_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) \
+	TRUNK_DELAY_CELL=BUFx2_ASAP7_75t_L $(GRT_SETTINGS_$(TOP)) DRT_END_ITERATION=10
+PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/views/$(partition)_$(corner).latency))
+
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP)
+cts-$(TOP): $(TOP_DIR)/cts.odb
+grt-$(TOP): $(TOP_DIR)/grt.odb
+route-$(TOP): $(TOP_DIR)/route.odb
+final-$(TOP): $(TOP_DIR)/final.odb
+gds-$(TOP): $(TOP_DIR)/final.gds
+
+$(PARTITION_LATENCIES): %.latency: %.lib
+
+$(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(PARTITION_LIBS) $(PARTITION_LATENCIES) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc flow/$(TOP)/cts.tcl flow/$(TOP)/views.tcl \
+		flow/common/libraries.tcl flow/common/timing.tcl flow/common/cell_counts.tcl flow/common/reports.tcl \
+		-- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS)
+
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
+	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log flow/$(TOP)/cts.tcl
+
+$(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(GRT_TCL) flow/$(TOP)/views.tcl -- $(HOLD_MARGIN) $(DONT_USE_CELLS) \
+		$(GRT_SETTINGS_$(TOP))
+
+$(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
+	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/grt.log flow/common/grt.tcl
+
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl -- 10
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
+	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(FINAL_TCL) flow/$(TOP)/views.tcl
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
+	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
+	magick $(TOP_DIR)/final.png -resize 1400x PNG8:runs/final_$(TOP).png
+
+# the partitions' layouts go in under their abstracts
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PARTITIONS:%=build/%/final.gds)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(TOP_DIR)/klayout.lyt --lef-files $(GDS_LEFS) $(PARTITION_LEFS) --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='fakeram_256x64' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
+		-rd in_def=$(TOP_DIR)/final.def -rd in_files='$(GDS_CELLS) $(PARTITIONS:%=build/%/final.gds)' \
+		-rd seal_file= -rd out_file=$@.partial -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1
+	mv $@.partial $@

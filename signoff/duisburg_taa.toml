@@ -1,4 +1,4 @@
-include = "signoff/duisburg_taa.limits.toml"
+include = ["signoff/duisburg_taa.limits.toml", "signoff/duisburg_taa.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "reg_clk"]]
 
@@ -75,7 +75,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
-# The supplies are fed at the M9 bumps, at most 50 um apart on each rail. Their points
-# lie on the top's M9 straps and go here as sources.VDD and sources.VSS, each a list of
-# ["M9", x, y] in um, once the top floorplan has placed the straps.
-[power]
+# The supplies are fed at the M9 bumps, at most 50 um apart on each rail. The floorplan
+# writes their points on the M9 straps, and the committed copy must equal that file.
+[[rebuilt]]
+committed = "signoff/duisburg_taa.power.toml"
+built = "build/duisburg_taa/power_sources.toml"

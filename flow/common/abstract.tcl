@@ -26,6 +26,10 @@ foreach vt $::env(ASAP7_USE_VT) {
 }
 # the SRAM has a typical view only
 read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+if {[info exists ::env(TILE_VIEWS)]} {
+  read_liberty $::env(TILE_VIEWS)/taa_bank_tile_$kind.lib
+  read_liberty $::env(EXTRACT_VIEWS)/taa_extract_$kind.lib
+}
 
 # The partition's own SDC, read with TIMING_VIEW set so that the clock pin has no driving
 # cell, whose delay write_timing_model would add to every arc.
@@ -41,11 +45,21 @@ foreach net [[ord::get_db_block] getNets] {
     break
   }
 }
-if {$routed} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+if {$routed && [file exists $::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} elseif {$routed} {
+  error "routed database without its parasitics $::env(VIEW_SPEF)"
 } else {
   estimate_parasitics -placement
 }
+
+# register arrival behind the clock pin, for the top's clock trunk
+source /opt/signoff/sdc.tcl
+set latency [open $view_dir/${level}_$kind.latency w]
+foreach clock [get_clocks *] {
+  puts $latency [format "%s %.1f" [get_name $clock] [mean_clock_arrival [get_name $clock]]]
+}
+close $latency
 
 # The model must not hold the source latency of the partition's clock pin.
 set_clock_latency -source 0 [all_clocks]

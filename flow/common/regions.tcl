@@ -72,9 +72,10 @@ proc create_fence {name box insts} {
   puts "region $name: [llength $insts] instances in {$box}"
 }
 
-# Repair cells join no group, so legalization would push every one that landed in a fence
-# out of it, where a fenced partition has no room. Each joins the fence it was placed in.
-proc adopt_repair_cells {} {
+# Repair and clock-tree cells join no group, so legalization would push every one that
+# landed in a fence out of it, where a fenced partition has no room. Each joins the fence
+# it was placed in.
+proc adopt_repair_cells {{source_types TIMING}} {
   set block [ord::get_db_block]
   set fences {}
   foreach region [$block getRegions] {
@@ -85,7 +86,7 @@ proc adopt_repair_cells {} {
   }
   set adopted 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [$inst getSourceType] ne "TIMING"} {
+    if {[$inst getGroup] ne "NULL" || [$inst getSourceType] ni $source_types || [$inst isFixed]} {
       continue
     }
     set box [$inst getBBox]

@@ -91,6 +91,7 @@ for {set row 0} {$row < $rows} {incr row} {
 close $bumps
 
 set fragment [open $::env(BUILD_DIR)/power_sources.toml w]
+puts $fragment "# written by flow/duisburg_taa/pdn.tcl from the M9 straps under the bumps"
 puts $fragment "\[power\]"
 foreach net {VDD VSS} {
   puts $fragment "sources.$net = \[\n  [join [dict get $sources $net] ",\n  "],\n\]"

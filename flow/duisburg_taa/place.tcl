@@ -1,8 +1,5 @@
 source flow/common/libraries.tcl
-foreach corner {slow fast} {
-  read_liberty -corner $corner $::env(TILE_VIEWS)/taa_bank_tile_$corner.lib
-  read_liberty -corner $corner $::env(EXTRACT_VIEWS)/taa_extract_$corner.lib
-}
+source flow/duisburg_taa/views.tcl
 source flow/common/cell_counts.tcl
 source flow/common/utilization.tcl
 source flow/common/scan_stitch.tcl

@@ -262,12 +262,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=[*PARTITIONS, TOP])
     parser.add_argument("--build-dir", help="default build/checks/scan/LEVEL")
-    parser.add_argument("--netlist", help="simulate this netlist of the level instead of writing one from place.odb")
+    parser.add_argument("--netlist", help="simulate this netlist of the level instead of writing one from its database")
+    parser.add_argument("--stage", default="place", help="database of each level, build/LEVEL/STAGE.odb (default place)")
     parser.add_argument("--chains", help="chain file of the level, default build/LEVEL/scan_chains.txt")
     parser.add_argument("--seconds", type=int, default=1800, help="limit for each tool run")
     arguments = parser.parse_args()
     level = arguments.level
-    build_dir = pathlib.Path(arguments.build_dir or ROOT / "build" / "checks" / "scan" / level).resolve()
+    build_dir = pathlib.Path(arguments.build_dir or ROOT / "build" / "checks" / "scan" / arguments.stage / level).resolve()
     build_dir.mkdir(parents=True, exist_ok=True)
 
     for tool in ("openroad", "yosys", "verilator"):
@@ -298,7 +299,7 @@ def main():
                 if name == partition:
                     expected[bit] = chains[chain][:2] + (f"{instance} chain {chain}",)
             netlist = build_dir / f"{partition}.v"
-            write_netlist(ROOT / "build" / partition / "place.odb", partition_file, netlist, arguments.seconds)
+            write_netlist(ROOT / "build" / partition / f"{arguments.stage}.odb", partition_file, netlist, arguments.seconds)
             check_members(netlist, chains, partition_file)
             partition_netlists.append(simulation_copy(netlist, build_dir))
         count = TOP_CHAINS
@@ -315,7 +316,7 @@ def main():
             stop(f"missing netlist {netlist}")
     else:
         netlist = build_dir / f"{level}.v"
-        write_netlist(ROOT / "build" / level / "place.odb", chain_file, netlist, arguments.seconds)
+        write_netlist(ROOT / "build" / level / f"{arguments.stage}.odb", chain_file, netlist, arguments.seconds)
     check_members(netlist, own, chain_file)
     cells = build_dir / "cells.v"
     write_cell_models(cells, arguments.seconds)

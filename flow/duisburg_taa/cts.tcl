@@ -1,0 +1,160 @@
+source flow/common/libraries.tcl
+source flow/duisburg_taa/views.tcl
+source flow/common/cell_counts.tcl
+source flow/common/reports.tcl
+source /opt/signoff/sdc.tcl
+
+read_db $::env(BUILD_DIR)/place.odb
+source flow/common/timing.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# partition clock pins off the tree
+# The partitions are fed by a trunk of their own below, so that the tree builder balances
+# only the top's registers and clock gates.
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend partition_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# tree of the top's own registers
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf [lindex $::env(CTS_BUFFERS) end] \
+  -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 30 \
+  -repair_clock_nets
+
+# partition trunk
+# A driver beside each partition's clock pin, all fed from one buffer at the clk port. The
+# long wires between them are then buffered by repair_clock_nets.
+set trunk_cell [$db findMaster [lindex $::env(CTS_BUFFERS) end]]
+set clock_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set trunk_net [odb::dbNet_create $block partition_clk]
+$trunk_net setSigType CLOCK
+set root [odb::dbInst_create $block $trunk_cell partition_clock_root]
+$root setLocation $port_x [expr {$port_y - 4 * $dbu}]
+$root setPlacementStatus PLACED
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $trunk_net
+foreach iterm $partition_pins {
+  set partition [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set driver [odb::dbInst_create $block $trunk_cell partition_clock_$partition]
+  set net [odb::dbNet_create $block partition_clk_$partition]
+  $net setSigType CLOCK
+  $driver setLocation $pin_x [expr {$pin_y + 2 * $dbu}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $trunk_net
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+}
+repair_clock_nets -max_wire_length 80
+global_connect
+
+# latencies with the tree
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+estimate_parasitics -placement
+
+proc partition_register_arrival {corner} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set views [dict get {taa_bank_tile TILE_VIEWS taa_extract EXTRACT_VIEWS} $master]
+    set file [open $::env($views)/${master}_$corner.latency]
+    set inside [dict get [read $file] clk]
+    close $file
+    sta::worst_slack_cmd max
+    set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals clk $corner]} {
+      error "no $corner clock arrival at [$inst getName]/clk: $arrivals"
+    }
+    set outside [sta::time_sta_ui [dict get $arrivals clk $corner]]
+    puts [format "%-10s %-5s clock pin %6.1f ps, registers %6.1f ps" [$inst getName] $corner $outside [expr {$outside + $inside}]]
+    set total [expr {$total + $outside + $inside}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+# top registers delayed to the partitions' registers
+# A chain of buffers ahead of each of the top's trees (clk and reg_clk) moves the top's mean
+# register arrival onto the partitions' at the slow corner. Buffers scale with the corner
+# like the partitions' own trees, so the fast corner follows.
+proc delay_tree {clock_name target cell_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock_name]
+  set port_net [$port getNet]
+  set loads {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match partition_clock_* [[$iterm getInst] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  lassign [$port getFirstPinLocation] found x y
+  set cell [[ord::get_db] findMaster $cell_name]
+  set previous $port_net
+  set stages 0
+  while {[mean_clock_arrival $clock_name slow] < $target - 8.0 && $stages < 40} {
+    incr stages
+    set buffer [odb::dbInst_create $block $cell ${clock_name}_delay_$stages]
+    set net [odb::dbNet_create $block ${clock_name}_delayed_$stages]
+    $net setSigType CLOCK
+    $buffer setLocation $x [expr {$y - 6000}]
+    $buffer setPlacementStatus PLACED
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    set previous $net
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d delay stages, mean register arrival %.1f ps against %.1f ps at the slow corner" \
+    $clock_name $stages [mean_clock_arrival $clock_name slow] $target]
+}
+
+set target [partition_register_arrival slow]
+delay_tree clk $target $::env(TRUNK_DELAY_CELL)
+delay_tree reg_clk [mean_clock_arrival clk slow] $::env(TRUNK_DELAY_CELL)
+global_connect
+
+# the SDC again, its port budgets from the delayed registers
+source flow/common/timing.tcl
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "%s: partition registers %.1f ps, top clk registers %.1f ps, reg_clk registers %.1f ps" $corner \
+    [partition_register_arrival $corner] [mean_clock_arrival clk $corner] [mean_clock_arrival reg_clk $corner]]
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair at both corners
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_cell_mix
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_limiting_paths 10
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded -digits 1
+write_db $::env(BUILD_DIR)/cts.odb

@@ -1,0 +1,56 @@
+Global and detailed routing
+===========================
+
+Global routing runs in ``flow/common/grt.tcl`` on the database after the tree,
+with repair on global-route parasitics, and detailed routing in
+``flow/common/route.tcl``. The runs below were made on 2026-12-26 (UTC).
+
+Tile: an edge used forty times over
+-----------------------------------
+
+The first two global routes of the tile stopped at once, with the same line both
+times, although the hold buffers had changed from 6,616 to 3,173 and the
+adjustments of M5 and M6 from 0.25 to 0.1 and 0.05 in between::
+
+  [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (58, 125) usage=2623 limit=2600
+
+Two scratch routes then read the placed database and the database after the
+tree, the second with the tree's double-spacing rule taken off the clock nets,
+both without ``pin_access`` ahead of the router. Both routed with no overflow.
+The flow now takes the rule off the clock nets and leaves ``pin_access`` to the
+router. Which of the two caused the stop was not isolated.
+
+Tile: detours after global routing
+----------------------------------
+
+The route had no overflow, but its parasitics moved the worst setup slack from
++11.2 ps to -566.9 ps and the worst hold slack from +1.0 ps to -250.3 ps. The
+worst setup path is a ``pass_out`` flop whose output net carries 28.7 fF (slew
+378 ps), and the worst hold path has a clock net of 90.9 fF behind a clock gate
+of the write queue, about four times the length between its pins. Over the
+macros only M5 and M6 are free, M6 carries the 1,056 nets of the passing bus,
+and nets between the channels go round the macro columns. After repair at
+global route the tile stood at -542.2 ps setup and -217.0 ps hold, with the
+worst paths through three HB4 hold buffers of about 150 ps each at the slow
+corner and a 70 fF net to an SRAM's write data.
+
+Extract: horizontal overflow
+----------------------------
+
+The extract is a strip 25.38 um tall and 512 um long. After the tree and hold
+repair it holds 44,444 cells. Its global route stopped after 8 rounds with this
+overflow, all of it on the horizontal layers::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  M2              260900        210619           80.73%            10 /  1 / 25239
+  M3              435466        254225           58.38%             2 /  2 / 269
+  M4              345355        280160           81.12%            11 /  0 / 23408
+  M5              362193         90493           24.98%             1 /  3 / 223
+  M6              271791        201576           74.17%             8 /  0 / 8044
+  Total          1675705       1037073           61.89%            32 /  6 / 57183
+
+An incremental round after repair with this overflow lost the routes
+(``EST-0005``), so the extract's global route now runs without repair, and its
+detailed route stops after three rounds. The strip needs more horizontal tracks
+than its height gives, and the 9,000 cells that the tree and hold repair added
+to it made that worse. The extract is not fixed in this pass.
