@@ -1,11 +1,13 @@
 Runs
 ====
 
-Every run below was made on 2026-12-25 at the slow corner (SS, 0.63 V, 100 C) with 943 ps,
-28 ps setup uncertainty and 5% derates (10% on the SRAM). Placement timing uses ideal
-clocks and the platform's wire parasitics. Hold, global-route overflow and DRC are not
-measured before routing, so those columns are empty. Area is the standard-cell area without
-macros.
+Every run below was made on 2026-12-25 or 2026-12-26 (UTC) at 943 ps with 28 ps setup
+uncertainty and 5% derates (10% on the SRAM). Setup is read at the slow corner (SS, 0.63 V,
+100 C) and hold at the fast corner (FF). Placement timing uses ideal clocks and the
+platform's wire parasitics. After the clock tree the clocks are propagated, with placement
+or global-route parasitics. Hold is not measured before the tree, overflow not before
+global routing and DRC not before detailed routing, so those columns are empty there. Area
+is the standard-cell area without macros, taps or fill.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +72,113 @@ macros.
      - 
      - 1,971
      - ``place_top.rst``
+   * - ``make cts-taa_bank_tile``, SRAMs on one clock-gate leaf, 22:09
+     - tile
+     - clock tree
+     -
+     -
+     - -296.4
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``make cts-taa_bank_tile``, hold margin 12 ps, 22:38
+     - tile
+     - clock tree (stopped, RSZ-0060)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``make cts-taa_bank_tile``, own SRAM drivers, 22:58
+     - tile
+     - clock tree and repair
+     - +9.5
+     - 0
+     - +3.1
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``make cts-taa_extract``, BUFx2 hold cells, 23:07
+     - extract
+     - clock tree and repair
+     - +7.6
+     -
+     - -3.1
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``make cts-taa_bank_tile``, SRAM one buffer early, HB cells, 23:22
+     - tile
+     - clock tree and repair
+     - +11.2
+     - 0
+     - +1.0
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``make cts-taa_extract``, HB cells, 23:55
+     - extract
+     - clock tree and repair
+     - -96.3
+     - -2,795.8
+     - -5.3
+     -
+     -
+     -
+     - ``clock_tree.rst``
+   * - ``make grt-taa_bank_tile``, 23:35 and 00:04
+     - tile
+     - global route (stopped, GRT-0229)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``route.rst``
+   * - ``make grt-taa_bank_tile``, 00:47
+     - tile
+     - global route and repair
+     - -542.2
+     -
+     - -217.0
+     - 0
+     -
+     -
+     - ``route.rst``
+   * - ``make cts-duisburg_taa``, views after the partitions' trees, 01:13
+     - top
+     - clock tree and repair
+     - -64.1
+     - -1,056.3
+     - -72.4
+     -
+     -
+     -
+     - ``top_clock.rst``
+   * - ``make grt-taa_extract``, 8 rounds, no repair, 01:32
+     - extract
+     - global route
+     - -210.7
+     -
+     - -84.4
+     - 57,183
+     -
+     -
+     - ``route.rst``
+   * - ``make grt-duisburg_taa``, 10 rounds, 01:39
+     - top
+     - global route and repair
+     - -191.6
+     -
+     - -136.0
+     - 765
+     -
+     -
+     - ``top_clock.rst``

@@ -11,50 +11,62 @@ partition `taa_extract`, under the top `duisburg_taa`.
 
 ![Placed top level: four bank tiles in a row, the extract partition along the south edge](runs/place_duisburg_taa.png)
 
-The layout is placed at every level but not yet routed. The design is **not signed off**:
-no `signoff run` of a routed database has been made, so no level has SIGNOFF PASS.
+The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
+from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
+um2. The first pass of every level through clock tree, routing and GDS is under way, and
+the design is **not signed off**: no level has had a whole `signoff run`, so none has
+SIGNOFF PASS. The figures below say which stage each one comes from.
 
 ## Targets and results
 
-Figures are from runs on 2026-12-25. Timing at placement uses ideal clocks and the
-platform's wire parasitics at the slow corner (SS, 0.63 V, 100 C) with 5% derates and 10%
-on the SRAM, whose view is typical only, so every placement figure is an estimate.
+Timing at placement uses ideal clocks and the platform's wire parasitics at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
+every placement figure is an estimate. Figures after the clock tree use the tree, both
+corners and placement or global-route parasitics, and are estimates too.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained output, paced workload | at least 3.46 samples per cycle | 3.4764 | `signoff run signoff/duisburg_taa.toml --only lock,design,bench` |
+| Sustained output, paced workload | at least 3.46 samples per cycle | 3.4764 | `signoff run signoff/duisburg_taa.toml --only lock,design,bench`, 2026-12-25 |
 | Peak on one link | 2 samples per cycle | 1.9971 | same run, `+test=peak` |
-| Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | `make check-latency` |
+| Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | `make check-latency`, 2026-12-25 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 (original arbiter) | `+test=workload` |
-| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps, TNS 0 (placement) | `make place` |
-| Setup at 943 ps, extract | WNS at least 0 | +57.5 ps, TNS 0 (placement) | `make place` |
-| Setup at 943 ps, top | WNS at least 0 | +24.5 ps, TNS 0 (placement, partition views from placement) | `make place-duisburg_taa` |
-| Grant-to-address slack in the tile | at least 60 ps | +176.1 ps (placement) | `make place` |
+| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps at placement; +11.2 ps after the tree; -542.2 ps at global route | `make place`; `make cts-taa_bank_tile`, `make grt-taa_bank_tile`, 2026-12-26 |
+| Hold, tile | WNS at least 0 | +1.0 ps after the tree; -217.0 ps at global route | same runs |
+| Setup at 943 ps, extract | WNS at least 0 | +57.5 ps at placement; -96.3 ps after the tree; -210.7 ps at global route | `make place`; `make cts-taa_extract`, `make grt-taa_extract` |
+| Setup at 943 ps, top | WNS at least 0 | +24.5 ps at placement; -64.1 ps after the tree; -191.6 ps at global route (partition views after their trees) | `make place-duisburg_taa`, `make cts-duisburg_taa`, `make grt-duisburg_taa` |
+| Grant-to-address slack in the tile | at least 60 ps | +176.1 ps at placement; +109.9 ps after the tree with the SRAM on its leaf | `make place`; `make cts-taa_bank_tile` |
+| Clock insertion delay, slow corner | about 250 ps in each partition | tile 261.6 ps, extract 353.0 ps (mean register arrival after the tree) | `make cts-LEVEL` |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 54.9% | `flow/common/utilization.tcl` on `scan.odb` |
-| SLVT share | at most 32% per partition and flat | tile 8.2%, extract 13.0%, top 4.3% (placed) | `flow/common/cell_counts.tcl` |
-| Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros (22% under) | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8 |
-| Cells, extract | about 22,000 | 35,478 (61% over) | `make synth-taa_extract` |
-| Cells, top's own | about 11,000 | 7,724 (30% under) | `make synth-duisburg_taa` |
-| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone |
-| Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone |
-| Scan shift through every chain | every chain | 30 chains (4 per partition, 22 through the top), all pass on the placed databases | `make check-scan`, 21:19 |
+| SLVT share | at most 32% per partition and flat | tile 12.2% (global route), extract 15.5% (after the tree), top 7.9% (global route) | `report_cell_mix` in the stage logs |
+| Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8 |
+| Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | `make synth-taa_extract` |
+| Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | `make synth-duisburg_taa` |
+| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
+| Scan shift through every chain | every chain | 30 chains, all pass on the placed databases | `make check-scan`, 2026-12-25 |
+| Routing | no overflow, no DRC marker | tile: no overflow at global route; extract: 57,183 edges over capacity; top: 765 | `make grt-LEVEL` |
 | Static IR drop | 3% (0.5% per partition, 2.5% top) | not measured | open |
-| Routing layers | M2 to M6 partitions, M2 to M7 top | flow settings only, not routed | open |
 | Sign-off | SIGNOFF PASS at every level | not run | open |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
 estimate because of its storage (landing FIFOs alone are 8,192 flops). Neither level was
-padded or cut. Run records are in `runs/`. The placement figures come from the tree at
-commit 025ff36, and RTL, constraints and flow have not changed since. The coverage and
-mutant figures come from `.ci/run` on a clean clone of commit 74eb77d (15 min
-48 s on this machine). The one surviving mutant of the top (the reset value of the station's
-wait clear) is masked by the tile's own delayed reset and cannot be seen at the ports.
+padded or cut. Run records are in `runs/`. The coverage and mutant figures come from
+`.ci/run` on a clean clone of commit 74eb77d. The one surviving mutant of the top (the
+reset value of the station's wait clear) is masked by the tile's own delayed reset and
+cannot be seen at the ports.
 
 ## What is open
 
-- Clock tree, hold repair, routing, GDS and the whole `signoff run` at every level.
-- Flat timing across both levels, IR drop, DRC and LVS.
+- Detailed routing, fill, GDS and the whole `signoff run` in both modes at every level. The
+  tile's detailed route was down to 4 markers after six rounds of a first run; the extract's
+  and the top's detailed routes were still running when these figures were taken.
+- The extract's clock tree (353 ps of insertion and 255 ps of skew at the slow corner) and
+  its horizontal routing overflow on M2, M4 and M6. Both are floorplan and tree work.
+- The tile's detours at global route over the macro columns, which cost about 550 ps of
+  setup and 220 ps of hold against the estimates after the tree.
+- Flat timing (`make flat-timing`) has not run on routed levels; its checks were tried on
+  netlists from the placed databases.
 - The late change (aging in the bank arbiter) and its sign-off configurations.
 - Open items with their figures are listed in `signoff/pending`.
 
@@ -82,6 +94,11 @@ Other targets:
 |---|---|
 | `make place` | both partitions from RTL to a placed database |
 | `make place-duisburg_taa` | partition views and the top to a placed database |
+| `make gds-LEVEL` | one level through clock tree, global and detailed routing, fill and GDS |
+| `make signoff` | every level to GDS, `signoff run` on each, then the project's own checks and the hand-off views |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level under `build/handoff/` |
+| `make flat-timing` | setup and hold of the whole design read flat, both modes, slow and fast corners |
+| `make check-vt-share` | SLVT share of each partition and of the flat design |
 | `make check-scan` | scan shift simulation through every chain of every level |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make check-floorplan-LEVEL` | floorplan and scan targets on a placed database |
