@@ -156,6 +156,6 @@ $(PARTITIONS:%=build/%/final.gds): build/%/final.gds: build/%/final.odb
 		--output build/$*/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir build/$*
 	GDS_ALLOW_EMPTY='fakeram_256x64' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$* \
 		-rd in_def=build/$*/final.def -rd in_files='$(GDS_CELLS)' -rd seal_file= \
-		-rd out_file=$@.partial -rd tech_file=build/$*/klayout.lyt -rd layer_map= \
+		-rd out_file=$(@:.gds=.partial.gds) -rd tech_file=build/$*/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > build/$*/gds.log 2>&1
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@

@@ -159,6 +159,6 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(PARTITIONS:%=build/%/final.gds)
 		--output $(TOP_DIR)/klayout.lyt --lef-files $(GDS_LEFS) $(PARTITION_LEFS) --reference-dir $(TOP_DIR)
 	GDS_ALLOW_EMPTY='fakeram_256x64' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
 		-rd in_def=$(TOP_DIR)/final.def -rd in_files='$(GDS_CELLS) $(PARTITIONS:%=build/%/final.gds)' \
-		-rd seal_file= -rd out_file=$@.partial -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
+		-rd seal_file= -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(TOP_DIR)/klayout.lyt -rd layer_map= \
 		-r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1
-	mv $@.partial $@
+	mv $(@:.gds=.partial.gds) $@

@@ -14,6 +14,13 @@ filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
 global_connect
 check_placement
 
+# The database and DEF are written ahead of extraction, which drops the router's
+# patches, and the checker and the GDS then miss them.
+write_db $::env(BUILD_DIR)/final.odb
+write_def $::env(BUILD_DIR)/final.def
+write_verilog $::env(BUILD_DIR)/final.v
+write_verilog -include_pwr_gnd $::env(BUILD_DIR)/final_pg.v
+
 # parasitics, both corners from the one rule set of the kit
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/final.spef
@@ -32,8 +39,4 @@ report_checks -path_delay max -corner slow -group_path_count 10 -format full_clo
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(BUILD_DIR)/final_hold.rpt
 
-write_db $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog $::env(BUILD_DIR)/final.v
-write_verilog -include_pwr_gnd $::env(BUILD_DIR)/final_pg.v
 save_layout_image $::env(BUILD_DIR)/final.png
