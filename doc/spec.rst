@@ -712,9 +712,9 @@ about 11,000 flops, and the die grows to 166.9 um in height.
 RTL freeze
 ----------
 
-The RTL is frozen at the state of 2026-12-26. The first full pass through clock
-tree, routing and sign-off called for no change to it, since every miss it
-showed lies in the clock tree, the routing or the floorplan. The outline that the
+The RTL is frozen at the state of 2026-12-26. The first pass through clock
+tree, routing and the tile's sign-off showed no miss whose cause lies in the
+RTL. The misses lie in the clock trees, the routing and the floorplan. The outline that the
 specification's utilization gives from the counted cells is the one above:
 tiles of 121.986 x 113.400 um (52.1%), an extract of 511.920 x 25.380 um (54.9%),
 and a die of 524.448 x 166.860 um, 87,509 um2. Later changes to the design are

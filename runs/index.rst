@@ -182,3 +182,33 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``top_clock.rst``
+   * - ``make route-taa_bank_tile``, 8 rounds, 03:02
+     - tile
+     - detailed route
+     -
+     -
+     -
+     -
+     - 4
+     -
+     - ``route.rst``
+   * - ``make gds-taa_bank_tile``, 03:07
+     - tile
+     - fill, parasitics, GDS
+     - -615.9
+     - -182,203.7
+     - -171.9
+     -
+     -
+     - 4,619
+     - ``route.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml --record``, 03:27
+     - tile
+     - whole sign-off, SIGNOFF FAIL
+     - -570.6
+     -
+     - -171.9
+     -
+     - 14,032 (checker), 7,977 (deck)
+     - 4,619
+     - ``route.rst``

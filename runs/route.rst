@@ -54,3 +54,56 @@ An incremental round after repair with this overflow lost the routes
 detailed route stops after three rounds. The strip needs more horizontal tracks
 than its height gives, and the 9,000 cells that the tree and hold repair added
 to it made that worse. The extract is not fixed in this pass.
+
+Tile: detailed route and the first whole sign-off
+-------------------------------------------------
+
+A first detailed route of the tile was down to 4 markers after six rounds
+(12,799, 2,619, 2,294, 37, 28, 4) and stayed there, so it was stopped and the
+tile was routed again with eight rounds (``make route-taa_bank_tile``, 8
+threads, 01:57 to 03:02), which ended at the same 4 markers. The final stage
+(``make gds-taa_bank_tile``) then read, with the extracted parasitics, setup
+-615.9 ps and hold -171.9 ps. The layout picture is ``final_taa_bank_tile.png``.
+
+``signoff run signoff/taa_bank_tile.toml -j 8 --record`` (03:07 to 03:27) gave
+SIGNOFF FAIL. Lock, design, bench, coverage, mutants and size passed, and
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid, antenna
+(the kit has no rules), power, corners, parasitics, sdc, constrained,
+exceptions and record failed only because their rows in the open-items list had
+nothing left under them. Those rows are gone. The checks that failed on the
+layout::
+
+  routing   Min_Area/M2 7126, Corner_Spacing/M3 2238, Corner_Spacing/M4 1820, 10 more rules
+  drc       V1.M2.EN.2 7072, M3.S.6 766, M2.S.6 125; 6 database wires missing from the GDS
+  ir        drop/VSS 1.1129 % (at most 0.5), 7.79 mV at (32.616, 57.24)
+  slack     output_setup/func/SS -0.5706 ns, pass_out[411]; setup 2180 of 15066 endpoints miss
+  clocks    port_skew/func/SS/clk 0.11978 ns (at most 0.04715); slew/func/TT 685.73 ps (at most 60)
+
+The routing, drc and lvs failures come mostly from a flow fault: the final
+stage wrote the database and DEF after ``extract_parasitics``, which drops the
+router's patches (minimum-area and enclosure patches among them). The stage now
+writes them first, but the tile has not been routed and signed off again. The
+timing, clock and IR failures stand on their own and follow from the detours
+at global routing, the HB4 hold cells and the tile's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - Value
+   * - placed cells
+     - 23,861
+   * - utilization (cells, taps and macros over the core)
+     - 75.9%
+   * - signal wire length
+     - 355,299 um
+   * - setup slack, func, SS / TT / FF
+     - -570.6 / -274.3 / -106.3 ps
+   * - hold slack, func, SS / TT / FF
+     - -122.1 / -151.0 / -171.9 ps
+   * - clock latency, skew
+     - 288.4 ps, 330.7 ps
+   * - power (workload), of which SRAMs
+     - 62.3 mW, 51.9 mW
+   * - IR drop
+     - 1.11%

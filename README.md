@@ -14,8 +14,9 @@ partition `taa_extract`, under the top `duisburg_taa`.
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
 um2. The first pass of every level through clock tree, routing and GDS is under way, and
-the design is **not signed off**: no level has had a whole `signoff run`, so none has
-SIGNOFF PASS. The figures below say which stage each one comes from.
+the design is **not signed off**. The tile has had one whole `signoff run`, in both modes,
+which gave SIGNOFF FAIL; the extract and the top have not. The figures below say which stage
+each one comes from.
 
 ## Targets and results
 
@@ -30,8 +31,8 @@ corners and placement or global-route parasitics, and are estimates too.
 | Peak on one link | 2 samples per cycle | 1.9971 | same run, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | `make check-latency`, 2026-12-25 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 (original arbiter) | `+test=workload` |
-| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps at placement; +11.2 ps after the tree; -542.2 ps at global route | `make place`; `make cts-taa_bank_tile`, `make grt-taa_bank_tile`, 2026-12-26 |
-| Hold, tile | WNS at least 0 | +1.0 ps after the tree; -217.0 ps at global route | same runs |
+| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps at placement; +11.2 ps after the tree; -542.2 ps at global route; -570.6 ps routed (SS, 2,180 of 15,066 endpoints) | `make place`; `make cts-taa_bank_tile`, `make grt-taa_bank_tile`; `signoff run signoff/taa_bank_tile.toml`, 2026-12-26 03:27 |
+| Hold, tile | WNS at least 0 | +1.0 ps after the tree; -217.0 ps at global route; -171.9 ps routed (FF) | same runs |
 | Setup at 943 ps, extract | WNS at least 0 | +57.5 ps at placement; -96.3 ps after the tree; -210.7 ps at global route | `make place`; `make cts-taa_extract`, `make grt-taa_extract` |
 | Setup at 943 ps, top | WNS at least 0 | +24.5 ps at placement; -64.1 ps after the tree; -191.6 ps at global route (partition views after their trees) | `make place-duisburg_taa`, `make cts-duisburg_taa`, `make grt-duisburg_taa` |
 | Grant-to-address slack in the tile | at least 60 ps | +176.1 ps at placement; +109.9 ps after the tree with the SRAM on its leaf | `make place`; `make cts-taa_bank_tile` |
@@ -44,9 +45,10 @@ corners and placement or global-route parasitics, and are estimates too.
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
 | Scan shift through every chain | every chain | 30 chains, all pass on the placed databases | `make check-scan`, 2026-12-25 |
-| Routing | no overflow, no DRC marker | tile: no overflow at global route; extract: 57,183 edges over capacity; top: 765 | `make grt-LEVEL` |
-| Static IR drop | 3% (0.5% per partition, 2.5% top) | not measured | open |
-| Sign-off | SIGNOFF PASS at every level | not run | open |
+| Routing | no overflow, no DRC marker | tile: no overflow at global route, 4 router markers, 14,032 in sign-off's checker and 7,977 in the deck with the router's patches lost; extract: 57,183 edges over capacity; top: 765 | `make grt-LEVEL`; tile sign-off run |
+| Clocks, tile | port registers within 47 ps of the mean, clock pin slew at most 60 ps | 120 ps, 686 ps | tile sign-off run |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 1.11%; extract and top not measured | tile sign-off run |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL; extract and top not run | `signoff run signoff/taa_bank_tile.toml`, 2026-12-26 |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -58,9 +60,11 @@ cannot be seen at the ports.
 
 ## What is open
 
-- Detailed routing, fill, GDS and the whole `signoff run` in both modes at every level. The
-  tile's detailed route was down to 4 markers after six rounds of a first run; the extract's
-  and the top's detailed routes were still running when these figures were taken.
+- Detailed routing, fill, GDS and the whole `signoff run` of the extract and the top. Their
+  first detailed routes were still running at this commit (extract: 206,111 markers after
+  the first round; top: 1,965 after the third).
+- The tile again, with the final database written before extraction: its routing, DRC and
+  LVS failures come mostly from the router's patches that were lost.
 - The extract's clock tree (353 ps of insertion and 255 ps of skew at the slow corner) and
   its horizontal routing overflow on M2, M4 and M6. Both are floorplan and tree work.
 - The tile's detours at global route over the macro columns, which cost about 550 ps of
