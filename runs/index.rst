@@ -212,3 +212,13 @@ is the standard-cell area without macros, taps or fill.
      - 14,032 (checker), 7,977 (deck)
      - 4,619
      - ``route.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml --only routing,drc,lvs``, final stage rerun, 03:40
+     - tile
+     - routing, drc, lvs
+     -
+     -
+     -
+     -
+     - 4 (checker), 0 (deck)
+     -
+     - ``route.rst``

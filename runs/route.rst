@@ -82,9 +82,16 @@ layout::
 The routing, drc and lvs failures come mostly from a flow fault: the final
 stage wrote the database and DEF after ``extract_parasitics``, which drops the
 router's patches (minimum-area and enclosure patches among them). The stage now
-writes them first, but the tile has not been routed and signed off again. The
-timing, clock and IR failures stand on their own and follow from the detours
-at global routing, the HB4 hold cells and the tile's grid.
+writes them first. With the final stage run again on the same routed database
+(``make gds-taa_bank_tile``, 03:29) and ``signoff run signoff/taa_bank_tile.toml
+--only routing,drc,lvs --out build/signoff/tile-layout`` (03:40), drc and lvs
+pass and routing keeps only the router's own 4 markers::
+
+  rules/Metal_Spacing/M4: 4, inst:u_macro_array.u_macro1.u_macro and u_macro_array.u_macro0.read_data[0] at 17.248 70.800 um
+
+The timing, clock and IR failures stand on their own and follow from the
+detours at global routing, the HB4 hold cells and the tile's grid. They were
+not run again.
 
 .. list-table::
    :header-rows: 1

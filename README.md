@@ -45,7 +45,7 @@ corners and placement or global-route parasitics, and are estimates too.
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
 | Scan shift through every chain | every chain | 30 chains, all pass on the placed databases | `make check-scan`, 2026-12-25 |
-| Routing | no overflow, no DRC marker | tile: no overflow at global route, 4 router markers, 14,032 in sign-off's checker and 7,977 in the deck with the router's patches lost; extract: 57,183 edges over capacity; top: 765 | `make grt-LEVEL`; tile sign-off run |
+| Routing | no overflow, no DRC marker | tile: no overflow at global route, 4 markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: 57,183 edges over capacity; top: 765 | `make grt-LEVEL`; `signoff run signoff/taa_bank_tile.toml --only routing,drc,lvs`, 03:40 |
 | Clocks, tile | port registers within 47 ps of the mean, clock pin slew at most 60 ps | 120 ps, 686 ps | tile sign-off run |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 1.11%; extract and top not measured | tile sign-off run |
 | Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL; extract and top not run | `signoff run signoff/taa_bank_tile.toml`, 2026-12-26 |
@@ -63,8 +63,8 @@ cannot be seen at the ports.
 - Detailed routing, fill, GDS and the whole `signoff run` of the extract and the top. Their
   first detailed routes were still running at this commit (extract: 206,111 markers after
   the first round; top: 1,965 after the third).
-- The tile again, with the final database written before extraction: its routing, DRC and
-  LVS failures come mostly from the router's patches that were lost.
+- A whole sign-off of the tile again since the final stage was fixed. Only routing, DRC and
+  LVS were run again, and only the router's 4 markers remain of them.
 - The extract's clock tree (353 ps of insertion and 255 ps of skew at the slow corner) and
   its horizontal routing overflow on M2, M4 and M6. Both are floorplan and tree work.
 - The tile's detours at global route over the macro columns, which cost about 550 ps of
