@@ -90,20 +90,14 @@ FORCE:
 CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
 HOLD_MARGIN := 6
-# The extract's strip is 25 um tall, so every bus along it shares a few hundred
-# horizontal tracks. Its global route gives M2 more tracks and stops after 8 rounds
-# with what overflow is left, and no repair follows, since each incremental round
-# with that overflow loses the routes (EST-0005).
 GRT_SETTINGS_taa_bank_tile := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=100 GRT_ARGS= GRT_REPAIR=1
-GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=8 GRT_ARGS=-allow_congestion GRT_REPAIR=0
+GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=100 GRT_ARGS= GRT_REPAIR=1
 
-# The extract's global route leaves some 57,000 edges over their capacity on M2, M4 and
-# M6, which the detailed router can't settle, so it stops after three rounds. The tile
-# was down to 4 markers after six rounds and stayed there.
+# The tile was down to 4 markers after six rounds of detailed routing and stayed there.
 DRT_END_ITERATION_taa_bank_tile := 8
-DRT_END_ITERATION_taa_extract := 3
+DRT_END_ITERATION_taa_extract := 8
 BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) $(GRT_SETTINGS_$*)
-CTS_TCL := $(addprefix flow/common/,cts.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 ROUTE_TCL := $(addprefix flow/common/,route.tcl libraries.tcl timing.tcl)
 FINAL_TCL := $(addprefix flow/common/,final.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)

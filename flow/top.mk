@@ -112,8 +112,11 @@ runs/place_$(TOP).png: $(TOP_DIR)/place.odb flow/$(TOP)/picture.tcl
 # The top's global route stops after 10 rounds with what overflow is left, and its
 # detailed route after 10.
 GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=10 GRT_ARGS=-allow_congestion GRT_REPAIR=1
+# The delay chains are SLVT, like the partitions' trees, so that they scale alike from the
+# slow to the fast corner.
+TRUNK_DELAY_CELL := BUFx2_ASAP7_75t_SL
 TOP_BACKEND_ENV = $(TOP_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) \
-	TRUNK_DELAY_CELL=BUFx2_ASAP7_75t_L $(GRT_SETTINGS_$(TOP)) DRT_END_ITERATION=10
+	TRUNK_DELAY_CELL=$(TRUNK_DELAY_CELL) $(GRT_SETTINGS_$(TOP)) DRT_END_ITERATION=10
 PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/views/$(partition)_$(corner).latency))
 
 .PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP)
@@ -128,7 +131,7 @@ $(PARTITION_LATENCIES): %.latency: %.lib
 $(TOP_DIR)/cts.stamp: $(TOP_DIR)/place.odb $(PARTITION_LIBS) $(PARTITION_LATENCIES) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc flow/$(TOP)/cts.tcl flow/$(TOP)/views.tcl \
 		flow/common/libraries.tcl flow/common/timing.tcl flow/common/cell_counts.tcl flow/common/reports.tcl \
-		-- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS)
+		-- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(TRUNK_DELAY_CELL)
 
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log flow/$(TOP)/cts.tcl

@@ -55,6 +55,76 @@ detailed route stops after three rounds. The strip needs more horizontal tracks
 than its height gives, and the 9,000 cells that the tree and hold repair added
 to it made that worse. The extract is not fixed in this pass.
 
+Extract: fenced groups packed at legalization
+---------------------------------------------
+
+The overflow was read again from the router's guides (``route.guide``) by
+counting, at every 8 um of the strip, the guide segments on M2, M4 and M6 that
+cross it. Readers 0, 1, 5, 6 and 7 crossed a cut about 400 times inside the
+reader, but readers 2, 3 and 4 up to 1,170 times, and all the overflow lay
+between x = 128 and 352 um. Their cells had moved 6 to 8 um on the median
+between ``place.odb`` and ``cts.odb`` (readers 0, 1, 5, 6 and 7: none), and
+stood in bands along the fences' edges with holes in the middle. The first
+``detailed_placement`` after the tree had reported::
+
+  Total cells:                     232
+  Diamond Move Success:            232 (100.00%)
+  total displacement      95927.4 u
+  average displacement        2.5 u
+  original HPWL          384163.2 u
+  legalized HPWL         488661.6 u
+  delta HPWL                   27 %
+
+The same legalization was repeated on a copy of the database taken just before
+it (scratch runs of the stage's first half, 04:00 to 04:10 UTC): with ``-max_displacement
+{2000 300}`` it gave the same 27%, and with the groups and regions deleted it
+gave 2% and at most 3.2 um of displacement. A global route of that scratch
+database (settings of the run above, no hold buffers yet) left 6 edges over
+capacity instead of 57,183. The detailed placer legalizes a fenced group cell by
+cell, and once one cell of a group finds no site it places the whole group
+again against the fence's edges.
+
+The fences shape only the global placement, so ``flow/common/cts.tcl`` now
+takes the groups and regions off (``release_fences`` in
+``flow/common/regions.tcl``) before its first legalization, and the cells keep
+the places that the fences gave them. The extract's global route then returned
+to 100 rounds with repair, like the tile's, and its detailed route to eight
+rounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extract, ``make grt-taa_extract`` (6 threads)
+     - Fenced legalization, 01:32
+     - Fences released, 04:36
+   * - legalized wire length after the tree
+     - 488,662 um (+27%)
+     - 390,088 um (+2%)
+   * - hold buffers after the tree
+     - 2,305
+     - 1,335
+   * - slack after the tree, setup / hold
+     - -96.3 / -5.3 ps
+     - +5.1 / +3.9 ps
+   * - global route: demand, edges over capacity
+     - 1,037,073, 57,183
+     - 790,339, 0
+   * - slack at global route before repair
+     - -210.7 ps setup
+     - -65.5 / -46.1 ps
+   * - slack after repair at global route
+     - (no repair)
+     - +4.5 / -6.4 ps
+   * - cells
+     - 44,444
+     - 47,073
+
+The tile's tree stage legalized with its fences too (7% more wire). With them
+released it read +101.8 ps setup and +2.7 ps hold after the tree (2,942 hold
+buffers, 21,002 cells), -520.3 / -186.7 ps at global route and -144.8 / -43.2
+ps after repair there (22,784 cells), against -542.2 / -217.0 ps after repair
+before.
+
 Tile: detailed route and the first whole sign-off
 -------------------------------------------------
 

@@ -80,7 +80,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair at both corners
-adopt_repair_cells {NONE NETLIST TIMING USER}
+release_fences
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -verbose
@@ -89,7 +89,6 @@ repair_timing -setup -setup_margin 10 -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-adopt_repair_cells {NONE NETLIST TIMING USER}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -4,7 +4,6 @@ if {[info exists ::env(TILE_VIEWS)]} {
 }
 source flow/common/cell_counts.tcl
 source flow/common/reports.tcl
-source flow/common/regions.tcl
 
 read_db $::env(BUILD_DIR)/cts.odb
 set ::clock_tree_built 1
@@ -41,7 +40,6 @@ write_db $::env(BUILD_DIR)/grt_initial.odb
 if {$::env(GRT_REPAIR)} {
   repair_design
   global_route -start_incremental
-  adopt_repair_cells {NONE NETLIST TIMING USER}
   detailed_placement
   global_route -end_incremental {*}$::env(GRT_ARGS) -congestion_report_file $::env(BUILD_DIR)/grt_congestion_design.rpt
   estimate_parasitics -global_routing
@@ -50,7 +48,6 @@ if {$::env(GRT_REPAIR)} {
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -verbose
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   global_route -start_incremental
-  adopt_repair_cells {NONE NETLIST TIMING USER}
   detailed_placement
   global_route -end_incremental {*}$::env(GRT_ARGS) -congestion_report_file $::env(BUILD_DIR)/grt_congestion_timing.rpt
 }

@@ -103,3 +103,27 @@ proc adopt_repair_cells {{source_types TIMING}} {
   }
   puts "repair cells joining a fence: $adopted"
 }
+
+# The fences shape the global placement only. Once the tree is in, the detailed placer
+# legalizes a fenced group cell by cell, and where one cell of a group finds no site, it
+# packs the whole group against the fence's edges instead: the extract's three middle
+# readers were moved 6 um on the median and its wire length grew by 27%, which left its
+# global route with 57,183 edges over capacity. Without the fences the same legalization
+# moved cells 0.1 um on average (at most 3.2 um), for 2% more wire. The groups and regions
+# are therefore taken off after global placement, and the cells keep the places that the
+# fences gave them.
+proc release_fences {} {
+  set block [ord::get_db_block]
+  set released 0
+  foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+      incr released
+    }
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  puts "fences released: $released instances"
+}

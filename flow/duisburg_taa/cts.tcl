@@ -60,9 +60,10 @@ set ::clock_tree_built 1
 source flow/common/timing.tcl
 estimate_parasitics -placement
 
-proc partition_register_arrival {corner} {
-  set total 0.0
-  set count 0
+# register arrival of each partition: the clock pin's arrival in the top, plus the mean
+# register arrival inside the partition that its view's latency file gives
+proc partition_arrivals {corner} {
+  set arrivals {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
@@ -74,23 +75,69 @@ proc partition_register_arrival {corner} {
     close $file
     sta::worst_slack_cmd max
     set vertex [lindex [[get_pins [$inst getName]/clk] vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex rise]
-    if {![dict exists $arrivals clk $corner]} {
-      error "no $corner clock arrival at [$inst getName]/clk: $arrivals"
+    set arrivals_here [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals_here clk $corner]} {
+      error "no $corner clock arrival at [$inst getName]/clk: $arrivals_here"
     }
-    set outside [sta::time_sta_ui [dict get $arrivals clk $corner]]
+    set outside [sta::time_sta_ui [dict get $arrivals_here clk $corner]]
     puts [format "%-10s %-5s clock pin %6.1f ps, registers %6.1f ps" [$inst getName] $corner $outside [expr {$outside + $inside}]]
-    set total [expr {$total + $outside + $inside}]
-    incr count
+    dict set arrivals [$inst getName] [expr {$outside + $inside}]
   }
-  expr {$total / $count}
+  return $arrivals
 }
+
+proc partition_register_arrival {corner} {
+  set arrivals [dict values [partition_arrivals $corner]]
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+# partitions balanced
+# The partitions' trees and their distances from the clk port differ, so their registers
+# would be clocked up to 150 ps apart. Buffers ahead of each partition's driver bring its
+# registers within 8 ps of the latest partition's at the slow corner. The target is taken
+# once, since a partition that passes it would otherwise raise it for the others.
+proc balance_partitions {cell_name} {
+  set block [ord::get_db_block]
+  set cell [[ord::get_db] findMaster $cell_name]
+  set latest [tcl::mathfunc::max {*}[dict values [partition_arrivals slow]]]
+  for {set round 1} {$round <= 40} {incr round} {
+    set arrivals [partition_arrivals slow]
+    set added 0
+    dict for {name arrival} $arrivals {
+      if {$arrival >= $latest - 8.0} {
+        continue
+      }
+      set driver [$block findInst partition_clock_$name]
+      set input [[$driver findITerm A] getNet]
+      set buffer [odb::dbInst_create $block $cell partition_delay_${name}_$round]
+      set net [odb::dbNet_create $block partition_delayed_${name}_$round]
+      $net setSigType CLOCK
+      $buffer setLocation {*}[$driver getLocation]
+      $buffer setPlacementStatus PLACED
+      [$driver findITerm A] disconnect
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      [$driver findITerm A] connect $net
+      incr added
+    }
+    if {!$added} {
+      puts "partitions balanced after [expr {$round - 1}] rounds of delay buffers"
+      return
+    }
+    estimate_parasitics -placement
+  }
+  error "partitions not balanced within 8 ps after 40 rounds"
+}
+
+balance_partitions $::env(TRUNK_DELAY_CELL)
 
 # top registers delayed to the partitions' registers
 # A chain of buffers ahead of each of the top's trees (clk and reg_clk) moves the top's mean
 # register arrival onto the partitions' at the slow corner. Buffers scale with the corner
-# like the partitions' own trees, so the fast corner follows.
-proc delay_tree {clock_name target cell_name} {
+# like the partitions' own trees, so the fast corner follows. The target is taken again at
+# every stage: the chain's first buffer unloads the clk port, whose driver then reaches the
+# partition trunk some 30 ps sooner.
+proc delay_tree {clock_name target_script cell_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $clock_name]
   set port_net [$port getNet]
@@ -104,7 +151,7 @@ proc delay_tree {clock_name target cell_name} {
   set cell [[ord::get_db] findMaster $cell_name]
   set previous $port_net
   set stages 0
-  while {[mean_clock_arrival $clock_name slow] < $target - 8.0 && $stages < 40} {
+  while {[mean_clock_arrival $clock_name slow] < [set target [uplevel #0 $target_script]] - 8.0 && $stages < 40} {
     incr stages
     set buffer [odb::dbInst_create $block $cell ${clock_name}_delay_$stages]
     set net [odb::dbNet_create $block ${clock_name}_delayed_$stages]
@@ -124,9 +171,8 @@ proc delay_tree {clock_name target cell_name} {
     $clock_name $stages [mean_clock_arrival $clock_name slow] $target]
 }
 
-set target [partition_register_arrival slow]
-delay_tree clk $target $::env(TRUNK_DELAY_CELL)
-delay_tree reg_clk [mean_clock_arrival clk slow] $::env(TRUNK_DELAY_CELL)
+delay_tree clk {partition_register_arrival slow} $::env(TRUNK_DELAY_CELL)
+delay_tree reg_clk {mean_clock_arrival clk slow} $::env(TRUNK_DELAY_CELL)
 global_connect
 
 # the SDC again, its port budgets from the delayed registers
