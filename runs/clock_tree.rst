@@ -92,3 +92,40 @@ tree is well over the planned 250 ps and its skew (254.7 ps at the slow corner b
 after hold repair starts at ``m_group_tready[4]``, whose input took hold buffers
 because the skid registers behind it are clocked late. The extract's tree is not
 fixed in this pass.
+
+Second pass, fences released
+----------------------------
+
+The tree stage now takes the placement fences off before its first
+legalization (see the run record Global and detailed routing). The trees
+themselves were built by the same commands, so the extract's tree is as long
+as before. Its registers' clock arrivals were read on ``cts.odb`` at the slow
+corner with placement parasitics (a scratch OpenSTA session over all 12,684
+register clock pins, 04:35): 288.7 ps at the earliest, 360.7 ps on average and
+412.7 ps at the latest. The 8,192 landing registers behind their clock gates
+average 365.0 ps, the ungated registers of the readers about 350 ps; the tree
+is long because it runs 256 um each way from the clock pin at the middle of the
+north edge, and balances every branch to the gated ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (``make cts-LEVEL``, 2026-12-26)
+     - Hold buffers
+     - Cells
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - tile, fences released, 04:16
+     - 2,942
+     - 21,002
+     - +101.8
+     - +2.7
+   * - extract, fences released, 04:17
+     - 1,335
+     - 44,880
+     - +5.1
+     - +3.9
+
+The routed tile's mean register arrival is 260.0 ps at SS in its sign-off run
+(06:54), with 229.0 ps of skew. The extract's tree is still over the planned
+250 ps, and is not changed in this pass.

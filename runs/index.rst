@@ -222,3 +222,53 @@ is the standard-cell area without macros, taps or fill.
      - 4 (checker), 0 (deck)
      -
      - ``route.rst``
+   * - ``make grt-taa_extract``, fences released, 100 rounds and repair, 04:36
+     - extract
+     - global route and repair
+     - +4.5
+     - 0
+     - -6.4
+     - 0
+     -
+     -
+     - ``route.rst``
+   * - ``make grt-taa_bank_tile``, fences released, 04:38
+     - tile
+     - global route and repair
+     - -144.8
+     - -5,971.4
+     - -43.2
+     - 0
+     -
+     -
+     - ``route.rst``
+   * - ``make gds-taa_bank_tile``, 8 rounds, 06:13
+     - tile
+     - detailed route, fill, parasitics, GDS
+     - -144.1
+     - -8,144.2
+     - -33.2
+     -
+     - 4
+     -
+     - ``route.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 4 --record``, 06:54
+     - tile
+     - whole sign-off, SIGNOFF OPEN
+     - -149.1
+     -
+     - -29.1
+     -
+     - 4 (checker), 0 (deck)
+     - 4,512
+     - ``route.rst``
+   * - ``make gds-taa_extract``, 8 rounds, 06:58
+     - extract
+     - detailed route, fill, parasitics, GDS
+     - +5.6
+     - 0
+     - -12.0
+     -
+     - 0
+     -
+     - ``route.rst``

@@ -184,3 +184,65 @@ not run again.
      - 62.3 mW, 51.9 mW
    * - IR drop
      - 1.11%
+
+Tile: second pass with the fences released
+------------------------------------------
+
+The tile went through the tree, global and detailed routing and the final stage
+again with the fences released (``make grt-taa_bank_tile`` with 4 threads from
+04:13, ``make gds-taa_bank_tile`` with 8 threads from 05:17 to 06:13). The
+detailed route went 11,756, 2,223, 1,746, 206, 64, 54 and then 4 markers, the same
+4 as before. ``signoff run signoff/taa_bank_tile.toml -j 4 --record`` (06:14 to
+06:54) ended ``SIGNOFF OPEN``: 22 checks passed, and routing, ir, slack, clocks
+and electrical failed, each with its row in the open-items list::
+
+  slack      setup/func/SS -0.14911 ns, pass_in[235] to u_pass_stage.pass_out[235]$_DFF_P_/D; 243 of 15066 endpoints miss
+  slack      hold/func/FF -0.029119 ns, return-queue slot 7 to slot 5 scan input; 14 of 15066 endpoints miss
+  slack      pulse_width/func/SS -0.22682 ns, g_reader[7].u_return_queue.g_slot[5].data_q[14]$_DFF_P_/CLK
+  clocks     port_skew/func/SS/clk 0.055166 ns (at most 0.04715); slew/func/TT 686.4 ps (at most 60), 1006 of 7166 pins
+  ir         drop/VDD 0.70229 % (at most 0.5); drop/VSS 0.55414 %
+  electrical slew/func/SS 633 pins over; capacitance 4 hold-cell outputs; 4 ports without a buffer
+  routing    rules/Metal_Spacing/M4: 4 (the router's markers at SRAM pins 0 and 1)
+
+The 686 ps clock slew is on the leaves of the gated return-queue slots. One
+slot's 64 registers stand over a region of 57 by 39 um across the macro columns
+(the tree builder's sink region), and a leaf net of the slot of reader 7, slot
+5, with 4 registers and a dummy load, was routed 370.6 um long (148 um of it on
+M3). The worst setup path is a pass flop fed from ``pass_in``; among the paths
+into the SRAMs, the worst in the final stage's report (``final.log``) is the
+request FIFO's head index to ``ce_in`` of macro 3 at -23.2 ps, through four HB4
+hold cells (100 to 170 ps each at SS) that hold repair put there for the SRAM's
+50 ps hold. The tile's target of 60 ps on its grant-to-address paths is not met.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - First pass, 03:27
+     - Fences released, 06:54
+   * - placed cells
+     - 23,861
+     - 22,784
+   * - utilization (cells, taps and macros over the core)
+     - 75.9%
+     - 75.1%
+   * - signal wire length
+     - 355,299 um
+     - 345,637 um
+   * - setup slack, func, SS / TT / FF
+     - -570.6 / -274.3 / -106.3 ps
+     - -149.1 / +31.8 / +99.6 ps
+   * - hold slack, func, SS / TT / FF
+     - -122.1 / -151.0 / -171.9 ps
+     - -4.3 / -3.1 / -29.1 ps
+   * - clock latency, skew (SS)
+     - 288.4 ps, 330.7 ps
+     - 260.0 ps, 229.0 ps
+   * - power (workload), of which SRAMs
+     - 62.3 mW, 51.9 mW
+     - 61.6 mW, 51.9 mW
+   * - IR drop
+     - 1.11%
+     - 0.70%
+
+The layout picture is ``final_taa_bank_tile.png``.
