@@ -272,3 +272,23 @@ is the standard-cell area without macros, taps or fill.
      - 0
      -
      - ``route.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 6 --record``, 07:33
+     - extract
+     - whole sign-off, SIGNOFF FAIL (stale open-item rows)
+     - +7.5
+     -
+     - -8.8
+     -
+     - 0 (checker), 0 (deck)
+     - 8,631
+     - ``route.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 6 --record``, 08:11
+     - extract
+     - whole sign-off, SIGNOFF OPEN
+     - +7.5
+     -
+     - -8.8
+     -
+     - 0 (checker), 0 (deck)
+     - 8,631
+     - ``route.rst``

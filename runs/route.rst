@@ -212,7 +212,11 @@ M3). The worst setup path is a pass flop fed from ``pass_in``; among the paths
 into the SRAMs, the worst in the final stage's report (``final.log``) is the
 request FIFO's head index to ``ce_in`` of macro 3 at -23.2 ps, through four HB4
 hold cells (100 to 170 ps each at SS) that hold repair put there for the SRAM's
-50 ps hold. The tile's target of 60 ps on its grant-to-address paths is not met.
+50 ps hold. ``scripts/report_sram_inputs.tcl`` read the sign-off run's netlist
+and SS parasitics with the functional SDC (07:45): the worst address input has
++45.1 ps (request FIFO head of reader 3 to ``addr_in[5]`` of macro 6), the
+enables -23.2 ps, the write data +54.1 ps and the write enables +208.9 ps. The
+tile's target of 60 ps on its grant-to-address paths is not met.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +250,42 @@ hold cells (100 to 170 ps each at SS) that hold repair put there for the SRAM's
      - 0.70%
 
 The layout picture is ``final_taa_bank_tile.png``.
+
+Extract: detailed route and sign-off
+------------------------------------
+
+With its global route clean, the extract routed in eight rounds
+(``make gds-taa_extract``, 6 threads, 04:37 to 06:58): 31,844, 6,154, 5,689,
+274, 51, 3, 3 and 0 markers, the first three rounds about 30 minutes each. The
+final stage read +5.6 ps setup and -12.0 ps hold. The first ``signoff run
+signoff/taa_extract.toml -j 6 --record`` (06:58 to 07:33) ended ``SIGNOFF FAIL``
+only because the open-items list still held its rows from before routing, with
+nothing under them; with those rows gone, the second (07:38 to 08:11) ended
+``SIGNOFF OPEN``: 23 checks passed, among them routing, drc, lvs and ir, and
+slack, clocks and electrical failed::
+
+  slack      hold/func/FF -0.008835 ns, landing read pointer to a landing entry's scan input; 14 of 25548 endpoints
+  clocks     port_skew/func/SS/clk 0.060689 ns (at most 0.04715), 204 of 1160 port registers; slew/func/TT 85.9 ps on 4 pins
+  electrical slew/func/SS 151 pins over (worst 446 ps in reader 0); 12 ports without a buffer (m_group_tready and 4 more)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, extract)
+     - Value
+   * - placed cells, utilization
+     - 47,073, 69.8%
+   * - signal wire length
+     - 476,806 um
+   * - setup slack, func, SS / TT / FF
+     - +7.5 / +124.6 / +173.5 ps
+   * - hold slack, func, SS / TT / FF
+     - +6.1 / +3.9 / -8.8 ps
+   * - clock latency, skew (SS)
+     - 403.6 ps, 130.4 ps
+   * - power (workload)
+     - 11.1 mW
+   * - IR drop
+     - 0.33%
+
+The layout picture is ``final_taa_extract.png``.

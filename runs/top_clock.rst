@@ -48,3 +48,53 @@ difference in flat timing.
 After repair at both corners the top stood at -64.1 ps setup (reset-gated
 ``m_group_tvalid`` from the core reset synchronizer) and -72.4 ps hold, with
 2,953 hold buffers and 14,971 cells.
+
+Second build: partitions balanced against each other
+----------------------------------------------------
+
+``flow/duisburg_taa/cts.tcl`` now balances the partitions before it delays the
+top's own trees. Each partition's register arrival (its clock pin's arrival in
+the top plus the mean register arrival in its view's latency file) is raised
+to within 8 ps of the latest partition's, at the slow corner, by delay buffers
+ahead of its driver, with the target taken once. A first version took the
+target again every round; then the partition that passed it raised it for the
+others, and the arrivals climbed by 17 ps a round (scratch run, about 04:20). The
+delay chains' target is now taken again at every stage instead: in a build
+with that target taken once (05:55) the top's registers ended 30 ps after the
+partitions at the slow corner,
+because the chain's first buffer unloads the ``clk`` port, whose driving cell
+then reaches the partition trunk sooner. The chains and the partitions' delay
+buffers are SLVT BUFx2 (``TRUNK_DELAY_CELL``), like the partitions' trees, so
+that they scale alike to the fast corner; with LVT the ``reg_clk`` registers
+stood 44 ps ahead of the partitions at the fast corner, with SLVT 30 ps.
+
+The build (``make grt-duisburg_taa ABSTRACT_STAGE=grt NUM_CORES=4``, 06:08 to
+06:28) used partition views written from the partitions' databases after global
+routing, with placement parasitics, so that the top could start before their
+detailed routes ended. Their latency files gave 228.0 ps (tile) and 344.7 ps
+(extract) at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slow corner, registers (mean)
+     - First build (01:13)
+     - Second build (06:14)
+   * - partition clock pins
+     - 86.6 to 182.0 ps
+     - 117.5 (extract), 229.3 to 239.8 ps (tiles)
+   * - partitions' registers
+     - 340 to 488 ps
+     - 457.3 to 467.8 ps
+   * - top ``clk`` / ``reg_clk`` registers
+     - 431.0 / 423.9 ps
+     - 461.0 / 457.7 ps
+
+At the fast corner the partitions' registers stood at 310.3 ps on average, the
+top's ``clk`` registers at 294.6 ps and its ``reg_clk`` registers at 279.8 ps.
+After the tree and repair at both corners (2,618 hold buffers, 13,915 cells)
+the top read -37.9 ps setup and -25.6 ps hold; at global route before repair
+-344.4 / -165.9 ps with 593 edges over capacity, and after repair -107.8 / -28.1
+ps (14,916 cells). The worst setup paths run from the core reset synchronizer
+into the extract, to ``m_group_tvalid``, which the extract's view times from
+its ``rst_n`` input.

@@ -59,6 +59,31 @@ if {[llength $missing]} {
   fail "missing [join $missing {, }]"
 }
 
+# Run-time copies of the netlists and parasitics, with every slash in a name spelt _x2f_.
+# The extract's flat netlist keeps its readers' paths in its names
+# (g_reader[2].u_reader/net5056), and its SPEF writes them under the divider |. OpenSTA's
+# netlist reader escapes those slashes and its SPEF reader does not, so read under an
+# instance path none of those nets was found (662,972 warnings). The names are changed
+# alike on both sides, and the SPEF's divider line is left as it is. A netlist comment,
+# whose // would be changed too, stops the check.
+set copy_dir [file join [file dirname $report_file] inputs-$mode-$corner]
+file delete -force $copy_dir
+file mkdir $copy_dir
+foreach level $levels {
+  set netlist $::env(FLAT_NETLIST_$level)
+  if {![catch {exec grep -m 1 -n {//} $netlist} comment]} {
+    fail "$netlist holds a comment: $comment"
+  }
+  set netlist_copy [file join $copy_dir $level.v]
+  set spef_copy [file join $copy_dir $level.spef]
+  if {[catch {exec sed {s#/#_x2f_#g} $netlist > $netlist_copy} text] ||
+      [catch {exec sed {/^\*DIVIDER /!s#/#_x2f_#g} $::env(FLAT_SPEF_$level) > $spef_copy} text]} {
+    fail "copying the inputs of $level: $text"
+  }
+  set ::env(FLAT_NETLIST_$level) $netlist_copy
+  set ::env(FLAT_SPEF_$level) $spef_copy
+}
+
 # libraries
 # a timing group on an output port of one SIMPLE cell
 suppress_msg 1212

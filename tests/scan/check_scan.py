@@ -201,6 +201,29 @@ def make_patterns(chains, cycles):
     return patterns
 
 
+def cell_outputs(models):
+    """Output pins of each standard cell, from the cell models that Yosys wrote."""
+    outputs = {}
+    for module, body in re.findall(r"^module (\w+)\s*\(.*?\);(.*?)^endmodule", pathlib.Path(models).read_text(), re.S | re.M):
+        outputs[module] = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", body, re.M))
+    if not outputs:
+        stop(f"{models}: no cell models")
+    return outputs
+
+
+def open_cell_output(warning, outputs):
+    """True when a PINMISSING warning names an output pin of a standard cell's instance."""
+    match = re.match(r"%Warning-PINMISSING: (.+?):(\d+):\d+: Instance has missing pin: '(\w+)'", warning)
+    if not match:
+        stop(f"verilator: unparsed line {warning}")
+    path, number, pin = match.group(1), int(match.group(2)), match.group(3)
+    lines = pathlib.Path(path).read_text().splitlines()
+    if number > len(lines):
+        stop(f"verilator: {path} has no line {number}")
+    cell = lines[number - 1].split()[0] if lines[number - 1].split() else ""
+    return pin in outputs.get(cell, set())
+
+
 def build_and_run(build_dir, sources, chains, cycles, patterns, seconds):
     pattern_file = build_dir / "pattern.mem"
     with pattern_file.open("w") as file:
@@ -213,8 +236,13 @@ def build_and_run(build_dir, sources, chains, cycles, patterns, seconds):
                "-CFLAGS", "-O0", "-j", "3", "--Mdir", str(model_dir), "-o", "Vscan_shift_tb"] + [str(path) for path in sources]
     started = time.monotonic()
     run_tool(command, build_dir / "verilator.log", seconds)
-    # a port that the partition netlist and the top's view disagree on shows only as a warning
+    # A port that the partition netlist and the top's view disagree on shows only as a
+    # warning. The one warning that stands is an output left open on a standard cell: the
+    # tree's dummy loads after the clock tree have no load on Y.
+    outputs = cell_outputs(sources[0])
     for line in (build_dir / "verilator.log").read_text().splitlines():
+        if line.startswith("%Warning-PINMISSING") and open_cell_output(line, outputs):
+            continue
         if line.startswith(("%Warning-WIDTH", "%Warning-PINMISSING")):
             stop(f"verilator: {line}")
     built = time.monotonic()

@@ -9,21 +9,24 @@ OpenROAD-flow-scripts for synthesis and the project's own Tcl stages after it. I
 hardened in two levels: the bank tile `taa_bank_tile` (placed four times) and the extract
 partition `taa_extract`, under the top `duisburg_taa`.
 
-![Placed top level: four bank tiles in a row, the extract partition along the south edge](runs/place_duisburg_taa.png)
-
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
-um2. The first pass of every level through clock tree, routing and GDS is under way, and
-the design is **not signed off**. The tile has had one whole `signoff run`, in both modes,
-which gave SIGNOFF FAIL; the extract and the top have not. The figures below say which stage
-each one comes from.
+um2. Every level has been through clock tree, global and detailed routing, fill and GDS,
+and through a whole `signoff run` in both modes (`func`, `shift`), and flat timing has run
+on their sign-off outputs. The design is **not signed off**: no level reaches SIGNOFF
+PASS, and the open items below give each miss with its figure. The figures below say which
+stage and run each one comes from.
+
+![Routed top level: four bank tiles in a row, the extract partition along the south edge](runs/final_duisburg_taa.png)
 
 ## Targets and results
 
 Timing at placement uses ideal clocks and the platform's wire parasitics at the slow corner
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures after the clock tree use the tree, both
-corners and placement or global-route parasitics, and are estimates too.
+corners and placement or global-route parasitics, and are estimates too. Figures marked
+routed come from the sign-off runs, on extracted parasitics at each corner; the SRAM's
+view is typical only, so those are estimates as well.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -31,24 +34,27 @@ corners and placement or global-route parasitics, and are estimates too.
 | Peak on one link | 2 samples per cycle | 1.9971 | same run, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | `make check-latency`, 2026-12-25 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 (original arbiter) | `+test=workload` |
-| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps at placement; +11.2 ps after the tree; -542.2 ps at global route; -570.6 ps routed (SS, 2,180 of 15,066 endpoints) | `make place`; `make cts-taa_bank_tile`, `make grt-taa_bank_tile`; `signoff run signoff/taa_bank_tile.toml`, 2026-12-26 03:27 |
-| Hold, tile | WNS at least 0 | +1.0 ps after the tree; -217.0 ps at global route; -171.9 ps routed (FF) | same runs |
-| Setup at 943 ps, extract | WNS at least 0 | +57.5 ps at placement; -96.3 ps after the tree; -210.7 ps at global route | `make place`; `make cts-taa_extract`, `make grt-taa_extract` |
-| Setup at 943 ps, top | WNS at least 0 | +24.5 ps at placement; -64.1 ps after the tree; -191.6 ps at global route (partition views after their trees) | `make place-duisburg_taa`, `make cts-duisburg_taa`, `make grt-duisburg_taa` |
-| Grant-to-address slack in the tile | at least 60 ps | +176.1 ps at placement; +109.9 ps after the tree with the SRAM on its leaf | `make place`; `make cts-taa_bank_tile` |
-| Clock insertion delay, slow corner | about 250 ps in each partition | tile 261.6 ps, extract 353.0 ps (mean register arrival after the tree) | `make cts-LEVEL` |
-| Utilization after scan | tiles 52%, extract 55% | 52.1%, 54.9% | `flow/common/utilization.tcl` on `scan.odb` |
-| SLVT share | at most 32% per partition and flat | tile 12.2% (global route), extract 15.5% (after the tree), top 7.9% (global route) | `report_cell_mix` in the stage logs |
+| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps at placement; +101.8 ps after the tree; -144.8 ps at global route; -149.1 ps routed (SS, 243 of 15,066 endpoints; TT +31.8, FF +99.6) | `make place`; `make grt-taa_bank_tile`; `signoff run signoff/taa_bank_tile.toml -j 4 --record`, 2026-12-26 06:54 |
+| Hold, tile | WNS at least 0 | +2.7 ps after the tree; -43.2 ps at global route; -29.1 ps routed (FF, 14 endpoints) | same runs |
+| Setup at 943 ps, extract | WNS at least 0 | +57.5 ps at placement; +5.1 ps after the tree; +4.5 ps at global route; +7.5 ps routed (SS) | `make place`; `make grt-taa_extract`; `signoff run signoff/taa_extract.toml -j 6 --record`, 2026-12-26 |
+| Hold, extract | WNS at least 0 | +3.9 ps after the tree; -6.4 ps at global route; -8.8 ps routed (FF, 14 of 25,548 endpoints) | same runs |
+| Setup at 943 ps, top | WNS at least 0 | TOPSETUP | TOPRUN |
+| Hold, top | WNS at least 0 | TOPHOLD | same runs |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -237.9 ps at SS (1,024 endpoints, worst `pass_in` into tile 0), +98.8 ps at FF; hold -39.9 ps at SS, -65.6 ps at FF (283 endpoints); shift: hold -46.5 ps at SS, -65.6 ps at FF | `make flat-timing`, 2026-12-26 |
+| Grant-to-address slack in the tile | at least 60 ps | +45.1 ps to the SRAM address inputs, -23.2 ps to the enables, routed (SS) | `scripts/report_sram_inputs.tcl` on the tile's sign-off netlist and SS parasitics, 2026-12-26 07:45 |
+| Clock insertion delay, slow corner | about 250 ps in each partition | tile 260.0 ps, extract 403.6 ps (mean register arrival, routed) | the partitions' sign-off runs |
+| Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | `scripts/check_floorplan.tcl` on `place.odb`, 2026-12-26 |
+| SLVT share | at most 32% per partition and flat | tile 12.3%, extract 14.7%, top 8.4%, flat 12.7% (routed) | `scripts/check_vt_share.py --stage final`, 2026-12-26 |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8 |
 | Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | `make synth-taa_extract` |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | `make synth-duisburg_taa` |
-| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25 |
+| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25; the tile's and extract's sign-off runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
-| Scan shift through every chain | every chain | 30 chains, all pass on the placed databases | `make check-scan`, 2026-12-25 |
-| Routing | no overflow, no DRC marker | tile: no overflow at global route, 4 markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: 57,183 edges over capacity; top: 765 | `make grt-LEVEL`; `signoff run signoff/taa_bank_tile.toml --only routing,drc,lvs`, 03:40 |
-| Clocks, tile | port registers within 47 ps of the mean, clock pin slew at most 60 ps | 120 ps, 686 ps | tile sign-off run |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 1.11%; extract and top not measured | tile sign-off run |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL; extract and top not run | `signoff run signoff/taa_bank_tile.toml`, 2026-12-26 |
+| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4, extract 4, top 22 with its partitions | `tests/scan/check_scan.py LEVEL --stage final`, 2026-12-26 |
+| Routing | no overflow, no DRC marker | tile: no overflow, 4 router markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: no overflow, 0 markers, DRC deck and LVS pass; top: TOPROUTE | the levels' `make gds-LEVEL` and sign-off runs |
+| Clocks, partitions | port registers within 47 ps of the mean, clock pin slew at most 60 ps | tile 55.2 ps and 686 ps (gated return-queue leaves); extract 60.7 ps and 85.9 ps | the partitions' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.70%, extract 0.33%, top TOPIR | the levels' sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (routing, ir, slack, clocks, electrical); extract SIGNOFF OPEN (slack, clocks, electrical); top TOPVERDICT | `signoff run signoff/LEVEL.toml`, 2026-12-26 |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -60,19 +66,28 @@ cannot be seen at the ports.
 
 ## What is open
 
-- Detailed routing, fill, GDS and the whole `signoff run` of the extract and the top. Their
-  first detailed routes were still running at this commit (extract: 206,111 markers after
-  the first round; top: 1,965 after the third).
-- A whole sign-off of the tile again since the final stage was fixed. Only routing, DRC and
-  LVS were run again, and only the router's 4 markers remain of them.
-- The extract's clock tree (353 ps of insertion and 255 ps of skew at the slow corner) and
-  its horizontal routing overflow on M2, M4 and M6. Both are floorplan and tree work.
-- The tile's detours at global route over the macro columns, which cost about 550 ps of
-  setup and 220 ps of hold against the estimates after the tree.
-- Flat timing (`make flat-timing`) has not run on routed levels; its checks were tried on
-  netlists from the placed databases.
+Each failing sign-off item is listed with its figure and cause in `signoff/pending`. In short:
+
+- Tile: setup (-149.1 ps at SS, `pass_in` into the pass flops and the return arbiter),
+  hold (-29.1 ps at FF), the clock slew of the gated return-queue leaves (686 ps against
+  60), port skew (55.2 ps against 47.2), IR drop (0.70% against 0.5%), 633 slew misses and
+  the router's 4 M4 markers at two SRAM pins. A return-queue slot's registers are spread
+  over the macro area, and nets and clock leaves between the channels detour round the
+  macro columns. The grant-to-address target of 60 ps is missed (+45.1 ps to the
+  addresses, -23.2 ps to the enables, with HB4 hold cells on the enable paths).
+- Extract: hold (-8.8 ps at FF on 14 endpoints), port skew (60.7 ps against 47.2), clock
+  slew on 4 pins, 151 slew misses and 12 unbuffered `m_group_tready` inputs. Its clock tree
+  is 403.6 ps deep against the planned 250 ps.
+- Top: TOPOPEN
+- Flat timing fails at both corners: the tiles' misses, and the top built on partition
+  views taken at global route (the extract's registers came out 29 ps later than that view
+  said).
+- The partition views that the top was built on came from the partitions' global-route
+  databases (`ABSTRACT_STAGE=grt`), so that the top could start before the partitions'
+  routes ended; the sign-off runs and the hand-off read views from the routed databases.
+  A `make signoff` from a clean checkout builds the top on the routed views.
+- No ECO stage has run yet: the last hold misses of the partitions are its first work.
 - The late change (aging in the bank arbiter) and its sign-off configurations.
-- Open items with their figures are listed in `signoff/pending`.
 
 ## Tools
 
