@@ -713,8 +713,10 @@ RTL freeze
 ----------
 
 The RTL is frozen at the state of 2026-12-26. The first pass through clock
-tree, routing and the tile's sign-off showed no miss whose cause lies in the
-RTL. The misses lie in the clock trees, the routing and the floorplan. The outline that the
+tree, routing and sign-off at every level showed no miss whose cause lies in
+the RTL. The misses lie in the clock trees, the routing and the floorplan. The
+top's structure check lists the register block's constant response bit and
+its unread address and data bits, which the register map defines. The outline that the
 specification's utilization gives from the counted cells is the one above:
 tiles of 121.986 x 113.400 um (52.1%), an extract of 511.920 x 25.380 um (54.9%),
 and a die of 524.448 x 166.860 um, 87,509 um2. Later changes to the design are

@@ -292,3 +292,43 @@ is the standard-cell area without macros, taps or fill.
      - 0 (checker), 0 (deck)
      - 8,631
      - ``route.rst``
+   * - ``make grt-duisburg_taa ABSTRACT_STAGE=grt``, partitions balanced, 06:28
+     - top
+     - global route and repair
+     - -107.8
+     - -488.5
+     - -28.1
+     - 593
+     -
+     -
+     - ``top_clock.rst``
+   * - ``make final-duisburg_taa ABSTRACT_STAGE=grt``, 10 rounds, 07:43
+     - top
+     - detailed route, fill, parasitics
+     - -33.8
+     - -82.8
+     - -85.1
+     -
+     - 97
+     -
+     - ``route.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 8 --record``, 09:02
+     - top
+     - whole sign-off, SIGNOFF FAIL
+     - -210.6
+     -
+     - -42.3
+     - 
+     - 97 (checker), 5 (deck)
+     - 2,354
+     - ``route.rst``
+   * - ``make -j4 flat-timing``, 08:27
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -237.9
+     - -36,190.0
+     - -65.6
+     -
+     -
+     -
+     - ``route.rst``

@@ -289,3 +289,76 @@ slack, clocks and electrical failed::
      - 0.33%
 
 The layout picture is ``final_taa_extract.png``.
+
+Top: second build, detailed route and sign-off
+----------------------------------------------
+
+The top was built again from placement on partition views taken from the
+partitions' global-route databases (``ABSTRACT_STAGE=grt``; see the run record
+Top clock trunk), so that it could start while the partitions were still being
+routed. Its global route left 593 edges over capacity (``-allow_congestion``,
+10 rounds), most of them in the north-west corner at the register block and in
+the south channel at the extract's control pins. The detailed route (``make
+final-duisburg_taa ABSTRACT_STAGE=grt NUM_CORES=8``, 06:28 to 07:43) went
+7,832, 1,798, 1,589, 507, 371, 295, 283, 275, 177, 129 and 97 markers in its
+ten rounds, and the final stage read -33.8 ps setup and -85.1 ps hold on the
+views from global route. ``make gds-duisburg_taa ABSTRACT_STAGE=grt`` wrote the
+GDS with the partitions' routed GDS under their abstracts (07:47). The
+partitions' views were then written again from their routed databases (``make
+views-taa_bank_tile views-taa_extract``, 07:49), and the top's sign-off run read
+those. Their LEFs are the same files as before; their latency files give 229.3
+ps (tile) and 373.6 ps (extract) at the slow corner, against 228.0 and 344.7 ps
+from global route, so the extract's registers stand about 29 ps later than the
+top's balance assumed.
+
+``signoff run signoff/duisburg_taa.toml -j 8 --record`` (07:50 to 09:02) ended
+``SIGNOFF FAIL``. Fifteen of its failures were open-item rows from before
+routing with nothing left under them; those rows are gone. The real misses::
+
+  structure   2 constant outputs (s_axil_bresp[0], s_axil_rresp[0]), 60 unread inputs of the AXI4-Lite port
+  routing     97 router markers, 59 of them at the register block (x 0 to 50, y 140 to 166 um)
+  drc         M4.S.2 4 at (29.47, 159.42); V6.S.1-2-3 1 at (344.88, 82.19)
+  lvs         16 shorts
+  ir          drop/VSS 2.5783 % (at most 2.5), 18 mV at u_tile3
+  slack       output_setup/func/SS -0.21064 ns, u_tile3/pass_out[316]; setup/func/SS -0.1425 ns, pass_in[235] into u_tile0;
+              hold/func/FF -0.042298 ns, m_group_tready[0] into u_extract, 61 endpoints; removal/shift -0.046513 ns, reg_rst_n
+  clocks      port_skew/func/SS/clk 0.062081 ns (at most 0.04715), 19 of 570 port registers
+  electrical  slew/func/SS 150 pins over, worst place3303/A 0.6398 ns
+  levels      tile OPEN; extract: its second run had emptied its folder when this check ran
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff, top)
+     - Value
+   * - placed cells, utilization
+     - 14,916, 81.6%
+   * - signal wire length
+     - 289,912 um
+   * - setup slack, func, SS / TT / FF
+     - -210.6 / -59.7 / +26.8 ps
+   * - hold slack, func, SS / TT / FF
+     - -4.8 / -12.7 / -42.3 ps
+   * - clock latency, skew of the top's own registers (SS)
+     - 474.4 ps, 200.1 ps
+   * - power (workload), of which the tiles
+     - 252.5 mW, 246.3 mW
+   * - IR drop
+     - 2.58%
+
+Flat timing (``make -j4 flat-timing``, 08:22 to 08:27) then read the three
+sign-off runs' netlists and parasitics. Its first attempt (08:11) stopped on
+662,972 warnings reading the extract's SPEF under ``u_extract``: the extract's
+netlist keeps its readers' paths in its names, and OpenSTA took their slashes
+for levels of hierarchy. ``scripts/flat_timing.tcl`` now reads run-time copies
+with those slashes respelt on both sides; its seven bad inputs
+(``tests/flat/run_bad_case.sh``, 08:27 to 08:39) still fail as they should::
+
+  flat func slow: setup -237.9 ps (1024 endpoints), hold -39.9 ps (11 endpoints); FAIL
+  flat func fast: setup 98.8 ps, hold -65.6 ps (283 endpoints); FAIL
+  flat shift slow: hold -46.5 ps (13 endpoints); FAIL
+  flat shift fast: hold -65.6 ps (285 endpoints); FAIL
+
+The worst flat setup paths are ``pass_in`` into tile 0's pass flops and the
+request station into tile 0's request inputs. The layout picture of the top is
+``final_duisburg_taa.png``.

@@ -38,8 +38,8 @@ view is typical only, so those are estimates as well.
 | Hold, tile | WNS at least 0 | +2.7 ps after the tree; -43.2 ps at global route; -29.1 ps routed (FF, 14 endpoints) | same runs |
 | Setup at 943 ps, extract | WNS at least 0 | +57.5 ps at placement; +5.1 ps after the tree; +4.5 ps at global route; +7.5 ps routed (SS) | `make place`; `make grt-taa_extract`; `signoff run signoff/taa_extract.toml -j 6 --record`, 2026-12-26 |
 | Hold, extract | WNS at least 0 | +3.9 ps after the tree; -6.4 ps at global route; -8.8 ps routed (FF, 14 of 25,548 endpoints) | same runs |
-| Setup at 943 ps, top | WNS at least 0 | TOPSETUP | TOPRUN |
-| Hold, top | WNS at least 0 | TOPHOLD | same runs |
+| Setup at 943 ps, top | WNS at least 0 | +24.3 ps at placement; -37.9 ps after the tree; -107.8 ps at global route; -210.6 ps routed (SS output setup, `pass_out` from tile 3; -142.5 ps setup into tile 0) | `make grt-duisburg_taa ABSTRACT_STAGE=grt`; `signoff run signoff/duisburg_taa.toml -j 8 --record`, 2026-12-26 09:02, on the partitions' routed views |
+| Hold, top | WNS at least 0 | -25.6 ps after the tree; -28.1 ps at global route; -42.3 ps routed (FF, `m_group_tready` into the extract, 61 endpoints); removal -46.5 ps in shift | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -237.9 ps at SS (1,024 endpoints, worst `pass_in` into tile 0), +98.8 ps at FF; hold -39.9 ps at SS, -65.6 ps at FF (283 endpoints); shift: hold -46.5 ps at SS, -65.6 ps at FF | `make flat-timing`, 2026-12-26 |
 | Grant-to-address slack in the tile | at least 60 ps | +45.1 ps to the SRAM address inputs, -23.2 ps to the enables, routed (SS) | `scripts/report_sram_inputs.tcl` on the tile's sign-off netlist and SS parasitics, 2026-12-26 07:45 |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 260.0 ps, extract 403.6 ps (mean register arrival, routed) | the partitions' sign-off runs |
@@ -51,10 +51,10 @@ view is typical only, so those are estimates as well.
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25; the tile's and extract's sign-off runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4, extract 4, top 22 with its partitions | `tests/scan/check_scan.py LEVEL --stage final`, 2026-12-26 |
-| Routing | no overflow, no DRC marker | tile: no overflow, 4 router markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: no overflow, 0 markers, DRC deck and LVS pass; top: TOPROUTE | the levels' `make gds-LEVEL` and sign-off runs |
+| Routing | no overflow, no DRC marker | tile: no overflow, 4 router markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: no overflow, 0 markers, DRC deck and LVS pass; top: 593 edges over capacity at global route, 97 router markers, 5 DRC deck markers, 16 shorts in LVS | the levels' `make gds-LEVEL` and sign-off runs |
 | Clocks, partitions | port registers within 47 ps of the mean, clock pin slew at most 60 ps | tile 55.2 ps and 686 ps (gated return-queue leaves); extract 60.7 ps and 85.9 ps | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.70%, extract 0.33%, top TOPIR | the levels' sign-off runs |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (routing, ir, slack, clocks, electrical); extract SIGNOFF OPEN (slack, clocks, electrical); top TOPVERDICT | `signoff run signoff/LEVEL.toml`, 2026-12-26 |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.70%, extract 0.33%, top 2.58% | the levels' sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (routing, ir, slack, clocks, electrical); extract SIGNOFF OPEN (slack, clocks, electrical); top SIGNOFF FAIL, of which the real misses are structure, routing, drc, lvs, ir, slack, clocks, electrical and levels (the rest are open-item rows from before routing, now removed) | `signoff run signoff/LEVEL.toml`, 2026-12-26 |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -78,7 +78,11 @@ Each failing sign-off item is listed with its figure and cause in `signoff/pendi
 - Extract: hold (-8.8 ps at FF on 14 endpoints), port skew (60.7 ps against 47.2), clock
   slew on 4 pins, 151 slew misses and 12 unbuffered `m_group_tready` inputs. Its clock tree
   is 403.6 ps deep against the planned 250 ps.
-- Top: TOPOPEN
+- Top: 97 router markers and 16 shorts, 59 of the markers at the register block in the
+  north-west corner, where global route overflowed; 5 DRC deck markers; output setup -210.6
+  ps (tile 3's `pass_out`), hold -42.3 ps at FF on `m_group_tready`; port skew 62.1 ps;
+  IR drop 2.58% against 2.5%; 150 slew misses; 2 constant outputs and 60 unread inputs of
+  the register block's AXI4-Lite port, which wait for their [[allow]] entries.
 - Flat timing fails at both corners: the tiles' misses, and the top built on partition
   views taken at global route (the extract's registers came out 29 ps later than that view
   said).
