@@ -48,7 +48,7 @@ view is typical only, so those are estimates as well.
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8 |
 | Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | `make synth-taa_extract` |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | `make synth-duisburg_taa` |
-| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25; the tile's and extract's sign-off runs, 2026-12-26 |
+| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25, and the three levels' sign-off runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4, extract 4, top 22 with its partitions | `tests/scan/check_scan.py LEVEL --stage final`, 2026-12-26 |
 | Routing | no overflow, no DRC marker | tile: no overflow, 4 router markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: no overflow, 0 markers, DRC deck and LVS pass; top: 593 edges over capacity at global route, 97 router markers, 5 DRC deck markers, 16 shorts in LVS | the levels' `make gds-LEVEL` and sign-off runs |
@@ -88,7 +88,8 @@ Each failing sign-off item is listed with its figure and cause in `signoff/pendi
   said).
 - The partition views that the top was built on came from the partitions' global-route
   databases (`ABSTRACT_STAGE=grt`), so that the top could start before the partitions'
-  routes ended; the sign-off runs and the hand-off read views from the routed databases.
+  routes ended; the top's sign-off run read views written from the routed databases, as
+  `make handoff` writes them.
   A `make signoff` from a clean checkout builds the top on the routed views.
 - No ECO stage has run yet: the last hold misses of the partitions are its first work.
 - The late change (aging in the bank arbiter) and its sign-off configurations.
