@@ -56,9 +56,43 @@ $(LEVELS:%=early-%): early-%:
 
 early: $(LEVELS:%=early-%)
 
+# late change: the aging patch on a copy of the frozen RTL and testbench
+ECO_DIR := build/eco
+ECO_LEVELS := taa_bank_tile_eco duisburg_taa_eco
+
+include flow/eco.mk
+
+.PHONY: eco-rtl check-aging check-aging-bad check-latency-eco check-fourstate-eco $(ECO_LEVELS:%=bench-%)
+
+eco-rtl: $(ECO_DIR)/patched.stamp
+
+$(ECO_DIR)/patched.stamp: eco/aging.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv tb/models/*.sv)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_DIR) < eco/aging.patch
+	touch $@
+
+# the frozen arbiter must fail the starved-reader test, the patched one pass it
+check-aging: eco-rtl
+	python3 tests/aging/check_aging.py
+
+check-aging-bad: eco-rtl
+	tests/aging/run_bad_case.sh
+
+check-latency-eco: eco-rtl
+	python3 tests/latency/check_latency.py --rtl-dir $(ECO_DIR)/rtl --build-dir build/tb/latency-eco
+
+check-fourstate-eco: eco-rtl
+	python3 tests/fourstate/check_fourstate.py --rtl-dir $(ECO_DIR)/rtl --build-dir build/checks/fourstate/eco
+
+$(ECO_LEVELS:%=bench-%): bench-%: eco-rtl
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci-$*
+
 # the test command of the README
 ci: test check-latency check-fourstate check-fourstate-bad check-vt-share-bad check-placed-taa_bank_tile check-placed-bad \
-	check-floorplan-taa_bank_tile bench early
+	check-floorplan-taa_bank_tile check-handoff-bad bench early
 
 # whole sign-off of every level, the partitions first, then the project's own checks
 .PHONY: signoff $(LEVELS:%=signoff-%) check-vt-share check-vt-share-bad check-scan-final own-checks
@@ -80,4 +114,6 @@ check-scan-final: $(LEVELS:%=build/%/final.odb)
 own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share \
 	$(PARTITIONS:%=check-floorplan-%)
 
-signoff: $(LEVELS:%=signoff-%) own-checks handoff
+# The hand-off takes its parasitics from the sign-off runs, so it starts once they have ended.
+signoff: $(LEVELS:%=signoff-%) own-checks
+	$(MAKE) handoff

@@ -5,9 +5,11 @@ Duisburg-TAA design review
 The plan of Duisburg-TAA was reviewed against the block implementation
 specification before design work began, and a second review of the plan
 followed. Each finding was shown with a failing case. The findings of the
-first review are DR-1 to DR-15 and those of the second R2-1 to R2-5. Runs named
-below are runs of the top-level testbench unless another check is named. A
-cover marked open does not exist yet.
+first review are DR-1 to DR-15 and those of the second R2-1 to R2-5. The late
+change, aging in the bank arbiter, was reviewed in the same way against the
+frozen design, and its findings are LC-1 to LC-3. Runs named below are runs of
+the top-level testbench unless another check is named. A cover marked open
+does not exist yet.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +48,9 @@ cover marked open does not exist yet.
      - Four write credits per tile in the ingest, returned by ``wr_done``.
        Aged writes rank above aged reads.
      - credits (write credits at their limit), Murphi message and tile
-       pipeline models with aging (pass). Open: a run in which aged reads
-       take every slot needs the late change.
+       pipeline models with aging (pass), aging with the patched RTL (aged
+       reads hold writes back and the ingest runs out of credits, every word
+       checked).
    * - DR-4
      - serious
      - A pointer that counted ``wr_done`` pulses ran ahead when tile 1
@@ -56,8 +59,9 @@ cover marked open does not exist yet.
      - The pointer is the smallest ``4 a(k) + k`` over the tiles.
      - Murphi message model, with tiles finishing in any order (a variant
        with the old pointer rule fails in 4 steps, the rule as built passes).
-       Bench cover open until the late change, since writes finish in order
-       before it.
+       With the patched RTL, aging (reader 0 reads at the write pointer while
+       aged reads delay writes at the tiles, every word checked). The bench
+       cannot see the order of ``wr_done`` pulses at the ports.
    * - DR-5
      - serious
      - With descriptors held only in the top, one stalled FFT kept the next
@@ -188,3 +192,38 @@ cover marked open does not exist yet.
        count there.
      - resets (first word after ``rst_n`` is count 0, ``SAMPLE_COUNT``),
        windows.
+   * - LC-1
+     - serious
+     - The age taken from the stamps in the cycle of the grant puts a 12-bit
+       subtraction and compare ahead of the grant on the grant-to-address
+       path, which had +45.1 ps to the SRAM addresses and -23.2 ps to the
+       enables on the tile's routed netlist (``report_sram_inputs.tcl`` on the
+       SS parasitics of the tile's sign-off run, 2026-12-26).
+     - Ages are judged one cycle ahead and held in flops, one flag for the
+       write and one per reader, so the grant gains one gate. A head that
+       takes the place of a granted one is judged from its second cycle.
+     - Reference model tests (a promoted head ages one cycle late), Murphi
+       tile pipeline model with the flags as built, aging. Open: timing of
+       the patched tile database.
+   * - LC-2
+     - serious
+     - The credit count for the late change (1 + 3 writes in the queue)
+       leaves out the loop from the grant back to the ingest. With every
+       write waiting 12 cycles a credit returns after 18 cycles, and at one
+       word per cycle a tile needs five credits. The aging run wrote 2,100 words
+       in 2,260 cycles and ``s_sample_tready`` fell.
+     - None in the change, since the top and ``WRITE_DEPTH`` are reused. A
+       live beam needs one credit per tile. The specification and the
+       interface state the input rate at which the ingest can slow down.
+     - aging (``aging_write_cycles``, no word lost).
+   * - LC-3
+     - minor
+     - The change cannot keep waits at 24 cycles when a tile is offered more
+       requests than it has slots. With reader 0 at the write pointer, the
+       writer at one word per cycle and the other readers at 32% of their
+       links (aging with ``AGING_PERCENT`` at 32), the aged arbiter still
+       gives 29 cycles, against 17 at 31%.
+     - None. The bound is stated for a tile below its capacity, and the
+       directed test runs at 31%, where the frozen arbiter gives 31 cycles.
+     - ``make check-aging`` (the frozen arbiter must fail aging and the
+       patched one pass it).

@@ -339,7 +339,12 @@ keeps unchanged, so the order of I and Q inside it is the beamformer's.
 
 The beat accepted as number ``k`` after the release of ``rst_n``, counting from
 0, holds the samples with counts ``2k`` and ``2k + 1``. ``s_sample_tready`` is
-0 while the core is in reset and when the ingest buffer is full.
+0 while the core is in reset and when the ingest buffer is full. Before the late
+change the write credits last at any input rate. After it, writes that wait
+for aged reads hold their credits longer, and at input rates above about 0.89
+words per cycle the buffer can fill while reads age at a tile (Duisburg-TAA
+specification, section Late change). A live beam, one word in 4.3 cycles, is
+not held back.
 
 Descriptors
 -----------
@@ -456,7 +461,10 @@ and ready are both 1.
   after ``s_axil_bvalid`` has been accepted, and a new read after
   ``s_axil_rvalid`` has been accepted.
 - Addresses are byte addresses of 32-bit registers. Bits 1:0 are ignored.
-- A byte lane whose ``s_axil_wstrb`` bit is 0 is not written.
+- A byte lane whose ``s_axil_wstrb`` bit is 0 is not written. Every writable
+  field lies in byte lane 0, so only ``s_axil_wstrb[0]`` has an effect.
+- Every response is OKAY (0b00) or SLVERR (0b10), never EXOKAY or DECERR, so
+  bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` is always 0.
 - There is no ``awprot`` or ``arprot``.
 - While ``reg_rst_n`` is low, and until its synchronizer releases, all readies
   and valids of the interface are 0.
@@ -520,16 +528,20 @@ Register map
        65,535
 
 All other addresses from 0x000 to 0xFFF are unmapped. Bits above the fields
-read 0. ``GROUP_ENABLE`` and ``WAIT_CLEAR`` reach the core, and the core
-figures reach the register block, within eight ``clk`` cycles. A read of
-``BANK_WAIT_MAX k`` whose address is taken at least 4 ``reg_clk`` cycles after
-a write of 1 to bit ``k`` of ``WAIT_CLEAR`` sees the cleared figure, which
-holds only the waits granted since the clear.
+read 0. The only writable fields are ``GROUP_ENABLE`` [7:0] and
+``WAIT_CLEAR`` [3:0], and write data outside them is ignored, so
+``s_axil_wdata`` bits 31:8 have no effect. ``GROUP_ENABLE`` and
+``WAIT_CLEAR`` reach the core, and the core figures reach the register block,
+within eight ``clk`` cycles. A read of ``BANK_WAIT_MAX k`` whose address is
+taken at least 4 ``reg_clk`` cycles after a write of 1 to bit ``k`` of
+``WAIT_CLEAR`` sees the cleared figure, which holds only the waits granted
+since the clear.
 
 A group whose enable is 0 discards its descriptor parts without a count.
 Windows that its reader has already accepted are still delivered.
 ``BANK_WAIT_MAX k`` counts the wait of each write and read at tile ``k``,
-from its arrival at the tile's queue to its grant. ``OVERRUN_COUNT g`` adds one
+from its arrival at the tile's queue to its grant. After the late change the
+age that the arbiter compares with 12 cycles is this same wait. ``OVERRUN_COUNT g`` adds one
 for each window of group ``g`` that overruns and one for each part of group
 ``g`` that is dropped.
 
@@ -551,11 +563,15 @@ Where requests meet
        carries only words of the current lap.
    * - Writer and readers on one tile in one cycle
      - The writer wins. The reads wait, which shows only as latency and in
-       ``BANK_WAIT_MAX``.
+       ``BANK_WAIT_MAX``. After the late change a read that has waited 12
+       cycles wins over a write that has not, and the write waits.
    * - Readers on one tile in one cycle
      - Round robin among the readers. The order between readers is free. The
        order within one reader is kept, and each window leaves in sample
-       order.
+       order. After the late change readers that have waited 12 cycles go
+       first, in round robin among themselves.
+   * - A write and a read that have both waited 12 cycles (late change)
+     - The write wins, then the read.
    * - Two parts of one group in one descriptor
      - Both are accepted, in packet order, and give two windows in that
        order.

@@ -288,7 +288,8 @@ Bank tile
 
 A tile performs one SRAM access per cycle. Its arbiter grants the head of the
 write queue when there is one, and otherwise one of the eight reader request
-FIFOs in round robin among those that are not empty. The write queue and each
+FIFOs in round robin among those that are not empty. The late change adds aging
+to this rule (section Late change). The write queue and each
 request FIFO hold their head in a register of its own, with a store behind it,
 so the arbiter and the address multiplexer see only flops. The grant drives
 the macro address, chip enable and write enable in the same cycle. A read's
@@ -425,7 +426,9 @@ After the late change a write can wait up to 12 cycles before it ages and ranks
 first again. Writes reach one tile at most once every 4 cycles, because the
 ingest sends at most one word per cycle and the words rotate over the tiles.
 During a 12-cycle wait 12 / 4 = 3 more writes arrive, and the queue then holds
-1 + 3 = 4 writes and ``WRITE_DEPTH`` = 4 keeps the ingest sending. At the
+1 + 3 = 4 writes, so no write is lost. The credits also cover the loop back to
+the ingest, which makes the ingest slow down at input rates near one word per
+cycle while reads age (section Late change, What the writer sees). At the
 sample rate a tile sees one write every 4 x 4.3 = 17.2 cycles, and about one
 credit is in use.
 
@@ -443,6 +446,7 @@ robin, and the request is granted within 8 rounds of 8 reads, 64 read grants.
 Writes take at most one slot in four at a tile, and 64 read grants therefore
 take at most 64 x 4 / 3 = 85 cycles (``RETURN_DEPTH`` x 8 x 4 / 3). Before the
 late change a write is granted as soon as it reaches the head of its queue.
+After it the same count holds (section Late change, Bound).
 
 
 Throughput
@@ -886,6 +890,31 @@ per cycle. This is pessimistic for the grid as a whole, since a tile accesses
 one macro per cycle. It puts 8 x 3.5 = 28 mW on each tile's 0.0139 mm2, which
 is 2.0 W/mm2.
 
+The tile grid is sized from its current. Sign-off reads 61.6 mW for a tile, of which
+51.9 mW is in the macros, so the tile draws 88 mA at 0.7 V. Its drop budget is 0.5%,
+or 3.5 mV. The macros take their current from the M5 straps that cross their M4
+rails, and the cells in the channels and the south band take theirs from the M1 and
+M2 rails between two M5 straps. With the straps 5.4 um apart, the worst drop was
+4.92 mV (0.70%), at the big clock drivers in the channels, where the rails carry the
+current of a strong buffer up to 2.7 um. The drop along a rail that feeds its load
+over its length grows with the square of the distance to the nearest strap, so a
+2.7 um pitch would take that part to a quarter. Each M5 strap, however, drops a via
+stack from M2 at every rail, which blocks M3 and M4 there. At global route the
+halved pitch took 4% of the M3 and M4 tracks and 7% of M5, and the overflow after
+three rounds rose from 756 to 1,155 edges on the same placement. The M5 pitch stays
+at 5.4 um, and the tile's drop stays above its share (see Limits). The M6 straps
+keep their 0.288 um width, since M6 also carries the passing bus over the macros.
+
+The top draws about 265 mW, four tiles of about 62 mW with the extract and its own
+logic, or 0.38 A. Its budget is 2.5%, or 17.5 mV, measured from the bumps to the
+pins of every cell, the tiles' own grids included. The M8 and M9 mesh under bumps
+that stand 50 um apart on each rail spreads the current, and the drop then lies in
+the M7 straps and in their joins to the tiles' M6 pins. With M7 pairs 10.8 um apart
+the drop was 2.58%, at tile 3. The pairs now stand about 5.4 um apart, which halves
+the resistance of the M7 run between two M8 straps and doubles the joins to each
+tile strap. M7 carries almost no signal wire at the top (under 1% of its tracks at
+global route), so the straps cost no routing.
+
 
 Routing and cells
 =================
@@ -1113,8 +1142,9 @@ Properties
 Results
 -------
 
-Results of ``make model`` on 2026-12-25 (rumur v2025.02.02-1, cc 12.4.0, 2
-threads):
+Results of ``make model`` on 2026-12-26 (rumur v2025.02.02-1, cc 12.4.0, 2
+threads), with the tile pipeline model judging ages a cycle ahead as the
+patched arbiter does:
 
 .. list-table::
    :header-rows: 1
@@ -1126,11 +1156,11 @@ threads):
      - Verdict
    * - ``messages``
      - 1,794,104
-     - 80 s
+     - 82 s
      - pass
    * - ``messages_aging``
      - 3,076,276
-     - 137 s
+     - 143 s
      - pass
    * - ``messages_count_pointer``
      - 27
@@ -1138,11 +1168,11 @@ threads):
      - fails as intended (DR-4)
    * - ``pipeline``
      - 386,901
-     - 68 s
+     - 88 s
      - pass, worst wait 3 cycles
    * - ``pipeline_aging``
-     - 386,893
-     - 73 s
+     - 386,889
+     - 82 s
      - pass, worst wait 3 cycles
 
 The one counterexample is that of the pointer counted from ``wr_done`` pulses
@@ -1205,7 +1235,9 @@ the design takes them over.
   reader. An aged write wins first, then aged reads in round robin, then a
   write, then reads in round robin. A wait is then bounded by the age limit
   plus the aged requests ahead of it rather than by the age limit alone, and
-  the bound of 24 cycles holds under the paced workload.
+  the bound of 24 cycles holds under the paced workload. The RTL judges ages
+  a cycle ahead (section Late change, Aging rule), and the tile pipeline model
+  does the same.
 - An overrun window ends only after every word it requested has come back.
   The models discard those words, and the design delivers them as data
   (section Overrun). In both cases the next window receives no word of the
@@ -1215,16 +1247,131 @@ the design takes them over.
 Late change
 ===========
 
-After the first sign-off, a request that has waited 12 cycles wins its bank's
-next arbitration, and aged writes rank above aged reads. The order of grant
-among aged and other requests is given in section Protocol model, Decisions.
-Only the tile's arbiter changes, as a patch in ``eco/`` and a script on the
-signed-off tile database. The tile outline, pins and macros stay fixed, and
-the extract and top databases are reused, which is why writes are
-acknowledged by ``wr_done`` from the first design. The aging logic lands on
-the grant-to-address path, which must therefore keep 60 ps of setup slack at
-943 ps in the first design, after placement and at sign-off. The heads of the
-FIFOs, their valid bits and the round-robin pointer come straight from flops
-to keep that path short. With the change, the sustained workload must show no
-request waiting over 24 cycles at a bank, and all original targets must hold
-flat.
+After the first sign-off the tile's bank arbiter gains aging. A request that
+has waited ``AGE_LIMIT`` = 12 cycles wins its bank's next arbitration. Only the
+arbiter changes, as the patch ``eco/aging.patch`` on a copy of the frozen RTL
+(``make eco-rtl`` writes it to ``build/eco``) and a script on the signed-off
+tile database. The tile outline, pins and macros stay fixed, and the extract
+and top databases are reused, which is why writes are acknowledged by
+``wr_done`` from the first design. The aging logic lands on the
+grant-to-address path, which must therefore keep 60 ps of setup slack at
+943 ps in the first design, after placement and at sign-off. The change must
+keep the sustained workload at no wait over 24 cycles at a bank, and every
+original target must hold flat.
+
+Aging rule
+----------
+
+The age of a request is counted as the wait monitor counts its wait, from the
+first cycle in which it stands in its write queue or request FIFO. A request
+therefore ages also while it waits behind earlier requests of its own source. Only the write-queue head
+and the eight request FIFO heads compete, so each reader's order is kept. A
+head is aged once its age is at least ``AGE_LIMIT``. The arbiter grants, in
+this order:
+
+#. the write-queue head, if it is aged,
+#. an aged read head, in round robin among the aged readers,
+#. the write-queue head,
+#. a read head, in round robin among all readers.
+
+Both round robins share one pointer, which starts after the reader granted
+last. Two aged readers that wait together are therefore served in the order
+of their reader numbers after that reader, and an aged reader is granted
+before any other aged reader is granted twice.
+
+The age of each head is judged one cycle ahead, from the arrival stamp of the
+next cycle and the head's stamp, and held in a flop: one flag for the write
+and one for each reader. The grant then adds one gate to the grant-to-address
+path, where a stamp subtraction would add a 12-bit adder. A head that takes
+the place of a granted one has no flag in its first cycle at the head and is
+judged aged from its second cycle, even if it waited 12 cycles behind its
+predecessor. When no other head is aged it competes as usual in that cycle.
+The 12-bit stamps are those of the wait monitor, and ages are taken modulo
+4,096, which is exact while waits stay below 4,096 cycles.
+
+What the writer sees
+--------------------
+
+Until a read head ages, the write wins as before. An aged read takes the slot
+of a write that has not aged, and that write then waits up to 12 cycles
+before it ranks first. Writes reach a tile at most once every 4 cycles, and
+``WRITE_DEPTH`` = 4 entries hold the writes that arrive during such a wait. A
+write credit spent in cycle 0 can be spent again in cycle 6 plus the write's
+wait (the ingest's output register, the tile's input register, the queue head,
+the wait, ``wr_done``, the ingest's done register and the count). With a
+12-cycle wait that is 18 cycles, and four credits per tile carry at most
+4 x 4 / 18 = 0.89 words per cycle. At higher input rates the ingest buffer
+fills while reads age at a tile, and ``s_sample_tready`` falls. The aging run
+wrote 2,100 words in 2,260 cycles (0.93 words per cycle), since not every
+write waited 12 cycles. A live beam sends one write to a tile every 17.2
+cycles, which needs one credit even when every write waits 12 cycles, so the
+beam is never held back.
+
+Bound
+-----
+
+After it ages, a head waits at most for each other aged reader once and for
+the aged writes. With at most one write per 4 cycles at a tile this is
+12 + 7 + 3 = 22 cycles, plus one cycle for a head that follows a granted one. The bound holds only while a tile is offered fewer requests than
+it has slots. With more, every reader holds all its credits, and the wait of
+section Longest wait applies. The round-robin count of that section still
+holds, because an aged reader is granted before any other aged reader is
+granted twice, so the testbench keeps its limit of 85 cycles in every run and
+checks 24 in the sustained workload and the aging run.
+
+Results
+-------
+
+The frozen arbiter's figures come from ``signoff run
+signoff/duisburg_taa.toml`` (2026-12-26) and, for the aging run, from ``make
+check-aging``, which runs the patched testbench on the frozen RTL. The figures
+of the patched RTL come from ``signoff run signoff/taa_bank_tile_eco.toml
+--only lock,design,bench,coverage,mutants -j 3`` and the same run of
+``signoff/duisburg_taa_eco.toml`` (2026-12-26), which agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Figure
+     - Frozen arbiter
+     - Aging
+   * - sustained workload
+     - ``max_bank_wait_cycles``
+     - 8
+     - 8
+   * - sustained workload
+     - ``output_samples_per_cycle``
+     - 3.4764
+     - 3.4764
+   * - aging (reader 0 at the write pointer, readers 1 to 7 at 31% of their
+       links, writer at one word per cycle)
+     - ``starved_wait_cycles``
+     - 31
+     - 17
+   * - aging
+     - ``aging_write_cycles`` (for 2,100 words)
+     - 2,101
+     - 2,260
+   * - peak
+     - ``peak_samples_per_cycle``
+     - 1.9971
+     - 1.9971
+   * - capacity
+     - ``capacity_samples_per_cycle``
+     - 7.9902
+     - 7.9902
+   * - read-latency check, every reader and tile
+     - cycles
+     - 8
+     - 8
+
+In the sustained workload no wait reaches 12 cycles, so aging never acts
+there. In the aging run with the frozen arbiter, the waits over 20 cycles
+after the clear are all reader 0's (seen with the grants printed from a
+scratch copy of the wait monitor), while the other readers are served within
+a round. The run sits close to the tile's capacity. With ``AGING_PERCENT``
+at 32 the aged arbiter gives 29 cycles, and at 30 the frozen one gives 25.
+The latency figures are from ``make check-latency`` (2026-12-25) and ``make
+check-latency-eco`` (2026-12-26).

@@ -19,7 +19,15 @@ routing_layer = $(shell sed -n 's/^export $(1)_ROUTING_LAYER *= *//p' flow/$(2)/
 STAGE_ENV = LEVEL=$* BUILD_DIR=build/$* FUNC_SDC=$(SDC_DIR)/$*.func.sdc \
 	MIN_ROUTING_LAYER=$(call routing_layer,MIN,$*) MAX_ROUTING_LAYER=$(call routing_layer,MAX,$*) \
 	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' \
-	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen
+	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
+	SCAN_GROUP_BY_GATE=$(SCAN_GROUP_BY_GATE_$*)
+
+# the tile's gated return-queue slots are stitched one gate after another
+SCAN_GROUP_BY_GATE_taa_bank_tile := 1
+
+# The tile's clock gates get a clone for each cluster of registers that spreads over
+# more than 30 um (half perimeter).
+GATE_SPAN_taa_bank_tile := 30
 
 # DONT_USE_CELLS and the adder map go on the command line, because the platform
 # overwrites what a design configuration sets
@@ -72,8 +80,8 @@ $(PARTITIONS:%=build/%/scan.odb): build/%/scan.odb: build/%/scan.stamp
 
 # global placement, scan stitching, repair and detailed placement
 $(PARTITIONS:%=build/%/place.stamp): build/%/place.stamp: build/%/scan.odb FORCE
-	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc flow/$*/config.mk $(PLACE_TCL) \
-		-- $(ASAP7_USE_VT) $(DONT_USE_CELLS)
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc flow/$*/config.mk $(PLACE_TCL) $(wildcard flow/$*/place_pre.tcl) \
+		-- $(ASAP7_USE_VT) $(DONT_USE_CELLS) $(SCAN_GROUP_BY_GATE_$*)
 
 # the picture goes into runs/ with a palette, to stay small
 $(PARTITIONS:%=build/%/place.odb): build/%/place.odb: build/%/place.stamp
@@ -90,16 +98,20 @@ FORCE:
 CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
 HOLD_MARGIN := 6
-GRT_SETTINGS_taa_bank_tile := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=100 GRT_ARGS= GRT_REPAIR=1
+# The tile's route over the macro columns stops after 40 rounds with what overflow is
+# left: 100 rounds took 35 minutes and still left 239 edges, at the mouth of the east
+# channel and over column C.
+GRT_SETTINGS_taa_bank_tile := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=40 GRT_ARGS=-allow_congestion GRT_REPAIR=1
 GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=100 GRT_ARGS= GRT_REPAIR=1
 
 # The tile was down to 4 markers after six rounds of detailed routing and stayed there.
 DRT_END_ITERATION_taa_bank_tile := 8
 DRT_END_ITERATION_taa_extract := 8
-BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) $(GRT_SETTINGS_$*)
-CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) \
+	$(GRT_SETTINGS_$*)
+CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-ROUTE_TCL := $(addprefix flow/common/,route.tcl libraries.tcl timing.tcl)
+ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
 FINAL_TCL := $(addprefix flow/common/,final.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 
 .PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=final-%) \
@@ -111,7 +123,7 @@ $(PARTITIONS:%=final-%): final-%: build/%/final.odb
 $(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
 $(PARTITIONS:%=build/%/cts.stamp): build/%/cts.stamp: build/%/place.odb FORCE
-	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(CTS_TCL) -- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS)
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(CTS_TCL) -- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(GATE_SPAN_$*)
 
 $(PARTITIONS:%=build/%/cts.odb): build/%/cts.odb: build/%/cts.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/cts.log flow/common/cts.tcl
@@ -123,7 +135,7 @@ $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
 
 $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*)
+	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS)
 
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl

@@ -11,7 +11,8 @@ TOP_ENV = LEVEL=$(TOP) BUILD_DIR=$(TOP_DIR) FUNC_SDC=$(SDC_DIR)/$(TOP).func.sdc 
 	DONT_USE_CELLS='$(DONT_USE_CELLS)' NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
 	TILE_VIEWS=build/taa_bank_tile/views EXTRACT_VIEWS=build/taa_extract/views
 
-.PHONY: $(PARTITIONS:%=views-%) synth-$(TOP) floorplan-$(TOP) scan-$(TOP) place-$(TOP) pass-pin-order
+.PHONY: $(PARTITIONS:%=views-%) synth-$(TOP) floorplan-$(TOP) scan-$(TOP) place-$(TOP) pass-pin-order \
+	check-pass-pins-bad
 
 # partition views
 VIEW_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' TIMING_VIEW=1 QT_QPA_PLATFORM=offscreen \
@@ -75,11 +76,18 @@ $(TOP_DIR)/floorplan.stamp: $(TOP_DIR)/synth.v $(PARTITION_LEFS) FORCE
 $(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/floorplan.log flow/$(TOP)/floorplan.tcl
 
-# passing-bus pin order for the neighbouring blocks
-pass-pin-order: $(TOP_DIR)/pass_pin_order.csv
+# passing-bus pin order, committed for the neighbouring blocks
+# The table is read from the tile's and the top's floorplans, since no later stage moves a pin.
+PASS_PIN_TABLE := doc/pass_pin_order.csv
 
-$(TOP_DIR)/pass_pin_order.csv: $(TOP_DIR)/floorplan.odb flow/$(TOP)/pass_pin_order.tcl
-	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/pass_pin_order.log flow/$(TOP)/pass_pin_order.tcl
+pass-pin-order: $(PASS_PIN_TABLE)
+
+$(PASS_PIN_TABLE): build/taa_bank_tile/floorplan.odb $(TOP_DIR)/floorplan.odb scripts/pass_pin_table.tcl
+	TILE_DB=build/taa_bank_tile/floorplan.odb TOP_DB=$(TOP_DIR)/floorplan.odb PIN_TABLE=$@ \
+		$(OPENROAD) -log $(TOP_DIR)/pass_pin_table.log scripts/pass_pin_table.tcl
+
+check-pass-pins-bad: build/taa_bank_tile/floorplan.odb $(TOP_DIR)/floorplan.odb
+	tests/pass_pins/run_bad_case.sh
 
 # scan flops, swapped as in the partitions
 scan-$(TOP): $(TOP_DIR)/scan.odb
@@ -91,7 +99,7 @@ $(TOP_DIR)/scan.odb: $(TOP_DIR)/scan.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/scan.log flow/common/scan_insert.tcl
 
 # global placement, chains, repair and detailed placement
-place-$(TOP): $(TOP_DIR)/place.odb $(TOP_DIR)/pass_pin_order.csv runs/place_$(TOP).png
+place-$(TOP): $(TOP_DIR)/place.odb $(PASS_PIN_TABLE) runs/place_$(TOP).png
 
 $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb $(PARTITION_LIBS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc flow/$(TOP)/place.tcl \
@@ -109,9 +117,11 @@ runs/place_$(TOP).png: $(TOP_DIR)/place.odb flow/$(TOP)/picture.tcl
 	convert $(TOP_DIR)/place_full.png -resize 1400x $@
 
 # clock trunk and tree, routing, fill and GDS
-# The top's global route stops after 10 rounds with what overflow is left, and its
-# detailed route after 10.
-GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=10 GRT_ARGS=-allow_congestion GRT_REPAIR=1
+# The top's global route stops after 40 rounds with what overflow is left, and its
+# detailed route after 10. With the denser M7 straps, 10 rounds left 488 edges over
+# capacity, all of them on three long nets across the tile row in the gcell columns that
+# the straps cover.
+GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=40 GRT_ARGS=-allow_congestion GRT_REPAIR=1
 # The delay chains are SLVT, like the partitions' trees, so that they scale alike from the
 # slow to the fast corner.
 TRUNK_DELAY_CELL := BUFx2_ASAP7_75t_SL
@@ -144,7 +154,7 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/grt.log flow/common/grt.tcl
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl -- 10
+	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/repair.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl

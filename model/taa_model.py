@@ -19,6 +19,7 @@ WRITE_DEPTH = 4
 CMD_DEPTH = 4
 DESC_PARTS = 32
 DESC_SLOTS = 4
+STAMP_W = 12
 WAIT_W = 12
 OVERRUN_W = 16
 DROP_W = 8
@@ -27,6 +28,7 @@ RELEASE_LEAD = 512
 WINDOW_SAMPLES = 4096
 WINDOW_BEATS = 2048
 
+AGE_LIMIT = 12
 MAX_DESCRIPTOR_PARTS = 8
 PERFORMED_W = WCOUNT_W - 2
 COUNT_MASK = (1 << COUNT_W) - 1
@@ -104,6 +106,67 @@ def word_written(wptr, w):
 
 def overrun(wptr, next_word):
     return signed_difference(wptr, next_word, WCOUNT_W) >= WINDOW_WORDS - OVERRUN_MARGIN
+
+
+# bank arbitration
+
+WRITE = "write"
+
+
+def stamp_age(now, stamp):
+    return (now - stamp) & ((1 << STAMP_W) - 1)
+
+
+class BankArbiter:
+    # The RTL judges each head's age one cycle ahead and keeps the result in flops, so a
+    # head that replaces a granted one counts as aged only from its second cycle.
+    def __init__(self, aging=True):
+        self.aging = aging
+        self.reset()
+
+    def reset(self):
+        self.last_reader = NUM_READERS - 1
+        self.write_first = True
+        self.read_eligible = [True] * NUM_READERS
+
+    def grant(self, now, write_stamp, read_stamps):
+        candidates = [r for r in range(NUM_READERS) if read_stamps[r] is not None and self.read_eligible[r]]
+        granted = None
+        if write_stamp is not None and self.write_first:
+            granted = WRITE
+        elif candidates:
+            order = [(self.last_reader + 1 + k) % NUM_READERS for k in range(NUM_READERS)]
+            granted = next(r for r in order if r in candidates)
+            self.last_reader = granted
+
+        if self.aging:
+            write_aged = (write_stamp is not None and granted != WRITE
+                          and stamp_age(now + 1, write_stamp) >= AGE_LIMIT)
+            read_aged = [read_stamps[r] is not None and granted != r and stamp_age(now + 1, read_stamps[r]) >= AGE_LIMIT
+                         for r in range(NUM_READERS)]
+            self.write_first = write_aged or not any(read_aged)
+            self.read_eligible = read_aged if any(read_aged) else [True] * NUM_READERS
+        return granted
+
+
+def simulate_tile(arrivals, cycles, aging=True):
+    """Arrivals map a cycle to the sources (WRITE or a reader) whose requests are visible from it."""
+    arbiter = BankArbiter(aging)
+    queues = {WRITE: deque()}
+    queues.update({r: deque() for r in range(NUM_READERS)})
+    waits = {source: [] for source in queues}
+    grants = []
+    for now in range(cycles):
+        for source in arrivals.get(now, ()):
+            queues[source].append(now)
+        write_stamp = queues[WRITE][0] if queues[WRITE] else None
+        read_stamps = [queues[r][0] if queues[r] else None for r in range(NUM_READERS)]
+        granted = arbiter.grant(now, write_stamp & ((1 << STAMP_W) - 1) if write_stamp is not None else None,
+                                [stamp & ((1 << STAMP_W) - 1) if stamp is not None else None for stamp in read_stamps])
+        if granted is not None:
+            waits[granted].append(now - queues[granted].popleft())
+        grants.append(granted)
+    return waits, grants
 
 
 # descriptors

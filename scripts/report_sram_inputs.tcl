@@ -2,8 +2,16 @@
 # data), read on the tile's sign-off netlist and slow-corner parasitics with its functional
 # SDC. A report for the grant-to-address target, not a check:
 #   sta -no_init -no_splash -exit scripts/report_sram_inputs.tcl
+# SRAM_NETLIST and SRAM_SPEF name another netlist and its parasitics, such as the late
+# change's database before sign-off.
 set out build/signoff/taa_bank_tile
-foreach path [list $out/layout/final.v $out/parasitics/SS.spef] {
+set netlist $out/layout/final.v
+set spef $out/parasitics/SS.spef
+if {[info exists ::env(SRAM_NETLIST)]} {
+  set netlist $::env(SRAM_NETLIST)
+  set spef $::env(SRAM_SPEF)
+}
+foreach path [list $netlist $spef] {
   if {![file readable $path]} {
     puts "report_sram_inputs: missing $path"
     exit 1
@@ -17,9 +25,9 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 read_liberty $dir/fakeram_256x64.lib
-read_verilog $out/layout/final.v
+read_verilog $netlist
 link_design taa_bank_tile
-read_spef $out/parasitics/SS.spef
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/taa_bank_tile.func.sdc
 set srams [get_cells -filter "ref_name == fakeram_256x64" *]

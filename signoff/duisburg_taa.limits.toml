@@ -70,3 +70,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_output_samples_per_cycle"
 min = 3.46
+
+[[goal]]
+figure = "die_area_um2"
+max = 87520

@@ -75,6 +75,43 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, and the RTL ties scan_out low"
 
+# register map and descriptor fields that the logic never reads or drives
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register block answers only OKAY (0b00) or SLVERR (0b10), so bit 0 of both responses is always 0 (interface, section Register interface)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are decoded by word address, and address bits 1:0 are ignored (interface, section Register interface)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]",
+  "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+  "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]",
+  "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]",
+]
+reason = "the only writable fields are GROUP_ENABLE bits 7:0 and WAIT_CLEAR bits 3:0, so write data bits 31:8 are ignored (interface, section Register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "every writable field lies in byte lane 0, so only s_axil_wstrb[0] is used (interface, section Register interface)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "s_desc_tdata[35]", "s_desc_tdata[36]", "s_desc_tdata[37]", "s_desc_tdata[38]", "s_desc_tdata[39]", "s_desc_tdata[40]",
+  "s_desc_tdata[41]", "s_desc_tdata[42]", "s_desc_tdata[43]", "s_desc_tdata[44]", "s_desc_tdata[45]", "s_desc_tdata[46]",
+  "s_desc_tdata[47]", "s_desc_tdata[48]", "s_desc_tdata[49]", "s_desc_tdata[50]", "s_desc_tdata[51]", "s_desc_tdata[52]",
+  "s_desc_tdata[53]", "s_desc_tdata[54]", "s_desc_tdata[55]", "s_desc_tdata[56]", "s_desc_tdata[57]", "s_desc_tdata[58]",
+  "s_desc_tdata[59]", "s_desc_tdata[60]", "s_desc_tdata[61]", "s_desc_tdata[62]", "s_desc_tdata[63]",
+]
+reason = "descriptor bits 63:35 are reserved and ignored (interface, section Descriptors)"
+
 # The supplies are fed at the M9 bumps, at most 50 um apart on each rail. The floorplan
 # writes their points on the M9 straps, and the committed copy must equal that file.
 [[rebuilt]]

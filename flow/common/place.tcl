@@ -9,9 +9,14 @@ source flow/common/regions.tcl
 read_db $::env(BUILD_DIR)/scan.odb
 source flow/common/timing.tcl
 
+# cells that a level places by script ahead of the placer
+if {[file exists flow/$::env(LEVEL)/place_pre.tcl]} {
+  source flow/$::env(LEVEL)/place_pre.tcl
+}
+
 # global placement
 global_placement -timing_driven -routability_driven -density 0.62
-stitch_scan_chains $::env(BUILD_DIR)/scan_chains.txt
+stitch_scan_chains $::env(BUILD_DIR)/scan_chains.txt [expr {[info exists ::env(SCAN_GROUP_BY_GATE)] && $::env(SCAN_GROUP_BY_GATE) eq "1"}]
 buffer_scan_enable BUFx4f_ASAP7_75t_[lindex $vt_tags 0]
 write_db $::env(BUILD_DIR)/place_global.odb
 

@@ -11,4 +11,10 @@ source flow/common/timing.tcl
 # detailed route
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 check_antennas
+write_db $::env(BUILD_DIR)/route_first.odb
+
+# repair of what the routed wires show, and a second route of what it changed
+source flow/common/post_route.tcl
+detailed_route -output_drc $::env(BUILD_DIR)/route_repair_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+check_antennas
 write_db $::env(BUILD_DIR)/route.odb

@@ -35,7 +35,11 @@ proc flop_location {inst} {
 # The flops are shared out over the chains along the long side of the die. Each chain runs
 # to and fro along the long side of its share in an even number of lanes, so that it starts
 # and ends at the end of the share nearest its scan pins.
-proc stitch_scan_chains {chain_file} {
+# With group_by_gate, the flops behind one clock gate follow each other in the chain, in
+# the order of the gate's flops' centre, because a stage from one gated branch into
+# another needs a hold buffer for the skew between them. The tile's return queues took
+# 2,694 such buffers when stitched by location alone.
+proc stitch_scan_chains {chain_file {group_by_gate 0}} {
   set block [ord::get_db_block]
   set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
   set die [$block getDieArea]
@@ -56,12 +60,39 @@ proc stitch_scan_chains {chain_file} {
   set outputs [port_bits scan_out]
   set chains [llength $inputs]
 
+  # clock gate of each flop, and the centre of the flops behind it
+  set gate_of [dict create]
+  set sums [dict create]
+  foreach inst $flops {
+    set gate [$inst getName]
+    if {$group_by_gate} {
+      set clock_net [[$inst findITerm CLK] getNet]
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$clock_net getName]
+        }
+      }
+    }
+    dict set gate_of $inst $gate
+    lassign [flop_location $inst] x y
+    if {[dict exists $sums $gate]} {
+      lassign [dict get $sums $gate] sum_x sum_y count
+      dict set sums $gate [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [expr {$count + 1}]]
+    } else {
+      dict set sums $gate [list $x $y 1]
+    }
+  }
+
   # equal shares along the long side of the die
   set placed {}
   foreach inst $flops {
-    lassign [flop_location $inst] x y
-    lappend placed [list [expr {$wide ? $x : $y}] $x $y $inst]
+    lassign [flop_location $inst] own_x own_y
+    lassign [dict get $sums [dict get $gate_of $inst]] sum_x sum_y count
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lappend placed [list [expr {$wide ? $x : $y}] $x $y $inst $own_x $own_y]
   }
+  set placed [lsort -integer -index [expr {$wide ? 4 : 5}] $placed]
   set placed [lsort -integer -index 0 $placed]
   set total [llength $placed]
 
@@ -92,10 +123,11 @@ proc stitch_scan_chains {chain_file} {
       set members {}
       foreach entry $share {
         if {min($lanes - 1, int(([lindex $entry $across] - $across_min) / $lane_width)) == $lane} {
-          lappend members [list [lindex $entry $along] [lindex $entry 3]]
+          lappend members [list [lindex $entry $along] [lindex $entry 3] [lindex $entry [expr {$along + 3}]]]
         }
       }
       set direction [expr {($lane % 2 == 0) == $from_low ? "-increasing" : "-decreasing"}]
+      set members [lsort -integer -index 2 $direction $members]
       lappend order {*}[lmap member [lsort -integer -index 0 $direction $members] {lindex $member 1}]
     }
 

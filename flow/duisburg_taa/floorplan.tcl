@@ -221,6 +221,11 @@ place_pin_group north M5 [concat [port_bits s_desc_tvalid] [port_bits s_desc_tre
 place_pin_group north M5 [concat [lindex $scan_in 21] [lindex $scan_out 21]] 2 10
 
 # register interface on the west edge of the north band
+# The register block has no region. An inclusive region held its flops in the west end
+# of the band, but the legalizer kept every other cell out of it, the block's own gates
+# too, so each net between a flop and its logic crossed the region's edge. Global routing
+# left much of its 593 edges over capacity in that corner, and the router 59 of its 97
+# markers.
 set band_bottom [expr {$tile_y + $tile_height + $halo}]
 set axil {}
 foreach port {reg_clk reg_rst_n s_axil_awvalid s_axil_awready s_axil_awaddr s_axil_wvalid s_axil_wready
@@ -229,32 +234,6 @@ foreach port {reg_clk reg_rst_n s_axil_awvalid s_axil_awready s_axil_awaddr s_ax
   lappend axil {*}[port_bits $port]
 }
 place_pin_group west M4 $axil $band_bottom [expr {$die_height - 1}]
-
-# register block
-# Its flops are held at the west end of the north band beside the s_axil_ pins. The
-# region is inclusive, because only flops keep the unit's name after synthesis and its
-# gates must be free to join them. The width gives the flops a fifth of the area, which
-# leaves room for the read multiplexer and for the scan flops that replace them.
-set register_flops {}
-set register_area 0.0
-foreach inst [$block getInsts] {
-  if {[string match u_reg_block.* [$inst getName]]} {
-    lappend register_flops $inst
-    set master [$inst getMaster]
-    set register_area [expr {$register_area + [$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
-  }
-}
-set band_top [expr {$die_height - $margin}]
-set register_width [expr {ceil(5 * $register_area / ($band_top - $band_bottom))}]
-set region [odb::dbRegion_create $block register_block]
-odb::dbBox_create $region [expr {round($margin * $dbu)}] [expr {round($band_bottom * $dbu)}] \
-  [expr {round(($margin + $register_width) * $dbu)}] [expr {round($band_top * $dbu)}]
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region register_block]
-foreach inst $register_flops {
-  $group addInst $inst
-}
-puts [format "register block: %d instances, %.1f um2, region %.1f um wide" [llength $register_flops] $register_area $register_width]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -30,46 +30,33 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macros
-# Macro m takes column m/2 (A to D from the west) and row m%2 (from the south). Its index
-# is the number in which the instance names differ (u_macro3, gen_bank[3]); where they
-# differ in more than a number, the macros are numbered in name order.
-set macros [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
-  expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? [$inst getName] : [continue]}
-}]]
-if {[llength $macros] != 8} {
-  error "expected 8 fakeram_256x64 macros, found [llength $macros]"
-}
-set first [lindex $macros 0]
-set prefix [string length $first]
-set suffix [string length $first]
-foreach name $macros {
-  for {set i 0} {$i < $prefix && [string index $name $i] eq [string index $first $i]} {incr i} {}
-  set prefix $i
-  for {set i 0} {$i < $suffix && [string index $name end-$i] eq [string index $first end-$i]} {incr i} {}
-  set suffix $i
-}
-set indexed {}
-foreach name $macros {
-  set middle [string range $name $prefix end-$suffix]
-  lappend indexed [list [expr {[string is digit -strict $middle] ? $middle : -1}] $name]
-}
-if {[lsort -integer [lmap entry $indexed {lindex $entry 0}]] ne {0 1 2 3 4 5 6 7}} {
-  set indexed [lmap name $macros {list [lsearch -exact $macros $name] $name}]
+set block [ord::get_db_block]
+set macros {}
+for {set index 0} {$index < 8} {incr index} {
+  set macro [$block findInst u_macro_array.u_macro$index.u_macro]
+  if {$macro eq "NULL" || [[$macro getMaster] getName] ne "fakeram_256x64"} {
+    error "no fakeram_256x64 at u_macro_array.u_macro$index.u_macro"
+  }
+  lappend macros $macro
 }
 
 # Pins are on the west edge of the unrotated macro with the address, enables and clock at
 # its north end. R180 turns the pins east and MX keeps them west, both with that end south.
-foreach entry [lsort -integer -index 0 $indexed] {
-  lassign $entry index name
+# The two rows of macros stand 0.96 um apart. Abutted, the router could not leave the
+# lower macro's last data pin beside the upper macro's M4 obstruction (four markers after
+# eight rounds).
+set row_gap 0.96
+foreach macro $macros {
+  set index [lsearch -exact $macros $macro]
   set column [expr {$index / 2}]
   set row [expr {$index % 2}]
   set x [expr {$margin + $column * ($macro_width + $channel)}]
-  set y [expr {$margin + $core_height - (2 - $row) * $macro_height}]
+  set y [expr {$margin + $core_height - (2 - $row) * $macro_height - (1 - $row) * $row_gap}]
   # the mirrored pins fall on the 48 nm M4 tracks when the origin is 24 nm off them
   set y [expr {floor(($y - 0.024) / 0.048) * 0.048 + 0.024}]
   set orientation [expr {$column % 2 == 0 ? "R180" : "MX"}]
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-  puts "macro $index $name column [string index ABCD $column] row $row $orientation"
+  place_macro -macro_name [$macro getName] -location [list $x $y] -orientation $orientation
+  puts "macro $index [$macro getName] column [string index ABCD $column] row $row $orientation"
 }
 
 # taps, with rows kept 2 um from the macros
@@ -110,14 +97,40 @@ foreach in_bit [port_bits pass_in] out_bit [port_bits pass_out] {
   }
 }
 
-# passing-bus flops alone in the centre channel
-set centre_x0 [expr {$margin + 2 * $macro_width + $channel + $halo}]
-set centre_x1 [expr {$margin + 2 * $macro_width + 2 * $channel - $halo}]
-set top [expr {$margin + $core_height}]
-set pass_flops [port_flops [concat [port_bits pass_in] [port_bits pass_out]]]
-if {[llength $pass_flops] != [llength [port_bits pass_in]]} {
-  error "found [llength $pass_flops] passing-bus flops for [llength [port_bits pass_in]] bits"
+# return queues
+# The queues of readers 0 to 3 stand side by side in the south-east band, above the
+# return ports and the return multiplexer, each with its 64 gated slots in one block so
+# that a slot's clock net stays inside it. The other four are left to the placer, which
+# spreads them over the channels by data bit, and their clock gates are cloned for each
+# cluster of registers when the tree is built. Fences for those four in the channels or
+# in the rest of the south band were tried at placement. Every wire between a channel
+# and its neighbour must cross a macro column on M6, where the 528 passing-bus nets
+# already take half of the tracks, and each of those plans overflowed global routing by
+# 1,100 to 17,500 edges, where the same netlist unfenced had none.
+set lower_macros [expr {$margin + $core_height - 2 * $macro_height - $row_gap}]
+set band_top [expr {$lower_macros - 1.5}]
+set queue_boxes [list \
+  [list 58.3 3.8 73.5 $band_top] \
+  [list 74.0 3.8 89.0 $band_top] \
+  [list 89.5 3.8 104.5 $band_top] \
+  [list 105.0 3.8 119.5 $band_top]]
+for {set reader 0} {$reader < [llength $queue_boxes]} {incr reader} {
+  set members {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^g_reader\\\\?\\\[$reader\\\\?\\\]\\.u_return_queue\\." [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    error "no cells of the return queue of reader $reader"
+  }
+  # on whole rows and sites, since the legalizer cannot fill a row that a fence cuts
+  lassign [lindex $queue_boxes $reader] x0 y0 x1 y1
+  set x0 [expr {$margin + ceil(($x0 - $margin) / $site_width - 0.001) * $site_width}]
+  set x1 [expr {$margin + floor(($x1 - $margin) / $site_width + 0.001) * $site_width}]
+  set y0 [expr {$margin + ceil(($y0 - $margin) / $row_height - 0.001) * $row_height}]
+  set y1 [expr {$margin + floor(($y1 - $margin) / $row_height + 0.001) * $row_height}]
+  create_fence return_queue_$reader [list $x0 $y0 $x1 $y1] $members
 }
-create_fence pass_stage [list $centre_x0 [expr {$top - 2 * $macro_height}] $centre_x1 $top] $pass_flops
 
 write_db $::env(BUILD_DIR)/floorplan.odb

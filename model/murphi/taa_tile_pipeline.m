@@ -74,6 +74,8 @@ type
     request_in: array [reader_t] of word_register_t;
     request_fifo: array [reader_t] of queue_t;
     round_robin: reader_t;
+    write_first: boolean;
+    read_eligible: array [reader_t] of boolean;
     sram: return_register_t;
     performed: word_t;
     wr_done: boolean;
@@ -182,6 +184,7 @@ begin
   idle_word(s.write_in);
   empty(s.write_queue);
   s.round_robin := 0;
+  s.write_first := true;
   idle_return(s.sram);
   s.performed := 0;
   s.wr_done := false;
@@ -193,6 +196,7 @@ begin
     s.credit_station[r] := false;
     idle_word(s.request_in[r]);
     empty(s.request_fifo[r]);
+    s.read_eligible[r] := true;
     empty(s.return_queue[r]);
     s.credit_in[r] := false;
     s.landing_credit[r] := LANDING_DEPTH;
@@ -222,6 +226,8 @@ var
   chosen: boolean;
   picked: reader_t;
   candidate: reader_t;
+  read_aged: array [reader_t] of boolean;
+  any_aged: boolean;
 begin
   o := t;
   issue[0] := issue0;
@@ -229,31 +235,18 @@ begin
   take[0] := take0;
   take[1] := take1;
 
-  -- bank arbiter on the flopped fifo heads
+  -- bank arbiter on the flopped fifo heads and the age flags judged a cycle ahead
   grant_write := false;
   grant_read := false;
   undefine granted;
-  if aged(o.write_queue) then
+  if o.write_first & o.write_queue.count > 0 then
     grant_write := true;
   else
     for i: 1..READERS do
       candidate := (o.round_robin + i) % READERS;
-      if !grant_read & aged(o.request_fifo[candidate]) then
+      if !grant_read & o.read_eligible[candidate] & o.request_fifo[candidate].count > 0 then
         grant_read := true;
         granted := candidate;
-      end;
-    end;
-    if !grant_read then
-      if o.write_queue.count > 0 then
-        grant_write := true;
-      else
-        for i: 1..READERS do
-          candidate := (o.round_robin + i) % READERS;
-          if !grant_read & o.request_fifo[candidate].count > 0 then
-            grant_read := true;
-            granted := candidate;
-          end;
-        end;
       end;
     end;
   end;
@@ -301,6 +294,24 @@ begin
     if o.request_in[r].valid then
       assert t.request_fifo[r].count < RETURN_DEPTH "request fifo overflow";
       push(t.request_fifo[r], RETURN_DEPTH, o.request_in[r].asked, 0, 0);
+    end;
+  end;
+
+  -- age flags for the next cycle, none for a head that follows a granted one
+  if AGING then
+    any_aged := false;
+    for r: reader_t do
+      read_aged[r] := aged(t.request_fifo[r]);
+    end;
+    if grant_read then
+      read_aged[granted] := false;
+    end;
+    for r: reader_t do
+      any_aged := any_aged | read_aged[r];
+    end;
+    t.write_first := (aged(t.write_queue) & !grant_write) | !any_aged;
+    for r: reader_t do
+      t.read_eligible[r] := read_aged[r] | !any_aged;
     end;
   end;
 

@@ -15,9 +15,9 @@ PAIR_LINE = re.compile(r"LATENCY reader=(\d+) tile=(\d+) reads=(\d+) min=(-?\d+)
 END_LINE = re.compile(r"LATENCY END errors=(\d+) cycles=(\d+)")
 
 
-def build(build_dir, threads):
+def build(rtl_dir, build_dir, threads):
     design = json.loads((ROOT / "design.json").read_text())
-    sources = [str(ROOT / name) for name in design["files"]]
+    sources = [str(rtl_dir / pathlib.Path(name).name) for name in design["files"]]
     sources += sorted(str(path) for path in (ROOT / "tb" / "models").glob("*.sv"))
     sources.append(str(ROOT / "tests" / "latency" / "latency_tb.sv"))
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
@@ -72,6 +72,7 @@ def judge(lines):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl-dir", default=str(ROOT / "rtl"))
     parser.add_argument("--build-dir", default=str(ROOT / "build" / "tb" / "latency"))
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--period-ns", default="0.943")
@@ -80,7 +81,7 @@ def main():
     build_dir = pathlib.Path(arguments.build_dir)
     build_dir.mkdir(parents=True, exist_ok=True)
     if not arguments.no_build:
-        build(build_dir, arguments.threads)
+        build(pathlib.Path(arguments.rtl_dir).resolve(), build_dir, arguments.threads)
     failures = judge(run(build_dir, arguments.period_ns))
     for failure in failures:
         print(f"check_latency: {failure}")

@@ -1,0 +1,57 @@
+# port registers to the mean
+# Sign-off holds the registers on port paths within 47.2 ps of the mean arrival at every
+# corner, and the port budgets count from that mean. On the routed database, a port
+# register that the tree clocks more than 30 ps early gets delay buffers on its clock
+# pin, leaf net by leaf net, one BUFx2 for about each 25 ps that it lacks. Late ones are
+# only reported.
+proc balance_port_registers {delay_cell} {
+  set block [ord::get_db_block]
+  set clock_ports [concat {*}[lmap clock [all_clocks] {lmap port [get_property $clock sources] {get_name $port}}]]
+  # scan_en and scan_mode are held in func, and scan_en reaches every flop
+  set held [concat $clock_ports scan_en scan_mode]
+  set ports [lmap bterm [$block getBTerms] {
+    expr {[$bterm getName] in $held || [$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+  }]
+  set arrivals [::clock_arrival::latencies [::clock_arrival::macros]]
+  set inserted 0
+  dict for {clock pins} $arrivals {
+    set times {}
+    dict for {pin corners} $pins {
+      lappend times [tcl::mathfunc::max {*}[dict values $corners]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set by_name [dict create]
+    dict for {pin corners} $pins {
+      dict set by_name [sta::get_full_name $pin] $pin
+    }
+    set early [dict create]
+    set late 0
+    foreach flop [port_flops $ports] {
+      set name "[string map {\\ {}} [$flop getName]]/CLK"
+      if {![dict exists $by_name $name]} {
+        continue
+      }
+      set pin [dict get $by_name $name]
+      set arrival [tcl::mathfunc::max {*}[dict values [dict get $pins $pin]]]
+      set lack [expr {($mean - $arrival) * 1e12}]
+      if {$lack > 30} {
+        set stages [expr {min(3, max(1, round($lack / 25)))}]
+        dict lappend early [list [[[$flop findITerm CLK] getNet] getName] $stages] $pin
+      } elseif {$lack < -47} {
+        incr late
+      }
+    }
+    dict for {key loads} $early {
+      lassign $key net_name stages
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+          -buffer_name port_skew_${inserted} -net_name port_skew_${inserted}_net
+        incr inserted
+      }
+    }
+    puts [format "port registers of %s: mean %.1f ps, %d early ones on %d leaf nets, %d later than 47 ps" \
+      $clock [expr {$mean * 1e12}] [tcl::mathop::+ 0 {*}[lmap loads [dict values $early] {llength $loads}]] \
+      [dict size $early] $late]
+  }
+  puts "port register delay buffers: $inserted"
+}

@@ -1,0 +1,95 @@
+# late change on the bank tile: the aging arbiter patched into the routed tile database
+ECO_BASE ?= build/taa_bank_tile/final.odb
+ECO_BASE_SPEF ?= $(ECO_BASE:.odb=.spef)
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_TILE_NETLIST = $(ECO_TILE_DIR)/orfs/results/asap7/taa_bank_tile/base/1_2_yosys.v
+ECO_ENV = LEVEL=taa_bank_tile BUILD_DIR=$(ECO_TILE_DIR) FUNC_SDC=$(SDC_DIR)/taa_bank_tile.func.sdc \
+	MIN_ROUTING_LAYER=$(call routing_layer,MIN,taa_bank_tile) MAX_ROUTING_LAYER=$(call routing_layer,MAX,taa_bank_tile) \
+	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen HOLD_MARGIN=$(HOLD_MARGIN) \
+	DRT_END_ITERATION=$(DRT_END_ITERATION_taa_bank_tile) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF)
+ECO_TCL := flow/taa_bank_tile/eco.tcl $(addprefix flow/common/,libraries.tcl timing.tcl)
+
+.PHONY: synth-taa_bank_tile_eco eco-taa_bank_tile gds-taa_bank_tile_eco views-taa_bank_tile_eco \
+	check-eco-equivalence check-eco-equivalence-bad check-scan-eco report-sram-inputs-eco
+
+synth-taa_bank_tile_eco: $(ECO_TILE_DIR)/synth.v
+eco-taa_bank_tile: $(ECO_TILE_DIR)/final.odb
+gds-taa_bank_tile_eco: $(ECO_TILE_DIR)/final.gds
+views-taa_bank_tile_eco: $(ECO_TILE_DIR)/views/taa_bank_tile.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(ECO_TILE_DIR)/views/taa_bank_tile_$(corner).lib)
+
+# synthesis of the patched RTL, with the tile's own settings
+$(ECO_TILE_DIR)/synth.stamp: $(ECO_DIR)/patched.stamp FORCE
+	@$(STAMP) $@ flow/taa_bank_tile/config.mk $(sort $(wildcard $(ECO_RTL_DIR)/*.sv)) \
+		$(SDC_DIR)/taa_bank_tile.func.sdc -- $(ASAP7_USE_VT) $(DONT_USE_CELLS)
+
+$(ECO_TILE_DIR)/synth.v: $(ECO_TILE_DIR)/synth.stamp
+	rm -rf $(ECO_TILE_DIR)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+		DESIGN_CONFIG=$(CURDIR)/flow/taa_bank_tile/config.mk WORK_HOME=$(abspath $(ECO_TILE_DIR))/orfs \
+		PROJECT_DIR=$(CURDIR) RTL_DIR=$(ECO_RTL_DIR) SDC_DIR=$(SDC_DIR) NUM_CORES=$(NUM_CORES) \
+		ASAP7_USE_VT='$(ASAP7_USE_VT)' DONT_USE_CELLS='$(DONT_USE_CELLS)' ADDER_MAP_FILE= synth
+	cp $(ECO_TILE_DIR)/orfs/reports/asap7/taa_bank_tile/base/synth_stat.txt $(ECO_TILE_DIR)/synth_stat.txt
+	cp $(ECO_TILE_NETLIST) $@
+
+# the routed netlist, without taps and fill
+$(ECO_TILE_DIR)/base.v: $(ECO_BASE)
+	mkdir -p $(@D)
+	SCAN_DB=$< SCAN_NETLIST=$@ $(OPENROAD) -no_splash tests/scan/write_netlist.tcl
+
+$(ECO_TILE_DIR)/patch.json: $(ECO_TILE_DIR)/base.v $(ECO_TILE_DIR)/synth.v flow/taa_bank_tile/eco_patch.py \
+	flow/taa_bank_tile/netlist.py
+	python3 flow/taa_bank_tile/eco_patch.py $(ECO_TILE_DIR)/base.v $(ECO_TILE_DIR)/synth.v $@ \
+		> $(ECO_TILE_DIR)/patch.log
+	head -2 $(ECO_TILE_DIR)/patch.log
+
+# functional patch, placement of the new cells, routing, repair of the changed paths, fill
+$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL)
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco.log flow/taa_bank_tile/eco.tcl
+
+# GDS by the partitions' rule
+$(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(ECO_TILE_DIR)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(ECO_TILE_DIR)
+	GDS_ALLOW_EMPTY='fakeram_256x64' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=taa_bank_tile \
+		-rd in_def=$(ECO_TILE_DIR)/final.def -rd in_files='$(GDS_CELLS)' -rd seal_file= \
+		-rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(ECO_TILE_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TILE_DIR)/gds.log 2>&1
+	mv $(@:.gds=.partial.gds) $@
+
+# timing views, one session a corner
+ECO_VIEW_ENV = $(VIEW_ENV) LEVEL=taa_bank_tile VIEW_DB=$(ECO_TILE_DIR)/final.odb \
+	FUNC_SDC=$(SDC_DIR)/taa_bank_tile.func.sdc VIEW_SPEF=$(ECO_TILE_DIR)/final.spef VIEW_DIR=$(ECO_TILE_DIR)/views
+
+$(ECO_TILE_DIR)/views/taa_bank_tile.lef: $(ECO_TILE_DIR)/final.odb
+	mkdir -p $(@D)
+	$(ECO_VIEW_ENV) VIEW_KIND=lef $(OPENROAD) -log $(@D)/lef.log flow/common/abstract.tcl
+
+$(foreach corner,$(VIEW_CORNERS),$(ECO_TILE_DIR)/views/taa_bank_tile_$(corner).lib): \
+	$(ECO_TILE_DIR)/views/taa_bank_tile_%.lib: $(ECO_TILE_DIR)/final.odb
+	mkdir -p $(@D)
+	$(ECO_VIEW_ENV) VIEW_KIND=$* $(OPENROAD) -log $(@D)/$*.log flow/common/abstract.tcl
+
+# worst slack into the SRAM inputs, on the base and on the changed tile
+report-sram-inputs-eco: $(ECO_TILE_DIR)/final.odb
+	SRAM_NETLIST=$(ECO_BASE:.odb=.v) SRAM_SPEF=$(ECO_BASE_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+		sta -no_init -no_splash -exit scripts/report_sram_inputs.tcl > $(ECO_TILE_DIR)/sram_inputs_base.rpt
+	SRAM_NETLIST=$(ECO_TILE_DIR)/final.v SRAM_SPEF=$(ECO_TILE_DIR)/final.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+		sta -no_init -no_splash -exit scripts/report_sram_inputs.tcl > $(ECO_TILE_DIR)/sram_inputs.rpt
+	grep -E '^==|MET\)|VIOLATED\)' $(ECO_TILE_DIR)/sram_inputs_base.rpt $(ECO_TILE_DIR)/sram_inputs.rpt
+
+# the changed tile against the patched RTL's netlist, scan held off
+check-eco-equivalence: $(ECO_TILE_DIR)/final.odb
+	python3 tests/eco/check_equivalence.py $(ECO_TILE_DIR)/final.v $(ECO_TILE_DIR)/synth.v \
+		--build-dir $(ECO_TILE_DIR)/checks/equivalence
+
+check-eco-equivalence-bad: $(ECO_TILE_DIR)/final.odb
+	ECO_TILE_DIR=$(ECO_TILE_DIR) tests/eco/run_bad_case.sh
+
+# scan shift through the chains with the new registers
+check-scan-eco: $(ECO_TILE_DIR)/final.odb
+	mkdir -p $(ECO_TILE_DIR)/checks/scan
+	SCAN_DB=$< SCAN_NETLIST=$(ECO_TILE_DIR)/checks/scan/taa_bank_tile.v $(OPENROAD) -no_splash tests/scan/write_netlist.tcl
+	python3 tests/scan/check_scan.py taa_bank_tile --build-dir $(ECO_TILE_DIR)/checks/scan \
+		--netlist $(ECO_TILE_DIR)/checks/scan/taa_bank_tile.v --chains $(ECO_TILE_DIR)/scan_chains.txt

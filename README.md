@@ -81,8 +81,10 @@ Each failing sign-off item is listed with its figure and cause in `signoff/pendi
 - Top: 97 router markers and 16 shorts, 59 of the markers at the register block in the
   north-west corner, where global route overflowed; 5 DRC deck markers; output setup -210.6
   ps (tile 3's `pass_out`), hold -42.3 ps at FF on `m_group_tready`; port skew 62.1 ps;
-  IR drop 2.58% against 2.5%; 150 slew misses; 2 constant outputs and 60 unread inputs of
-  the register block's AXI4-Lite port, which wait for their [[allow]] entries.
+  IR drop 2.58% against 2.5%; 150 slew misses. The structure check passes with the register
+  map's 2 constant response bits and 60 unread address, data, strobe and reserved descriptor
+  bits listed under [[allow]] (`signoff run signoff/duisburg_taa.toml --only lock,structure`,
+  2026-12-26).
 - Flat timing fails at both corners: the tiles' misses, and the top built on partition
   views taken at global route (the extract's registers came out 29 ps later than that view
   said).
@@ -120,7 +122,9 @@ Other targets:
 | `make place-duisburg_taa` | partition views and the top to a placed database |
 | `make gds-LEVEL` | one level through clock tree, global and detailed routing, fill and GDS |
 | `make signoff` | every level to GDS, `signoff run` on each, then the project's own checks and the hand-off views |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of every level under `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of every level, and the passing-bus pin order, under `build/handoff/` |
+| `make handoff-eco` | the same for the late change under `build/handoff-eco/`, with the extract unchanged |
+| `make pass-pin-order` | the passing-bus pin table `doc/pass_pin_order.csv`, from the tile's and the top's floorplans |
 | `make flat-timing` | setup and hold of the whole design read flat, both modes, slow and fast corners |
 | `make check-vt-share` | SLVT share of each partition and of the flat design |
 | `make check-scan` | scan shift simulation through every chain of every level |
