@@ -332,3 +332,53 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``route.rst``
+   * - ``make place-taa_bank_tile``, passing bus placed by script, four return queues fenced, 10:45
+     - tile
+     - detailed placement
+     - +136.0
+     - 0
+     -
+     - 1,155 (quick route, 3 rounds)
+     -
+     -
+     - ``closure.rst``
+   * - ``make grt-duisburg_taa``, register block without its region, denser M7, on the first sign-off's partition views, 12:08
+     - top
+     - global route, 40 rounds, and repair
+     - -314.4
+     - -15,103.2
+     - -71.5
+     - 180
+     -
+     -
+     - ``closure.rst``
+   * - ``make route-taa_bank_tile``, M5 straps 5.4 um apart, gates cloned, 14:13
+     - tile
+     - global route and repair, 40 rounds
+     - -262.8
+     - -423.5
+     - -5.6
+     - 251
+     -
+     -
+     - ``closure.rst``
+   * - ``make route-taa_extract``, repair after routing, 14:21
+     - extract
+     - detailed route, repair, detailed route
+     - +5.6 (first route)
+     -
+     - -12.0 (first route)
+     -
+     - 0
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 6 --record``, 15:09
+     - extract
+     - whole sign-off, SIGNOFF OPEN
+     - +6.6
+     -
+     - -0.9
+     -
+     - 0
+     -
+     - ``closure.rst``

@@ -10,13 +10,10 @@ set block [ord::get_db_block]
 
 # SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, clocked well ahead of the
-# flops. They are taken off here, and each gets a driver of its own on the output of the
-# nearest leaf buffer of the register tree. The SRAM is then clocked one driver after the
-# flops around it, which covers most of its 50 ps hold on every input and adds to the
-# setup slack of the address path, at the cost of the read path, which has slack to
-# spare. Clocked one buffer ahead of the flops instead, the SRAM inputs needed hold
-# buffers of 150 ps at SS on the grant-to-address path. Its large clock pin slows no
-# leaf either way.
+# flops. They are taken off here, and each gets a driver of its own fed from the net above
+# the nearest leaf buffer of the register tree. The SRAM is then clocked one buffer ahead
+# of the flops around it, which pays part of its 50 ps hold on every input out of the
+# setup slack of the address path, and its large clock pin slows no leaf.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -67,10 +64,14 @@ foreach entry $sram_clock_pins {
   $net setSigType CLOCK
   $driver setLocation {*}[$leaf getLocation]
   $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect [[$leaf findITerm Y] getNet]
+  set parent [[[$leaf findITerm A] getNet] getFirstOutput]
+  if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} {
+    error "leaf [$leaf getName] of $sram has no buffer above it"
+  }
+  [$driver findITerm A] connect [[[$parent getInst] findITerm A] getNet]
   [$driver findITerm Y] connect $net
   $iterm connect $net
-  puts "SRAM $sram driven from the output of [$leaf getName]"
+  puts "SRAM $sram driven beside [$leaf getName], from the input of [[$parent getInst] getName]"
 }
 global_connect
 

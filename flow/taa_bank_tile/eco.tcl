@@ -395,33 +395,24 @@ foreach inst $locked {
 }
 check_placement
 
-# Wires of every net whose pins changed go, and the router lays them again.
+# wires of every signal net, the changed ones among them
+# Read in a session of its own, a routed database is routed again from the guides over
+# its old wires (880,220 violations at 30% of the first pass on the extract), so every
+# signal wire goes and the router lays the tile again around the unchanged placement.
 set rerouted 0
 set empty {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
-  set pins [net_pins $net]
-  if {$pins eq {}} {
+  if {[net_pins $net] eq {}} {
     lappend empty $net
     continue
   }
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![dict exists $base_insts [$inst getName]]
-        || [dict get $base_insts [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      set moved 1
-    }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  set name [$net getName]
-  if {$moved || ![dict exists $base_pins $name] || [dict get $base_pins $name] ne $pins} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
+  incr rerouted
 }
 # On this tile the incremental router spent over 20 minutes in its overflow iterations and
 # in widening its set of nets, so both are cut short and the detailed router takes the rest.

@@ -1,0 +1,171 @@
+Closure by class
+================
+
+The runs below were made on 2026-12-26 (UTC), after the first whole sign-off of each
+level. Each section gives a class of failures from that sign-off, its cause, the fix
+and the figures before and after. Quick global routes (three rounds, on the placed
+tile, two threads) were used to judge floorplans before a full run, since the full
+global route of the tile takes up to 100 rounds.
+
+Tile: return queues and their clock gates
+-----------------------------------------
+
+The first sign-off read 686 ps of clock-pin slew and 226.8 ps of pulse-width miss on
+the gated return-queue leaves. Each reader's queue holds 64 slots of 64 bits behind
+one clock gate a slot, and the placer spread a slot's registers by data bit over the
+channels, so a gated net ran up to 370 um round the macro columns.
+
+Fences for all eight queues were tried first, and each plan was judged by a quick
+global route of the placed tile. Every wire between a channel and its neighbour must
+cross a macro column on M6, where the 528 passing-bus nets take half of the tracks.
+A queue fenced in a channel draws its read data and sends its head word across.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queues fenced
+     - Overflow after 3 rounds
+     - Nets across column B
+     - Nets across column C
+   * - two in each channel, three in the south-east band (on the tree's database)
+     - 8,912
+     - 1,316
+     -
+   * - as above, queue 7 in the south-west band
+     - 1,126
+     - 1,170
+     -
+   * - six in the south band, two in the centre channel
+     - 17,477
+     - 1,001
+     -
+   * - four in the south-east band, four free
+     - 1,155
+     - 840
+     - 1,168
+   * - none
+     - 32,811
+     - 846
+     - 2,445
+   * - four in the south-east band, two in the east channel, one south-west, one centre
+     - 1,766
+     - 1,201
+     - 1,205
+   * - four in the south-east band, four free, M5 straps 5.4 um apart
+     - 756
+     -
+     -
+
+The flow keeps the fourth plan: readers 0 to 3 in the south-east band above the
+return ports, the other four free. The clock gates of the free queues are cloned for
+each cluster of their registers that spreads over more than 30 um
+(``flow/common/gate_clones.tcl``, 78 gates into 179 clones on the tile, 198 on the
+placement of the current run). The cloning also took the write-input and write-queue
+gates, whose registers feed all eight macros: their clones spread the enable from
+``wr_valid`` over the tile, and global route read -262.8 ps of setup on that port into
+the clones' enables. Cloning should be kept to the return queues. After the tree, ``scripts/report_gated_clocks.tcl`` read 321 gates, a register spread of 21.6 um
+on the median gate and 29.7 um on the worst, and a clock-pin slew of 12.7 ps on the
+median gate and 20.8 ps on the worst, at placement parasitics.
+
+Tile: scan chains across clock gates
+------------------------------------
+
+The first sign-off's tile carried 4,090 hold buffers, 2,694 of them on scan inputs.
+The chains were stitched by location alone, so nearly every stage ran from one gated
+branch into another, and the skew between the branches needed a hold buffer. The
+stitch now keeps the registers of one gate together (``stitch_scan_chains`` with
+``group_by_gate``, set for the tile). Hold repair after the tree then inserted 931
+buffers, 1,154 with the cloned gates, and 1,059 on the placement of the current run
+(with the 5.4 um M5 pitch).
+
+Tile: passing bus
+-----------------
+
+A lone DFFHQNx1 drove a 60 um, 28.7 fF net, and an HB4 hold buffer at the input pin
+drove 30.5 fF with 728 ps of slew. ``flow/taa_bank_tile/place_pre.tcl`` now places
+every bit by script ahead of the placer, at the height of its pins: an input buffer in
+the west channel, the flop and its inverter in the centre column and an output buffer
+in the east channel, each FIRM. Below the macros the buffers stand at the pins. All
+528 bits were placed within 0.135 um of their pins' height (median 0.069 um). No
+stage drives more than 36 um of M6 over a macro.
+
+Tile: SRAM inputs
+-----------------
+
+The SRAMs are clocked from the net above the nearest leaf of the register tree, one
+buffer ahead of the flops around them. An SRAM clocked one driver after its leaf was
+tried at the tree, to take the HB4 buffers off its inputs. It made their hold harder,
+not easier, since the SRAM captures later: hold repair put four HB4 buffers (480 ps at
+SS) on the write data of SRAM 6, and global route read -181.7 ps of setup there. On
+the first sign-off's netlist at FF, the gated request-FIFO head registers are clocked
+at 161.8 ps and the SRAM at 192.0 ps, and the SRAM wants 50 ps of hold, so its enables
+are left 25.2 ps with no hold buffer on the path. The flow keeps the SRAM one buffer
+ahead, and the grant-to-address target stays listed.
+
+Tile: power grid
+----------------
+
+Halving the M5 strap pitch to 2.7 um was judged at global route on the same
+placement. It took 4% of the M3 and M4 tracks and 7% of M5, and the overflow after
+three rounds rose from 756 to 1,155. The pitch stays at 5.4 um, and the drop stays
+listed. The derivation is in the power grid section of the specification.
+
+Tile: router markers between the macro rows
+-------------------------------------------
+
+The four M4 spacing markers sat where the last data pin of each lower macro met the
+M4 obstruction of the macro above it (for example, macro 0's ``read_data[0]`` against
+macro 1 at (17.24, 70.78) um). The rows of macros now stand 0.96 um apart.
+
+Extract: clock tree depth
+-------------------------
+
+The stock tree builder gives the extract's 2,168 registers a tree of seven levels on
+the 368 by 17 um strip, and balances the 180 gates' branches to it with delay
+buffers. Two settings were tried on the placed database, both at the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree settings
+     - Latency, min to max (ps)
+   * - stock (sign-off run)
+     - 159.5 to 411.1
+   * - clusters of 30 within 80 um
+     - 159.5 to 411.1
+   * - as above, buffers at most 150 um apart
+     - 155.4 to 390.0
+
+Neither came near the plan's 250 ps, and the flow keeps the stock tree.
+
+Repair after routing
+--------------------
+
+Ports without buffers, port-register skew, slew and the last hold misses are repaired
+on the routed wires, in the router's own session (``flow/common/post_route.tcl``,
+called from ``flow/common/route.tcl``), and the router then runs again on what
+changed. A first version ran as a stage of its own on the routed database. Read in a
+new session, the database was routed again from the guides over its old wires, and
+the router counted 880,220 violations at 30% of its first pass, so that stage was
+dropped. In the router's session the second run did not keep the old routes either:
+it routed the whole extract again from the guides, in about the time of the first run
+(``make route-taa_extract``, 11:05 to 14:21, 7 threads, both runs ending with no
+violation). On the extract the repair did this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Extract
+   * - worst setup and hold on the first route's parasitics
+     - +5.6 ps, -12.0 ps
+   * - port registers more than 30 ps ahead of the mean (403.6 ps at SS)
+     - 701 on 83 leaf nets, 147 delay buffers; 30 registers later than 47 ps
+   * - ports given a buffer
+     - 942
+   * - slew repair
+     - 37 nets, 7 buffers and 21 resized cells
+   * - hold repair
+     - 576 endpoints, 582 hold buffers
+   * - nets routed again
+     - 3,264 (the whole design in practice)
