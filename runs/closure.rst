@@ -150,22 +150,78 @@ the router counted 880,220 violations at 30% of its first pass, so that stage wa
 dropped. In the router's session the second run did not keep the old routes either:
 it routed the whole extract again from the guides, in about the time of the first run
 (``make route-taa_extract``, 11:05 to 14:21, 7 threads, both runs ending with no
-violation). On the extract the repair did this:
+violation). On the tile the second run took 34 minutes, against about an hour for
+the first (``make route-taa_bank_tile``, 8 threads, ending at 16:01 with 18 markers).
+The repair did this:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Extract
+     - Tile
    * - worst setup and hold on the first route's parasitics
      - +5.6 ps, -12.0 ps
-   * - port registers more than 30 ps ahead of the mean (403.6 ps at SS)
-     - 701 on 83 leaf nets, 147 delay buffers; 30 registers later than 47 ps
+     - -134.2 ps, -0.8 ps
+   * - port registers more than 30 ps ahead of the mean (SS)
+     - 701 on 83 leaf nets, 147 delay buffers, mean 403.6 ps; 30 registers later than 47 ps
+     - 391 on 43 leaf nets, 59 delay buffers, mean 270.5 ps; none later than 47 ps
    * - ports given a buffer
      - 942
+     - 785
    * - slew repair
      - 37 nets, 7 buffers and 21 resized cells
+     - 62 nets, 13 buffers and 4 resized cells
    * - hold repair
      - 576 endpoints, 582 hold buffers
+     - 114 endpoints, 118 hold buffers
    * - nets routed again
-     - 3,264 (the whole design in practice)
+     - 3,264, though the router routed the whole design
+     - 1,908, though the router routed the whole design
+
+Tile: the second sign-off
+-------------------------
+
+The tile was routed on the new floorplan with the repair after routing and signed off
+again (``signoff run signoff/taa_bank_tile.toml -j 8 --record``, 16:17 to 16:34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First sign-off (06:54)
+     - Second sign-off (16:34)
+   * - setup at SS
+     - -149.1 ps, 243 endpoints
+     - -32.3 ps, 4 endpoints
+   * - hold
+     - -29.1 ps at FF
+     - -123.3 ps at SS, -93.5 ps at FF (``wr_data_q`` scan inputs)
+   * - clock-pin slew at TT
+     - 686 ps on 1,006 pins
+     - 171.6 ps on 11 pins
+   * - port register skew
+     - 55.2 ps on 14 registers
+     - 125.6 ps on 8 registers (``wr_data_q``)
+   * - slew misses at SS
+     - 633
+     - 195
+   * - router markers judged, LVS
+     - 4, LVS passes
+     - 5, 2 M6 shorts fail LVS
+   * - IR drop
+     - 0.70%
+     - 1.13%
+   * - SRAM inputs at SS (address, enable, write enable, write data)
+     - +45.1, -23.2, +208.9, +54.1 ps
+     - +37.3, +123.4, +348.1, +52.5 ps
+
+The hold, skew and clock-slew misses that are new all sit behind clones of the
+write-input gate, whose registers feed every macro; gate cloning should be kept to the
+return queues. The IR drop now peaks at a group of the tree's delay buffers in the east
+channel at (89.3, 70.5) um. Flat timing on the two new partition sign-offs and the first
+top sign-off read setup -144.8 ps at SS and hold -123.3 ps at SS and -93.5 ps at FF
+(``make -j4 flat-timing``, 16:42), the hold misses being the tile's own.
+
+Not run: the top on the new partition views, the ECO stage to its end, ``make signoff``
+and ``make handoff`` from a clean checkout.

@@ -382,3 +382,33 @@ is the standard-cell area without macros, taps or fill.
      - 0
      -
      - ``closure.rst``
+   * - ``make route-taa_bank_tile``, repair after routing, 16:01
+     - tile
+     - detailed route, repair, detailed route
+     - -134.2 (first route)
+     -
+     - -0.8 (first route)
+     -
+     - 18
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 8 --record``, 16:34
+     - tile
+     - whole sign-off, SIGNOFF FAIL (lvs)
+     - -32.3
+     - -43.2
+     - -123.3
+     -
+     - 18 (router), 2 shorts
+     -
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 16:42
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -144.8
+     - -5,712.7
+     - -123.3
+     -
+     -
+     -
+     - ``closure.rst``

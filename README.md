@@ -13,10 +13,10 @@ The RTL is frozen (see the specification, section Floorplan, RTL freeze). The di
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
 um2. Every level has been through clock tree, global and detailed routing, fill and GDS,
 and through a whole `signoff run` in both modes (`func`, `shift`), and flat timing has run
-on their sign-off outputs. The extract has since been routed again with the repair after
-routing and signed off again (SIGNOFF OPEN, three small misses). The tile's new floorplan
-is in the flow and was judged at global route, but its routed database and sign-off
-figures below are still those of its first sign-off. The design is **not signed off**: no
+on their sign-off outputs. The extract and the tile have since been routed again with
+the repair after routing, the tile on a new floorplan, and signed off again (extract
+SIGNOFF OPEN, tile SIGNOFF FAIL on 2 shorts); the top's routed database and sign-off are
+still the first ones, built on the first partition views. The design is **not signed off**: no
 level reaches SIGNOFF PASS, and the open items below give each miss with its figure. The
 figures below say which stage and run each one comes from.
 
@@ -37,27 +37,27 @@ view is typical only, so those are estimates as well.
 | Peak on one link | 2 samples per cycle | 1.9971 | same run, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | `make check-latency`, 2026-12-25 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 with the original arbiter and 8 with the change; a reader starved behind the writer waits 31 cycles with the original arbiter and 17 with the change (`+test=aging`) | `+test=workload`; `signoff run signoff/LEVEL_eco.toml --only lock,design,bench,coverage,mutants`, 2026-12-26 |
-| Setup at 943 ps, tile | WNS at least 0 | +147.0 ps at placement; +101.8 ps after the tree; -144.8 ps at global route; -149.1 ps routed (SS, 243 of 15,066 endpoints; TT +31.8, FF +99.6) | `make place`; `make grt-taa_bank_tile`; `signoff run signoff/taa_bank_tile.toml -j 4 --record`, 2026-12-26 06:54 |
-| Hold, tile | WNS at least 0 | +2.7 ps after the tree; -43.2 ps at global route; -29.1 ps routed (FF, 14 endpoints) | same runs |
+| Setup at 943 ps, tile | WNS at least 0 | +136.0 ps at placement; +62.9 ps after the tree; -262.8 ps at global route; -134.2 ps on the first route; -32.3 ps routed after the repair (SS, 4 of 15,264 endpoints; -149.1 ps on 243 at the first sign-off) | `make place-taa_bank_tile`; `make route-taa_bank_tile`; `signoff run signoff/taa_bank_tile.toml -j 8 --record`, 2026-12-26 16:34 |
+| Hold, tile | WNS at least 0 | -1.0 ps after the tree; -5.6 ps at global route; -0.8 ps on the first route; -123.3 ps routed at SS and -93.5 ps at FF (13 to 15 `wr_data_q` scan inputs between clones of the write-input gate; -29.1 ps at the first sign-off) | same runs |
 | Setup at 943 ps, extract | WNS at least 0 | +57.5 ps at placement; +5.1 ps after the tree; +4.5 ps at global route; +6.6 ps routed, after the repair after routing (SS) | `make place`; `make grt-taa_extract`; `signoff run signoff/taa_extract.toml -j 6 --record`, 2026-12-26 15:09 |
 | Hold, extract | WNS at least 0 | +3.9 ps after the tree; -6.4 ps at global route; -12.0 ps on the first route; -0.9 ps routed after the repair (FF, 3 of 25,548 endpoints; -8.8 ps on 14 before the repair) | same runs |
 | Setup at 943 ps, top | WNS at least 0 | +24.3 ps at placement; -37.9 ps after the tree; -107.8 ps at global route; -210.6 ps routed (SS output setup, `pass_out` from tile 3; -142.5 ps setup into tile 0) | `make grt-duisburg_taa ABSTRACT_STAGE=grt`; `signoff run signoff/duisburg_taa.toml -j 8 --record`, 2026-12-26 09:02, on the partitions' routed views |
 | Hold, top | WNS at least 0 | -25.6 ps after the tree; -28.1 ps at global route; -42.3 ps routed (FF, `m_group_tready` into the extract, 61 endpoints); removal -46.5 ps in shift | same runs |
-| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -237.9 ps at SS (1,024 endpoints, worst `pass_in` into tile 0), +98.8 ps at FF; hold -39.9 ps at SS, -65.6 ps at FF (283 endpoints); shift: hold -46.5 ps at SS, -65.6 ps at FF | `make flat-timing`, 2026-12-26 |
-| Grant-to-address slack in the tile | at least 60 ps | +45.1 ps to the SRAM address inputs, -23.2 ps to the enables, routed (SS) | `scripts/report_sram_inputs.tcl` on the tile's sign-off netlist and SS parasitics, 2026-12-26 07:45 |
-| Clock insertion delay, slow corner | about 250 ps in each partition | tile 260.0 ps, extract 404.5 ps (mean register arrival, routed) | the partitions' sign-off runs |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -144.8 ps at SS (223 endpoints), +113.7 ps at FF; hold -123.3 ps at SS, -93.5 ps at FF; shift: hold -123.3 ps at SS, -93.5 ps at FF (the tile's own hold misses); on the second tile and extract sign-offs and the first top sign-off | `make -j4 flat-timing`, 2026-12-26 16:42 |
+| Grant-to-address slack in the tile | at least 60 ps | +37.3 ps to the SRAM addresses, +123.4 ps to the enables, +348.1 ps to the write enables, +52.5 ps to the write data, routed (SS); +45.1, -23.2, +208.9 and +54.1 ps at the first sign-off | `scripts/report_sram_inputs.tcl` on the tile's sign-off netlist and SS parasitics, 2026-12-26 16:40 |
+| Clock insertion delay, slow corner | about 250 ps in each partition | tile 272.4 ps, extract 404.5 ps (mean register arrival, routed) | the partitions' sign-off runs, 2026-12-26 |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | `scripts/check_floorplan.tcl` on `place.odb`, 2026-12-26 |
-| SLVT share | at most 32% per partition and flat | tile 12.3%, extract 14.7%, top 8.4%, flat 12.7% (routed) | `scripts/check_vt_share.py --stage final`, 2026-12-26 |
+| SLVT share | at most 32% per partition and flat | tile 14.4%, extract 14.5%, top 8.4%, flat 13.8% (routed; the second tile and extract, the first top) | `scripts/check_vt_share.py --stage final`, 2026-12-26 16:44 |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8 |
 | Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | `make synth-taa_extract` |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | `make synth-duisburg_taa` |
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | `make ci` on a clean clone, 2026-12-25, and the three levels' sign-off runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | `make ci` on a clean clone, 2026-12-25 |
-| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4, extract 4, top 22 with its partitions | `tests/scan/check_scan.py LEVEL --stage final`, 2026-12-26 |
-| Routing | no overflow, no DRC marker | tile: no overflow, 4 router markers (M4 spacing at two SRAM pins), DRC deck and LVS pass; extract: no overflow, 0 markers after both routes, DRC deck and LVS pass; top: 593 edges over capacity at global route, 97 router markers, 5 DRC deck markers, 16 shorts in LVS | the levels' `make gds-LEVEL` and sign-off runs |
-| Clocks, partitions | port registers within 47 ps of the mean, clock pin slew at most 60 ps | tile 55.2 ps and 686 ps (gated return-queue leaves); extract 51.5 ps on 1 of 1,160 port registers and 96.0 ps on 6 pins (60.7 ps on 204 and 85.9 ps on 4 before the repair after routing) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.70%, extract 0.33%, top 2.58% | the levels' sign-off runs |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (routing, ir, slack, clocks, electrical); extract SIGNOFF OPEN (slack, clocks, electrical; 24 checks pass); top SIGNOFF FAIL, of which the real misses are routing, drc, lvs, ir, slack, clocks, electrical and levels, with structure now passing on its [[allow]] entries | `signoff run signoff/LEVEL.toml`, 2026-12-26; extract 14:38 to 15:09 |
+| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 and extract 4 on their second routes (16:45), top 22 with its first partitions | `tests/scan/check_scan.py LEVEL --stage final`, 2026-12-26 |
+| Routing | no overflow, no DRC marker | tile: 251 edges over capacity after 40 global-route rounds, 18 router markers of which sign-off judges 5 (2 of them M6 shorts, which fail LVS), DRC deck passes; extract: no overflow, 0 markers after both routes, DRC deck and LVS pass; top: 593 edges over capacity at global route, 97 router markers, 5 DRC deck markers, 16 shorts in LVS | the levels' `make` runs and sign-off runs |
+| Clocks, partitions | port registers within 47 ps of the mean, clock pin slew at most 60 ps | tile 125.6 ps on 8 of 796 port registers and 171.6 ps on 11 of 7,166 pins, all behind clones of the write-input gate (55.2 ps on 14 and 686 ps on 1,006 at the first sign-off); extract 51.5 ps on 1 of 1,160 port registers and 96.0 ps on 6 pins (60.7 ps on 204 and 85.9 ps on 4 before the repair after routing) | the partitions' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 1.13% (0.70% at the first sign-off), extract 0.33%, top 2.58% | the levels' sign-off runs |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL (lvs; open: routing, ir, slack, clocks, electrical; 22 checks pass); extract SIGNOFF OPEN (slack, clocks, electrical; 24 checks pass); top SIGNOFF FAIL at its first sign-off, of which the real misses are routing, drc, lvs, ir, slack, clocks, electrical and levels, with structure now passing on its [[allow]] entries | `signoff run signoff/LEVEL.toml`, 2026-12-26; tile 16:17 to 16:34, extract 14:38 to 15:09 |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -72,20 +72,18 @@ cannot be seen at the ports.
 Each failing sign-off item is listed with its figure and cause in `signoff/pending`, and the
 closure work by class is recorded in `runs/closure.rst`. In short:
 
-- Tile: the routed database and its sign-off are still the first ones: setup -149.1 ps at
-  SS (`pass_in` into the pass flops), hold -29.1 ps at FF, clock slew 686 ps on the gated
-  return-queue leaves, port skew 55.2 ps, IR drop 0.70%, 633 slew misses and 4 M4 router
-  markers. The flow now has the fixes for these classes (return queues 0 to 3 fenced above
-  the return ports, clock gates cloned per cluster, scan chains stitched gate by gate, the
-  passing bus placed by script, the macro rows 0.96 um apart, repair after routing). The new
-  floorplan was judged at global route: 251 edges over capacity after 40 rounds and -262.8
-  ps of setup after repair there, worst on `wr_valid` into the cloned write-input gates
-  (`make route-taa_bank_tile`, 14:13). The new tile has not yet been routed to the end
-  or signed off. The M5 straps stay 5.4 um apart, since a 2.7 um pitch cost routing, so
-  the IR drop is not fixed.
-- The grant-to-address target of 60 ps is missed (+45.1 ps to the addresses, -23.2 ps to
-  the enables). The SRAM is clocked 30 ps after the gated request-FIFO heads at FF and
-  wants 50 ps of hold, and clocking it later made its hold worse.
+- Tile: routed on the new floorplan and signed off again (SIGNOFF FAIL). Setup is -32.3 ps
+  on 4 endpoints (-149.1 ps on 243 before), the gated leaves' slew 171.6 ps on 11 pins
+  (686 ps on 1,006 before) and the slew misses 195 (633 before). New misses: the write-input
+  gate was cloned together with the return queues' gates, and its clones left hold -123.3
+  ps at SS on `wr_data_q` scan inputs and port skew 125.6 ps; 2 M6 shorts at the corner of
+  macro 4 fail LVS; IR drop rose to 1.13% at a group of the tree's delay buffers. Global
+  route left 251 edges over capacity. The M5 straps stay 5.4 um apart, since a 2.7 um
+  pitch cost routing.
+- The grant-to-address target of 60 ps is missed on the addresses (+37.3 ps) and the write
+  data (+52.5 ps); the enables now have +123.4 ps. The SRAM is clocked 30 ps after the
+  gated request-FIFO heads at FF and wants 50 ps of hold, and clocking it later made its
+  hold worse.
 - Extract: hold -0.9 ps at FF on 3 endpoints, port skew 51.5 ps on one register, clock slew
   96.0 ps on 6 pins and 70 slew misses at SS. Its clock tree is 404.5 ps deep against the
   planned 250 ps; two tree settings (larger clusters, longer buffer spacing) left it at
@@ -98,7 +96,8 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   views, global route then left 180 edges over capacity, all in gcell columns under the M7
   straps on three long nets across the extract, none in the north-west corner
   (`make grt-duisburg_taa`, 12:08). It has not been routed or signed off on the new
-  partitions, so flat timing has not run again either.
+  partitions. Flat timing ran on the second tile and extract sign-offs with the first top
+  sign-off.
 - The repair after routing runs in the router's session, and the router's second run
   routes the whole block again, so it doubles the routing time.
 - Late change: the RTL patch and its tests pass (starved reader 31 cycles with the frozen
