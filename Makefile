@@ -114,6 +114,9 @@ check-scan-final: $(LEVELS:%=build/%/final.odb)
 own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share \
 	$(PARTITIONS:%=check-floorplan-%)
 
-# The hand-off takes its parasitics from the sign-off runs, so it starts once they have ended.
+# The late change is signed off after the original levels, on its own databases. The
+# hand-off takes its parasitics from the sign-off runs, so it starts once they have ended.
 signoff: $(LEVELS:%=signoff-%) own-checks
-	$(MAKE) handoff
+	$(MAKE) signoff-eco
+	$(MAKE) eco-checks
+	$(MAKE) handoff handoff-eco

@@ -93,3 +93,48 @@ check-scan-eco: $(ECO_TILE_DIR)/final.odb
 	SCAN_DB=$< SCAN_NETLIST=$(ECO_TILE_DIR)/checks/scan/taa_bank_tile.v $(OPENROAD) -no_splash tests/scan/write_netlist.tcl
 	python3 tests/scan/check_scan.py taa_bank_tile --build-dir $(ECO_TILE_DIR)/checks/scan \
 		--netlist $(ECO_TILE_DIR)/checks/scan/taa_bank_tile.v --chains $(ECO_TILE_DIR)/scan_chains.txt
+
+# The top is reused as signed off: its database, netlist and parasitics are copied, and
+# only its layout is merged again, with the changed tile's.
+$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb
+	mkdir -p $(@D)
+	cp $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(@D)/
+	cp $< $@
+
+ECO_PARTITION_LEFS := $(ECO_TILE_DIR)/views/taa_bank_tile.lef build/taa_extract/views/taa_extract.lef
+ECO_PARTITION_GDS := $(ECO_TILE_DIR)/final.gds build/taa_extract/final.gds
+
+$(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(ECO_PARTITION_GDS) $(ECO_PARTITION_LEFS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+		--output $(ECO_TOP_DIR)/klayout.lyt --lef-files $(GDS_LEFS) $(ECO_PARTITION_LEFS) --reference-dir $(ECO_TOP_DIR)
+	GDS_ALLOW_EMPTY='fakeram_256x64' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(TOP) \
+		-rd in_def=$(ECO_TOP_DIR)/final.def -rd in_files='$(GDS_CELLS) $(ECO_PARTITION_GDS)' \
+		-rd seal_file= -rd out_file=$(@:.gds=.partial.gds) -rd tech_file=$(ECO_TOP_DIR)/klayout.lyt -rd layer_map= \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_TOP_DIR)/gds.log 2>&1
+	mv $(@:.gds=.partial.gds) $@
+
+# sign-off of the change at both levels, after the original levels
+.PHONY: signoff-eco signoff-taa_bank_tile_eco signoff-duisburg_taa_eco flat-timing-eco eco-checks
+# The frozen check's exceptions, the cells that the patch removed, are committed in the
+# configuration's folder; sign-off compares that copy with the one written here.
+$(ECO_TILE_DIR)/frozen.toml: $(ECO_TILE_DIR)/patch.json scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $< $@
+
+.PHONY: eco-frozen
+eco-frozen: $(ECO_TILE_DIR)/frozen.toml
+	cp $< signoff/taa_bank_tile_eco.frozen.toml
+
+signoff-taa_bank_tile_eco: eco-rtl $(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/frozen.toml
+	signoff run signoff/taa_bank_tile_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/taa_bank_tile_eco
+
+signoff-duisburg_taa_eco: eco-rtl $(ECO_TOP_DIR)/final.gds views-taa_bank_tile_eco
+	signoff run signoff/duisburg_taa_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/duisburg_taa_eco
+
+# flat timing with the changed tile in the top that was signed off
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing FLAT_OUT_taa_bank_tile=build/signoff/taa_bank_tile_eco \
+		FLAT_OUT_duisburg_taa=build/signoff/duisburg_taa_eco FLAT_DIR=build/flat-eco
+
+eco-checks: flat-timing-eco check-scan-eco check-eco-equivalence report-sram-inputs-eco
+
+signoff-eco: signoff-taa_bank_tile_eco signoff-duisburg_taa_eco

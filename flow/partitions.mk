@@ -25,9 +25,10 @@ STAGE_ENV = LEVEL=$* BUILD_DIR=build/$* FUNC_SDC=$(SDC_DIR)/$*.func.sdc \
 # the tile's gated return-queue slots are stitched one gate after another
 SCAN_GROUP_BY_GATE_taa_bank_tile := 1
 
-# The tile's clock gates get a clone for each cluster of registers that spreads over
-# more than 30 um (half perimeter).
+# The tile's return-queue clock gates get a clone for each cluster of registers that
+# spreads over more than 30 um (half perimeter).
 GATE_SPAN_taa_bank_tile := 30
+GATE_PATTERN_taa_bank_tile := *u_return_queue.*
 
 # DONT_USE_CELLS and the adder map go on the command line, because the platform
 # overwrites what a design configuration sets
@@ -107,7 +108,7 @@ GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=100 GRT_ARGS= G
 # The tile was down to 4 markers after six rounds of detailed routing and stayed there.
 DRT_END_ITERATION_taa_bank_tile := 8
 DRT_END_ITERATION_taa_extract := 8
-BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) \
+BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) GATE_PATTERN='$(GATE_PATTERN_$*)' \
 	$(GRT_SETTINGS_$*)
 CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
@@ -123,7 +124,7 @@ $(PARTITIONS:%=final-%): final-%: build/%/final.odb
 $(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
 $(PARTITIONS:%=build/%/cts.stamp): build/%/cts.stamp: build/%/place.odb FORCE
-	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(CTS_TCL) -- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(GATE_SPAN_$*)
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(CTS_TCL) -- $(CTS_BUFFERS) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(GATE_SPAN_$*) $(GATE_PATTERN_$*)
 
 $(PARTITIONS:%=build/%/cts.odb): build/%/cts.odb: build/%/cts.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/cts.log flow/common/cts.tcl

@@ -1,4 +1,4 @@
-include = "signoff/taa_bank_tile.limits.toml"
+include = ["signoff/taa_bank_tile.limits.toml", "signoff/taa_bank_tile_eco.frozen.toml"]
 design = "designs/taa_bank_tile_eco.json"
 
 [files]
@@ -61,10 +61,16 @@ reason = "scan_mode only bypasses the reset synchronizers, which sit in the top,
 
 # The ECO script edits the signed-off tile database in place. Outline, ports, pins and every
 # cell that the aging logic does not replace, the macros among them, stay where they were.
+# The cells that the patch removed are the exceptions, in the included file that
+# scripts/eco_frozen.py writes from the patch.
 [frozen]
 start = "build/taa_bank_tile/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "late change on the bank arbiter: the tile outline, pins and macros stay fixed, since the top and extract databases are reused"
+reason = "late change on the bank arbiter: the tile outline, pins and macros stay fixed, since the top and extract databases are reused; the excepted cells are the old arbiter cones that the patch replaced"
+
+[[rebuilt]]
+committed = "signoff/taa_bank_tile_eco.frozen.toml"
+built = "build/taa_bank_tile_eco/frozen.toml"
 
 [[goal]]
 figure = "bench_max_bank_wait_cycles"

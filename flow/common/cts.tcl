@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 if {[info exists ::env(GATE_SPAN)] && $::env(GATE_SPAN) ne ""} {
-  clone_clock_gates $::env(GATE_SPAN)
+  clone_clock_gates $::env(GATE_SPAN) $::env(GATE_PATTERN)
   detailed_placement
 }
 
@@ -84,6 +84,41 @@ estimate_parasitics -placement
 report_clock_latency -digits 1 -include_internal_latency
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The tree builder's delay buffers (BUFx12f) came out stacked on neighbouring rows at
+# one x, and the rail between them and the nearest M5 strap carried their current: the
+# tile's worst IR drop (1.13%) stood there. Each buffer within 2 um of one already kept
+# moves six rows up or down from it, and padding keeps other cells a few sites away.
+set delay_buffers [lmap inst [$block getInsts] {
+  expr {[string match delaybuf_* [$inst getName]] ? $inst : [continue]}
+}]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set kept {}
+foreach inst $delay_buffers {
+  lassign [$inst getLocation] x y
+  set step 0
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach other $kept {
+      lassign $other other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) < 2 * $dbu} {
+        incr step
+        set y [expr {[lindex [$inst getLocation] 1] + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * round(1.62 * $dbu)}]
+        set moved 1
+        break
+      }
+    }
+  }
+  if {$step > 0} {
+    $inst setLocation $x $y
+  }
+  lappend kept [list $x $y]
+}
+if {[llength $delay_buffers] > 0} {
+  set_placement_padding -instances [lmap inst $delay_buffers {$inst getName}] -left 8 -right 8
+  puts "delay buffers spread: [llength $delay_buffers]"
+}
 
 # repair at both corners
 release_fences

@@ -2,7 +2,9 @@
 # cluster of them, placed at the cluster's centre, so that no gated net runs round the
 # macro columns. Clusters come from halving the registers along the longer side of their
 # box until each fits the span. The clones share the gate's clock, enable and test
-# enable.
+# enable. Only gates whose instance name matches the pattern are cloned: a gate whose
+# registers feed every macro (the write input and the write queue) keeps one gated net,
+# since clones of it on branches of different depth broke hold between its own registers.
 proc split_clusters {sinks span} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
@@ -17,14 +19,14 @@ proc split_clusters {sinks span} {
     [split_clusters [lrange $sorted $half end] $span]
 }
 
-proc clone_clock_gates {span_um} {
+proc clone_clock_gates {span_um {pattern *}} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set span [expr {round($span_um * $dbu)}]
   set clones 0
   set split 0
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
+    if {![string match ICG* [[$gate getMaster] getName]] || ![string match $pattern [$gate getName]]} {
       continue
     }
     set gated [[$gate findITerm GCLK] getNet]

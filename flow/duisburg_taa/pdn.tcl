@@ -4,10 +4,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M7 straps
-# A pair about every 5.4 um, twice as dense as the first grid, which dropped 2.58% at
-# tile 3. VDD and VSS straps go in pairs, and the pair pitch is stretched so that a pair
-# falls in the middle of the rows beside the first and the last tile, whose rails have no
-# other way up to M7.
+# A pair about every 7.2 um. The first grid, a pair every 10.8 um, dropped 2.58% at tile
+# 3, of which the tile's own grid gave 0.70%; a pair every 5.4 um took 29% of the M7
+# tracks, and global route then left 180 edges over capacity under the straps. VDD and
+# VSS straps go in pairs, and the pair pitch is stretched so that a pair falls in the
+# middle of the rows beside the first and the last tile, whose rails have no other way up
+# to M7.
 set strap_width 0.544
 set strap_spacing 0.5
 set pair_width [expr {2 * $strap_width + $strap_spacing}]
@@ -15,7 +17,7 @@ set core [$block getCoreArea]
 set core_x0 [expr {[$core xMin] / double($dbu)}]
 set west_centre [expr {($core_x0 + [[[lindex $tile_order 0] getBBox] xMin] / double($dbu) - $halo) / 2}]
 set east_centre [expr {([[[lindex $tile_order end] getBBox] xMax] / double($dbu) + $halo + [$core xMax] / double($dbu)) / 2}]
-set pairs [expr {round(($east_centre - $west_centre) / 5.4)}]
+set pairs [expr {round(($east_centre - $west_centre) / 7.2)}]
 set pair_pitch [expr {round(1000 * ($east_centre - $west_centre) / $pairs) / 1000.0}]
 set pair_offset [expr {round(1000 * ($west_centre - $pair_width / 2 - $core_x0)) / 1000.0}]
 puts "M7 pairs: $pairs pitches of $pair_pitch um from $pair_offset um"
