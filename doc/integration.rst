@@ -607,14 +607,14 @@ out in the locked limits of each level.
      - Run
    * - tile
      - 0.5%
-     - 0.70%
-     - 0.55%
-     - ``signoff run signoff/taa_bank_tile.toml -j 4 --record``, 2026-12-26
+     - 0.47%
+     - 0.37%
+     - ``signoff run signoff/taa_bank_tile.toml -j 7 --record``, 2026-12-26 19:58
    * - extract
      - 0.5%
      - 0.33%
      - 0.31%
-     - ``signoff run signoff/taa_extract.toml -j 6 --record``, 2026-12-26
+     - ``signoff run signoff/taa_extract.toml -j 6 --record``, 2026-12-26 15:09
    * - top
      - 2.5%
      - 2.08%

@@ -412,3 +412,33 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_bank_tile/final.gds``, third floorplan, 19:32
+     - tile
+     - floorplan to GDS
+     - -196.7 (first route)
+     -
+     - -7.2 (first route)
+     - 272
+     - 7
+     - 4,477.4
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 7 --record``, 19:58
+     - tile
+     - whole sign-off, SIGNOFF FAIL (three stale pending rows)
+     - +3.8
+     - 0
+     - -20.1
+     -
+     - 0
+     - 4,477.4
+     - ``closure.rst``
+   * - ``make NUM_CORES=6 build/duisburg_taa/route.odb``, on the routed partition views, 20:06
+     - top
+     - synthesis to detailed route, repair, detailed route
+     - -421.8 (first route)
+     -
+     - -63.1 (first route)
+     - 45
+     - 84
+     -
+     - ``closure.rst``

@@ -5,6 +5,7 @@ which flow/taa_bank_tile/eco.tcl applies to the database."""
 import argparse
 import json
 import pathlib
+import re
 import sys
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
@@ -23,6 +24,14 @@ def main():
     library = Library()
     old = Logic(Netlist(arguments.routed), library, WIDTH)
     new = Logic(Netlist(arguments.synthesized), library, WIDTH)
+
+    # Clones of a clock gate, which the tree stage adds, share its enable net, so each
+    # follows its gate.
+    clones = {}
+    for key in list(old.endpoints):
+        match = re.fullmatch(r"(.*)_clone[0-9]+", key[1])
+        if key[0] == "gate" and match and ("gate", match.group(1)) in old.endpoints:
+            clones.setdefault(("gate", match.group(1)), []).append(old.endpoints.pop(key)[0])
 
     old_registers = {key[1]: value[0] for key, value in old.endpoints.items() if key[0] == "register"}
     new_registers = {key[1]: value[0] for key, value in new.endpoints.items() if key[0] == "register"}
@@ -116,6 +125,8 @@ def main():
         else:
             old_instance = old.endpoints[key][0]
             connects.append({"instance": old_instance, "pin": pin, "net": net})
+            for clone in clones.get(key, []):
+                connects.append({"instance": clone, "pin": pin, "net": net})
 
     # Routed logic that only the changed endpoints used is swept. What the unchanged endpoints
     # and the scan, clock and enable pins still read stays.
