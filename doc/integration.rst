@@ -617,19 +617,19 @@ out in the locked limits of each level.
      - ``signoff run signoff/taa_extract.toml -j 6 --record``, 2026-12-26 15:09
    * - top
      - 2.5%
-     - 2.08%
-     - 2.58%
-     - ``signoff run signoff/duisburg_taa.toml -j 8 --record``, 2026-12-26
+     - 2.04%
+     - 2.31%
+     - ``signoff run signoff/duisburg_taa.toml -j 6 --record``, 2026-12-26 22:38
 
 
 Not signed off
 ==============
 
-No level has reached SIGNOFF PASS. In the whole runs of 2026-12-26 named in
-section Power the tile and the extract were OPEN and the top FAIL, and flat
-timing failed at both corners (``make flat-timing``, 2026-12-26). Each miss is
-listed with its figure and cause among the README's open items. The top's
-structure check has passed since the register map's unread inputs and
-constant response bits were listed with their reasons (``signoff run
-signoff/duisburg_taa.toml --only lock,structure``, 2026-12-26). The late change
-has not been made, so ``make handoff-eco`` has no tile or top to deliver yet.
+No level has reached SIGNOFF PASS. In the whole runs named in section Power
+the tile was FAIL only on three pending rows left in after their checks
+passed, with slack, clocks and electrical open, the extract OPEN and the top
+FAIL, and flat timing failed at
+both corners (``make -j4 flat-timing``, 2026-12-26 22:36). Each miss is listed
+with its figure and cause among the README's open items. The late change has
+not been signed off, so ``make handoff-eco`` has no tile or top to deliver
+yet.
