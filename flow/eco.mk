@@ -7,7 +7,8 @@ ECO_ENV = LEVEL=taa_bank_tile BUILD_DIR=$(ECO_TILE_DIR) FUNC_SDC=$(SDC_DIR)/taa_
 	MIN_ROUTING_LAYER=$(call routing_layer,MIN,taa_bank_tile) MAX_ROUTING_LAYER=$(call routing_layer,MAX,taa_bank_tile) \
 	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen HOLD_MARGIN=$(HOLD_MARGIN) \
-	DRT_END_ITERATION=$(DRT_END_ITERATION_taa_bank_tile) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF)
+	DRT_END_ITERATION=$(DRT_END_ITERATION_taa_bank_tile) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
+	$(GRT_SETTINGS_taa_bank_tile)
 ECO_TCL := flow/taa_bank_tile/eco.tcl $(addprefix flow/common/,libraries.tcl timing.tcl)
 
 .PHONY: synth-taa_bank_tile_eco eco-taa_bank_tile gds-taa_bank_tile_eco views-taa_bank_tile_eco \

@@ -337,3 +337,52 @@ first pass (``make NUM_CORES=8 build/taa_bank_tile/fix.odb``, 20:42 to 20:58, an
 of the flow again, so the tile and extract stand as routed by their route stages. The
 ECO stage, which also runs in a session of its own, destroys every signal wire before
 it routes.
+
+Top: sign-off on the routed partitions
+--------------------------------------
+
+The top's routed database was signed off with the third tile's views and the extract's
+(``signoff run signoff/duisburg_taa.toml -j 6 --record``, 21:07 to 22:38). Against the
+first top sign-off (07:50 to 09:02):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First sign-off (09:02)
+     - This sign-off (22:38)
+   * - setup at SS
+     - -210.6 ps at ``pass_out``, -142.5 ps into tile 0
+     - -246.9 ps (``s_axil_araddr`` into the register block's read data, 131
+       endpoints); the passing bus passes
+   * - output setup
+     - -210.6 ps
+     - -84.4 ps (``u_core_sync`` through the extract to ``m_group_tvalid``)
+   * - hold at FF
+     - -42.3 ps (``m_group_tready`` into the extract)
+     - -52.7 ps (``u_tile1/ret_data`` into the return station, 154 endpoints)
+   * - shift
+     - removal -46.5 ps on ``reg_rst_n``
+     - removal -160.2 ps on ``rst_n`` into ``u_core_sync``, hold -108.9 ps into
+       ``u_reset_station``
+   * - port register skew at SS
+     - 62.1 ps (descriptor queue)
+     - 122.3 ps (``u_core_sync.stage2``), 103.5 ps on ``reg_clk``
+   * - routing, LVS
+     - 97 router markers, 16 shorts
+     - 37 markers judged, 24 shorts, 2 shorted groups in LVS, all on M3
+   * - DRC deck
+     - 5 markers
+     - passes
+   * - IR drop
+     - 2.58%
+     - 2.04% (VDD), 2.31% (VSS), passes
+   * - slew misses at SS
+     - 150
+     - 95
+
+The tile ports' hold repair was made on the views of the tile's second route and is
+timed here with the third's, whose ``ret_data`` outputs leave earlier. Flat timing on
+the three sign-off outputs (``make -j4 flat-timing``, 22:31 to 22:36) read setup -246.9 ps
+at SS, hold -40.6 ps at SS and -69.3 ps at FF in func, and hold -116.0 ps at SS and
+-108.1 ps at FF in shift.

@@ -442,3 +442,23 @@ is the standard-cell area without macros, taps or fill.
      - 84
      -
      - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 6 --record``, 22:38
+     - top
+     - whole sign-off, SIGNOFF FAIL (two stale pending rows; open: routing, lvs, slack, clocks, electrical, levels)
+     - -246.9
+     - -4,247
+     - -52.7 (func), -160.2 (shift removal)
+     -
+     - 37 judged, 24 shorts
+     - 2,588.1
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 22:36
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -246.9
+     - -39,684.4
+     - -116.0 (shift)
+     -
+     -
+     -
+     - ``closure.rst``

@@ -92,7 +92,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
 
 # old cones that only the changed endpoints used
 set removed 0
@@ -414,16 +413,23 @@ foreach net [$block getNets] {
   }
   incr rerouted
 }
-# On this tile the incremental router spent over 20 minutes in its overflow iterations and
-# in widening its set of nets, so both are cut short and the detailed router takes the rest.
+# Every wire goes, so the global route is the tile's own, with its layer adjustments and
+# rounds. Five incremental rounds with the default adjustments left the router 98,412
+# markers after its first pass and 79,034 after its second.
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -allow_congestion -congestion_iterations 5
-
-# Nets that lost every pin go only now, since the incremental global router still holds them.
+# nets that lost every pin
 foreach net $empty {
   odb::dbNet_destroy $net
 }
 puts "eco: [llength $empty] empty nets removed"
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0.05
+set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
+  -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt
+
 global_connect
 
 # The router can stop with DRT-1231 on an untouched pin beside a new cell, whose kept wire
