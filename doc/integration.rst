@@ -626,9 +626,9 @@ Not signed off
 ==============
 
 No level has reached SIGNOFF PASS. In the whole runs named in section Power
-the tile was FAIL only on three pending rows left in after their checks
-passed, with slack, clocks and electrical open, the extract OPEN and the top
-FAIL, and flat timing failed at
+the tile was OPEN (slack, clocks, electrical; ``signoff run
+signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-26 23:04), the extract OPEN
+and the top FAIL, and flat timing failed at
 both corners (``make -j4 flat-timing``, 2026-12-26 22:36). Each miss is listed
 with its figure and cause among the README's open items. The late change has
 not been signed off, so ``make handoff-eco`` has no tile or top to deliver

@@ -462,3 +462,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 6 --record``, 23:04, same database as 19:58
+     - tile
+     - whole sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - +3.8
+     - 0
+     - -20.1
+     -
+     - 0
+     - 4,477.4
+     - ``closure.rst``

@@ -19,12 +19,12 @@ the tiles and the extract drawn as their abstracts.
 Release 1.0 is **not signed off**. No level reaches SIGNOFF PASS, and each miss is listed
 with its figure and cause in `signoff/pending`:
 
-- `taa_bank_tile`: SIGNOFF FAIL in its run (2026-12-26 19:36 to 19:58), where the three
-  failed checks (routing, IR drop, LVS) failed only on pending rows left in after they
-  passed; those rows are removed. Its open checks are slack, clocks and electrical: setup
-  passes at +3.8 ps, hold is -20.1 ps at FF on 3 endpoints, the write-queue leaves reach
-  394.6 ps of clock-pin slew, two port registers are 53.8 ps from the mean and 159 pins
-  miss the slew limit.
+- `taa_bank_tile`: SIGNOFF OPEN (2026-12-26 22:40 to 23:04), 25 checks passing, with
+  slack, clocks and electrical open. Setup passes at +3.8 ps, hold is -20.1 ps at FF on 3
+  endpoints, the write-queue leaves reach 394.6 ps of clock-pin slew, two port registers
+  are 53.8 ps from the mean and 159 pins miss the slew limit. Its run of 19:36 to 19:58
+  on the same database said FAIL only on three pending rows left in after routing, IR
+  drop and LVS passed.
 - `taa_extract`: SIGNOFF OPEN, with hold -0.9 ps at FF on 3 endpoints, port register skew
   51.5 ps on one register, clock-pin slew 96.0 ps on 6 pins and 70 slew misses.
 - `duisburg_taa`: SIGNOFF FAIL on the routed partition views (2026-12-26 21:07 to 22:38).
@@ -53,7 +53,8 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
-estimates as well. The sign-off runs of 2026-12-26 are: tile 19:36 to 19:58 and extract
+estimates as well. The sign-off runs of 2026-12-26 are: tile 22:40 to 23:04 (the same database as its
+19:36 to 19:58 run) and extract
 14:38 to 15:09 (flows of commits e8ccaf9 and c4186ee), top 21:07 to 22:38 (commit e8ccaf9,
 on the views of the tile's and the extract's runs), and for the late change
 no sign-off yet (the ECO stage's route was still running).
@@ -84,7 +85,7 @@ no sign-off yet (the ECO stage's route was still running).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | passes at tile and top | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | passes at tile and top | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | not yet measured | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL on three stale pending rows (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF FAIL | not yet measured | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF FAIL | not yet measured | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
