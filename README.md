@@ -127,8 +127,12 @@ closure work by class is recorded in `runs/closure.rst`. In short:
 - Late change: see the status above. The ECO stage's global route of every signal wire
   had only five rounds, and the detailed router started from 98,412 markers (12,645 on
   the tile's own route from a 40-round global route).
-- `make signoff` and `make handoff` were not run end to end on a clean checkout; each
-  level's stages were run by their own `make` targets.
+- `make signoff` was not run end to end on a clean checkout; each level's stages were
+  run by their own `make` targets. The top was built before the tile's third route, so
+  its placement and tree stages record the second tile's timing views, and `make` would
+  build the top again from placement. The hand-off of the original sign-off was written
+  by `make handoff` with those built stages held by `make -o` (2026-12-26 23:11), and its
+  top views were written from the top's routed database with the third tile's views.
 
 ## Tools
 
