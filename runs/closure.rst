@@ -386,3 +386,36 @@ timed here with the third's, whose ``ret_data`` outputs leave earlier. Flat timi
 the three sign-off outputs (``make -j4 flat-timing``, 22:31 to 22:36) read setup -246.9 ps
 at SS, hold -40.6 ps at SS and -69.3 ps at FF in func, and hold -116.0 ps at SS and
 -108.1 ps at FF in shift.
+
+Late change: ECO on the routed tile
+-----------------------------------
+
+The ECO stage (``make NUM_CORES=8 eco-taa_bank_tile``) read the tile's routed database
+of 19:32. The patch follows the cloned return-queue gates, each clone taking its gate's
+new enable, and came out at 381 changed endpoints, 9 new registers, 2,417 cells added
+and 1,071 removed (``build/taa_bank_tile_eco/patch.log``). The new registers went into
+the scan chains beside their nearest chain flops (chains of 1,800, 1,792, 1,791 and 1,792
+flops).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (placement parasitics)
+     - Worst setup of the changed endpoints (SS)
+     - Worst hold (FF)
+   * - new cells placed at their pins' centres
+     - -367.5 ps
+     - -19.3 ps
+   * - after repair of the new cells (41 buffers on 11 slew nets, 9 resized, 3 hold buffers)
+     - +44.4 ps
+     - -19.3 ps
+
+The -19.3 ps hold is the base tile's own miss at ``wr_data_q[49]``, which the ECO's
+repair leaves alone since it touches only the new cells. The first route of the ECO
+(21:05 to 22:51) kept the incremental global route with five rounds and the default
+layer adjustments; the router read 98,412 markers after its first pass and 79,034 after
+its second, about 40 minutes a pass, and was stopped. The stage now destroys every
+signal wire and runs the tile's own global route (its layer adjustments, 40 rounds).
+In the second run (from 22:51) that global route ended at 23:26 with 5,090 congested
+edges in its report, and the router's first pass ended at 50,259 markers (12,645 on the
+tile's own route).
