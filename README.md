@@ -35,12 +35,13 @@ with its figure and cause in `signoff/pending`:
   slew misses; the IR drop, the DRC deck, the passing bus and the structure check now
   pass, and the run's FAIL comes from two pending rows (IR drop, DRC) that were left in
   after those checks passed.
-- Late change: the aging arbiter is in the RTL patch with its tests, model and review, and
-  the ECO stage has computed the patch on the routed tile (381 changed endpoints, 9 new
-  registers, 2,417 cells added and 1,071 removed) and placed it; its route of every signal
-  wire had not ended when this was written (`make NUM_CORES=8 eco-taa_bank_tile`, from
-  21:05), so neither ECO configuration is signed off and `make handoff-eco` has nothing to
-  deliver.
+- Late change: the aging arbiter is in the RTL patch with its tests, model and review,
+  and the ECO stage computes the patch on the routed tile (381 changed endpoints, 9 new
+  registers, 2,417 cells added and 1,071 removed) and places and repairs it (changed
+  endpoints +44.4 ps at SS on placement parasitics). Its route of every signal wire had
+  not ended when this was written (`make NUM_CORES=8 eco-taa_bank_tile`, from 22:51; the
+  router's first pass ended at 50,259 markers), so neither ECO configuration is signed
+  off and `make handoff-eco` has nothing to deliver.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
