@@ -38,9 +38,9 @@ with its figure and cause in `signoff/pending`:
 - Late change: the aging arbiter is in the RTL patch with its tests, model and review,
   and the ECO stage computes the patch on the routed tile (381 changed endpoints, 9 new
   registers, 2,417 cells added and 1,071 removed) and places and repairs it (changed
-  endpoints +44.4 ps at SS on placement parasitics). Its route of every signal wire had
-  not ended when this was written (`make NUM_CORES=8 eco-taa_bank_tile`, from 22:51; the
-  router's first pass ended at 50,259 markers), so neither ECO configuration is signed
+  endpoints +44.4 ps at SS on placement parasitics). Its route of every signal wire was
+  stopped after two passes of the detailed router (`make NUM_CORES=8 eco-taa_bank_tile`,
+  22:51 to 00:31; 50,259 and 39,297 markers), so neither ECO configuration is signed
   off and `make handoff-eco` has nothing to deliver.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
