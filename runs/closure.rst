@@ -419,7 +419,7 @@ signal wire and runs the tile's own global route (its layer adjustments, 40 roun
 In the second run (from 22:51) that global route ended at 23:26 with 5,090 congested
 edges in its report, and the router's first pass ended at 50,259 markers (12,645 on the
 tile's own route) and its second at 39,297, some 35 minutes a pass. The run was stopped
-at 00:31, with six passes left that would not have ended within the session. The new
-cells sit where their pins' centres put them, around the arbiter in the south band,
-and the congestion report is densest there; spreading them before the route is the next
-step.
+at 00:31, with six passes left that would not have ended within the session. The
+congestion report is densest at x 0 to 40 um and y 20 to 60 um, the south-west of the
+tile. Where the new cells landed against that area was not read, since the run wrote no
+database; it is the next thing to look at.
