@@ -8,8 +8,14 @@ ECO_ENV = LEVEL=taa_bank_tile BUILD_DIR=$(ECO_TILE_DIR) FUNC_SDC=$(SDC_DIR)/taa_
 	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen HOLD_MARGIN=$(HOLD_MARGIN) \
 	DRT_END_ITERATION=$(DRT_END_ITERATION_taa_bank_tile) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
-	$(GRT_SETTINGS_taa_bank_tile)
-ECO_TCL := flow/taa_bank_tile/eco.tcl $(addprefix flow/common/,libraries.tcl timing.tcl)
+	ECO_SPREAD=$(ECO_SPREAD) ECO_DENSITY=$(ECO_DENSITY) $(GRT_SETTINGS_taa_bank_tile)
+# The new cells are spread by the placer with every base cell fixed, to this target
+# density. Left at their pins' centres they filled the channel at x 20 to 30 um to 98%
+# and global route left 5,090 edges congested; spread at 0.75 the fullest bin holding
+# them was 94% and 241 edges (the base's own route: 249).
+ECO_SPREAD ?= 1
+ECO_DENSITY ?= 0.75
+ECO_TCL := flow/taa_bank_tile/eco_procs.tcl $(addprefix flow/common/,libraries.tcl timing.tcl cell_counts.tcl)
 
 .PHONY: synth-taa_bank_tile_eco eco-taa_bank_tile gds-taa_bank_tile_eco views-taa_bank_tile_eco \
 	check-eco-equivalence check-eco-equivalence-bad check-scan-eco report-sram-inputs-eco
@@ -45,9 +51,13 @@ $(ECO_TILE_DIR)/patch.json: $(ECO_TILE_DIR)/base.v $(ECO_TILE_DIR)/synth.v flow/
 		> $(ECO_TILE_DIR)/patch.log
 	head -2 $(ECO_TILE_DIR)/patch.log
 
-# functional patch, placement of the new cells, routing, repair of the changed paths, fill
-$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL)
+# functional patch, placement of the new cells and repair of the changed paths
+$(ECO_TILE_DIR)/placed.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL) flow/taa_bank_tile/eco.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco.log flow/taa_bank_tile/eco.tcl
+
+# routing of the whole tile around the patch, extraction, fill
+$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
 
 # GDS by the partitions' rule
 $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb

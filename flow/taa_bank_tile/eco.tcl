@@ -13,57 +13,7 @@ set file [open $build/patch.json]
 set patch [json::json2dict [read $file]]
 close $file
 
-# pins of an endpoint list from the patch, as the timer names them
-proc endpoint_pins {endpoints} {
-  set pins {}
-  foreach endpoint $endpoints {
-    lassign $endpoint kind key
-    switch $kind {
-      register {
-        if {[dict exists $::register_insts $key]} {
-          lappend pins [sta::find_pin [dict get $::register_insts $key]/D]
-        }
-      }
-      gate {
-        lappend pins [sta::find_pin $key/ENA]
-      }
-      sram {
-        lappend pins [sta::find_pin $key]
-      }
-      port {
-        lappend pins [sta::find_pin $key]
-      }
-    }
-  }
-  return [lsearch -all -inline -not $pins NULL]
-}
-
-proc worst_slack {pins delay corner} {
-  set worst ""
-  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -to $pins -group_path_count 1] {
-    set worst [expr {[$path_end slack] * 1e12}]
-  }
-  return $worst
-}
-
-proc report_changed_paths {stage pins} {
-  set setup [worst_slack $pins max slow]
-  set hold [worst_slack $pins min fast]
-  puts [format "eco %s: changed endpoints %d, worst setup %.1f ps (slow), worst hold %.1f ps (fast)" \
-    $stage [llength $pins] $setup $hold]
-  return [list $setup $hold]
-}
-
-# register instances by the register's name, without the suffix of the cell
-proc register_names {} {
-  set names [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
-      dict set names [lindex [split [$inst getName] $] 0] [$inst getName]
-    }
-  }
-  return $names
-}
+source flow/taa_bank_tile/eco_procs.tcl
 
 # timing of the routed base
 read_spef $::env(ECO_BASE_SPEF)
@@ -78,11 +28,6 @@ set before_paths [report_changed_paths before $changed_pins]
 set base_insts [dict create]
 foreach inst [$block getInsts] {
   dict set base_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc net_pins {net} {
-  lsort [concat [lmap iterm [$net getITerms] {
-    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-  }] [lmap bterm [$net getBTerms] {$bterm getName}]]
 }
 set base_pins [dict create]
 foreach net [$block getNets] {
@@ -210,6 +155,26 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# Placed at the centres of their pins, the new cells pile up where the arbiter's nets meet:
+# legalized from there with the base locked, the first route left 50,259 markers, four
+# times the tile's own, most of them in the south-west. With ECO_SPREAD = 1 the placer
+# spreads the new cells over the free sites near those centres, every base cell fixed.
+report_eco_density "at the pin centres" $new_insts
+if {$::env(ECO_SPREAD)} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $new_insts} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_placement -skip_initial_place -density $::env(ECO_DENSITY) -skip_io
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  report_eco_density "spread" $new_insts
+}
+
 # clock, scan enable and scan chain of the new registers
 proc clock_gated {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -239,53 +204,6 @@ proc distance {inst x y} {
   expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}
 }
 
-# the pin that a scan path from this net reaches through buffers: an SI pin or a scan_out port
-proc scan_successor {net} {
-  set nets [list $net]
-  while {$nets ne {}} {
-    set nets [lassign $nets current]
-    foreach iterm [$current getITerms] {
-      set master [[[$iterm getInst] getMaster] getName]
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-        return $iterm
-      }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
-        lappend nets [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-    foreach bterm [$current getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} {
-        return $bterm
-      }
-    }
-  }
-  return NULL
-}
-
-# scan chains, traced from the scan inputs
-proc write_scan_chains {path} {
-  set block [ord::get_db_block]
-  set file [open $path w]
-  puts $file "chain\tposition\tinstance\tqn_inverted"
-  set chain 0
-  while {[set input [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
-    set position 0
-    set next [scan_successor [$input getNet]]
-    while {[string match *dbITerm* $next]} {
-      set inst [$next getInst]
-      puts $file "$chain\t$position\t[$inst getName]\t[expr {($position + 1) % 2}]"
-      incr position
-      set next [scan_successor [[$inst findITerm QN] getNet]]
-    }
-    if {$next eq "NULL"} {
-      close $file
-      error "eco: scan chain $chain breaks after $position flops"
-    }
-    puts "scan chain $chain: $position flops, ends on [$next getName]"
-    incr chain
-  }
-  close $file
-}
 write_scan_chains $build/base_scan_chains.txt
 
 set clock_nets [dict create]
@@ -371,7 +289,8 @@ repair_design
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_gate_cloning
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -setup -repair_tns 100 -skip_gate_cloning
+# Pin swaps can reach a frozen net through a new cell (ODB-0372 on one spread placement).
+repair_timing -setup -repair_tns 100 -skip_gate_cloning -skip_pin_swap
 foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
@@ -379,6 +298,33 @@ foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }
 report_changed_paths repaired $eco_pins
+
+# Hold at the new registers' scan inputs: each net there comes from the base's scan path,
+# whose buffers repair may not touch (RSZ-0064 left -19.3 ps), so delay cells go in at
+# the pin, up to four a register.
+set hold_cells 0
+foreach flop $new_flops {
+  set box [$flop getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set round 0} {$round < 4} {incr round} {
+    set pin [sta::find_pin [$flop getName]/SI]
+    set slack [worst_slack [list $pin] min fast]
+    if {$slack eq "" || $slack >= $::env(HOLD_MARGIN)} {
+      break
+    }
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -location $location \
+      -buffer_name eco_scan_hold_$hold_cells -net_name eco_scan_hold_net_$hold_cells
+    incr hold_cells
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match eco_scan_hold_* [$inst getName]] && $inst ni $new_insts} {
+    lappend new_insts $inst
+  }
+}
+puts "eco: $hold_cells delay cells at the new registers' scan inputs"
+report_changed_paths "scan hold" $eco_pins
 
 # New cells are legalized with every base cell locked.
 set locked {}
@@ -393,147 +339,13 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement
+report_eco_density "legalized" $new_insts
 
-# wires of every signal net, the changed ones among them
-# Read in a session of its own, a routed database is routed again from the guides over
-# its old wires (880,220 violations at 30% of the first pass on the extract), so every
-# signal wire goes and the router lays the tile again around the unchanged placement.
-set rerouted 0
-set empty {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[net_pins $net] eq {}} {
-    lappend empty $net
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr rerouted
-}
-# Every wire goes, so the global route is the tile's own, with its layer adjustments and
-# rounds. Five incremental rounds with the default adjustments left the router 98,412
-# markers after its first pass and 79,034 after its second.
-puts "eco: $rerouted nets to route again"
-# nets that lost every pin
-foreach net $empty {
-  odb::dbNet_destroy $net
-}
-puts "eco: [llength $empty] empty nets removed"
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.05
-set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
-  -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt
-
-global_connect
-
-# The router can stop with DRT-1231 on an untouched pin beside a new cell, whose kept wire
-# blocks its access. The wires of every net that meets a cell within 2 um of a new one then
-# go too, and the router runs again.
-proc route_and_extract {name new_insts} {
-  global build
-  set arguments [list -output_drc $build/${name}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-  if {[catch {detailed_route {*}$arguments} message]} {
-    puts "eco: detailed route stopped ($message), wires beside the new cells go"
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set margin [expr {2 * $dbu}]
-    set bin [expr {10 * $dbu}]
-    set bins [dict create]
-    foreach inst $new_insts {
-      set box [$inst getBBox]
-      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      for {set x [expr {[lindex $area 0] / $bin - 1}]} {$x <= [lindex $area 2] / $bin} {incr x} {
-        for {set y [expr {[lindex $area 1] / $bin - 1}]} {$y <= [lindex $area 3] / $bin} {incr y} {
-          dict lappend bins "$x $y" $area
-        }
-      }
-    }
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
-      if {![dict exists $bins $key]} {
-        continue
-      }
-      foreach area [dict get $bins $key] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-              dict set nets [$net getName] $net
-            }
-          }
-          break
-        }
-      }
-    }
-    global_route -start_incremental
-    dict for {net_name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -allow_congestion -congestion_iterations 5
-    puts "eco: [dict size $nets] more nets to route again"
-    detailed_route {*}$arguments
-  }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef $build/$name.spef
-}
-
-route_and_extract eco_route $new_insts
-set ::register_insts [register_names]
-report_changed_paths routed $eco_pins
-check_antennas
-
-# cells added and removed against the base
-set added 0
-set current [dict create]
-foreach inst [$block getInsts] {
-  dict set current [$inst getName] 1
-  if {![dict exists $base_insts [$inst getName]]} {
-    incr added
-  }
-}
-set gone 0
-dict for {name value} $base_insts {
-  if {![dict exists $current $name] && ![regexp {^(FILLER|DECAP)} [lindex $value 0]]} {
-    incr gone
-  }
-}
-puts "eco cells: $added added, $gone removed"
-
-# fill
-filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
-global_connect
-check_placement
-
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
-write_verilog -include_pwr_gnd $build/final_pg.v
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-report_cell_mix
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-set ::register_insts [register_names]
-set after_paths [report_changed_paths final $eco_pins]
-puts [format "eco changed paths: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
-  [lindex $before_paths 0] [lindex $after_paths 0] [lindex $before_paths 1] [lindex $after_paths 1]]
-report_checks -path_delay max -corner slow -to $eco_pins -group_path_count 10 -format end -digits 1
-report_checks -path_delay min -corner fast -to $eco_pins -group_path_count 10 -format end -digits 1
-report_checks -path_delay max -corner slow -to $eco_pins -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $build/eco_setup.rpt
-report_checks -path_delay min -corner fast -to $eco_pins -format full_clock_expanded -fields {slew cap fanout} \
-  -digits 1 > $build/eco_hold.rpt
-write_scan_chains $build/scan_chains.txt
+# the second stage reads the placed database and this state
+write_db $build/placed.odb
+set state [open $build/placed_state.tcl w]
+puts $state [list set before_paths $before_paths]
+puts $state [list set new_inst_names [lmap inst $new_insts {$inst getName}]]
+puts $state [list set new_flop_names [lmap inst $new_flops {$inst getName}]]
+puts $state [list set base_insts $base_insts]
+close $state
