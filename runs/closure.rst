@@ -410,8 +410,10 @@ flops).
      - +44.4 ps
      - -19.3 ps
 
-The -19.3 ps hold is the base tile's own miss at ``wr_data_q[49]``, which the ECO's
-repair leaves alone since it touches only the new cells. The first route of the ECO
+The -19.3 ps hold lies at the scan input of the new register
+``u_bank_arbiter.read_eligible_q[2]`` (``eco.log`` of that run), whose scan net comes
+from the base's scan path; the repair may touch only new cells and nets, and left it
+(RSZ-0064). The first route of the ECO
 (21:05 to 22:51) kept the incremental global route with five rounds and the default
 layer adjustments; the router read 98,412 markers after its first pass and 79,034 after
 its second, about 40 minutes a pass, and was stopped. The stage now destroys every
@@ -421,5 +423,47 @@ edges in its report, and the router's first pass ended at 50,259 markers (12,645
 tile's own route) and its second at 39,297, some 35 minutes a pass. The run was stopped
 at 00:31, with six passes left that would not have ended within the session. The
 congestion report is densest at x 0 to 40 um and y 20 to 60 um, the south-west of the
-tile. Where the new cells landed against that area was not read, since the run wrote no
-database; it is the next thing to look at.
+tile.
+
+Where the new cells land
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage was split in two, ``flow/taa_bank_tile/eco.tcl`` (patch, placement, repair,
+``placed.odb``) and ``flow/taa_bank_tile/eco_route.tcl`` (route, fill, final database),
+and the first now reports the use of the standard-cell area in 10 um bins around the new
+cells. Three placements were run side by side on 2026-12-27 (4 threads each, build
+folders ``build/eco_try/s0`` to ``s2``, the last two stopped after global route by
+``ECO_GRT_ONLY=1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - New cells
+     - Fullest bin holding new cells (x 20 to 30 um, the channel west of the first
+       macro column)
+     - Changed endpoints after repair, SS / FF (placement parasitics)
+     - Congested edges after the tile's own global route
+   * - at their pins' centres, then legalized (as in the stopped runs)
+     - 180% before legalization, 98.8% after; four bins over 90%
+     - +44.4 / -19.3 ps
+     - 5,090 (the stopped run of 22:51)
+   * - spread by ``global_placement -skip_initial_place -density 0.62``, every base cell
+       locked
+     - 90.6%
+     - +2.9 / +6.2 ps
+     - 267
+   * - the same at ``-density 0.75``
+     - 93.8%, one bin over 90%
+     - +12.0 / +6.0 ps
+     - 241 (the base tile's own route: 249)
+
+The pile was the cause: the arbiter's new cones meet the eight request FIFOs' nets in
+the channel at x 20 to 30 um, which the base already fills to about 77%, and legalizing
+from one point spread them along the channel and packed it to 98%. The placer, with
+the base locked, takes them into the free sites around it. ``-incremental`` did nothing
+here (GPL-0156: every instance placed), hence ``-skip_initial_place``. The density of
+0.75 keeps the cells nearer their logic, and was taken (``ECO_DENSITY`` in
+``flow/eco.mk``). In the same runs the setup repair stopped once with ODB-0372 (a pin
+swap reaching a frozen net through a new cell), so it now runs with
+``-skip_pin_swap``, and the new registers' scan inputs get delay cells at the pin
+(``HB1xp67``, 22 of them at 0.75 and 26 at 0.62), which takes their hold from -23.2 ps to +6.0 ps.

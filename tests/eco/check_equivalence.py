@@ -79,24 +79,37 @@ def main():
                              if value[0] != "port" or value[1] not in Logic.HELD}
         sides[side] = logic
 
+    # A clock gate that the tree builder cloned (NAME_cloneN) is compared with its gate in the
+    # reference: each clone must see the same enable.
+    clones = {}
+    for key in set(sides["gate"].endpoints) - set(sides["gold"].endpoints):
+        match = re.fullmatch(r"(.*)_clone\d+", key[1])
+        if key[0] == "gate" and match and (key[0], match.group(1)) in sides["gold"].endpoints:
+            clones[key] = (key[0], match.group(1))
+
     # both sides must have the same registers, SRAM pins and ports
-    for what, keys in (("inputs", lambda logic: set(logic.source_nets)), ("outputs", lambda logic: set(logic.endpoints))):
+    for what, keys in (("inputs", lambda logic: set(logic.source_nets)),
+                       ("outputs", lambda logic: set(logic.endpoints) - set(clones))):
         gate, gold = keys(sides["gate"]), keys(sides["gold"])
         if gate != gold:
             only_gate = sorted(gate - gold)[:3]
             only_gold = sorted(gold - gate)[:3]
             stop(f"{what} differ: only in the netlist {only_gate}, only in the reference {only_gold}")
     inputs = sorted(sides["gold"].source_nets)
-    outputs = sorted(sides["gold"].endpoints)
+    pairs = [(key, key) for key in sorted(sides["gold"].endpoints)] + sorted(clones.items())
+    outputs = [gate for gate, _ in pairs]
+    side_outputs = {"gate": outputs, "gold": [gold for _, gold in pairs]}
+    if clones:
+        print(f"{len(clones)} cloned clock gates compared with their gates")
     for side, logic in sides.items():
-        cells = cut_netlist(logic, side, inputs, outputs, build_dir / f"{side}.v")
+        cells = cut_netlist(logic, side, inputs, side_outputs[side], build_dir / f"{side}.v")
         print(f"{side}: {cells} logic cells, {len(inputs)} cut inputs, {len(outputs)} compared outputs")
     (build_dir / "points.txt").write_text("".join(f"out{index}\t{kind}\t{name}\n"
                                                   for index, (kind, name) in enumerate(outputs)))
 
     # every compared cone must be driven up to the cut points
     for side, logic in sides.items():
-        for key in outputs:
+        for key in side_outputs[side]:
             try:
                 logic.value(logic.endpoints[key][2])
             except KeyError as error:
