@@ -387,6 +387,22 @@ the three sign-off outputs (``make -j4 flat-timing``, 22:31 to 22:36) read setup
 at SS, hold -40.6 ps at SS and -69.3 ps at FF in func, and hold -116.0 ps at SS and
 -108.1 ps at FF in shift.
 
+The register block's read path was read on 2026-12-27 from the sign-off's
+``timing/func/SS/setup.rpt`` and the cells' places in ``build/duisburg_taa/final.odb``.
+The worst path (``s_axil_araddr[3]`` into ``u_reg_block.s_axil_rdata[12]``) takes 1,119 ps
+from the pin, against about 870 ps left after the 850 ps input budget of the 1,886 ps
+``reg_clk`` period. The address enters at the west edge (x 3, y 157 um), and a chain of
+four buffers takes it east along the north band to a BUFx12f at x 265, y 35 um in the
+south channel, which drives 66 loads. There the synthesized read multiplexer has its
+first levels (OA211, OR3, NAND2 at x 254 to 278 um), next to the status registers that
+they select, and a BUFx2 (``wire10051``) drives the result 40 um west and 118 um north
+on a 51.6 fF net, 337 ps of slew, into the OA222 of the last level beside the read-data
+register at x 181, y 153 um (322 ps in that cell alone). The path crosses the die's
+height twice. The fix is to keep the read multiplexer's cells next to the register block
+and send only the status registers' outputs north, each a single wire from a register
+(a region for the cells of the read-data registers' fan-in cone up to the first
+registers); it needs the top placed again and was not tried.
+
 Late change: ECO on the routed tile
 -----------------------------------
 
