@@ -398,7 +398,12 @@ first levels (OA211, OR3, NAND2 at x 254 to 278 um), next to the status register
 they select, and a BUFx2 (``wire10051``) drives the result 40 um west and 118 um north
 on a 51.6 fF net, 337 ps of slew, into the OA222 of the last level beside the read-data
 register at x 181, y 153 um (322 ps in that cell alone). The path crosses the die's
-height twice. The fix is to keep the read multiplexer's cells next to the register block
+height twice. The clocks take another 111 ps: the input budget is counted from the clock
+pin of ``u_reg_block.s_axil_bresp[1]``, 557.6 ps behind ``reg_clk`` after two port-skew
+buffers, while the read-data register behind the read gate is clocked at 446.4 ps. At
+placement, with ideal clocks and the placer's parasitics, the same path had +46.8 ps
+(``build/duisburg_taa/place.log``), so the miss comes from the tree and the routed
+wires, and a placement alone cannot judge its fix. The fix is to keep the read multiplexer's cells next to the register block
 and send only the status registers' outputs north, each a single wire from a register
 (a region for the cells of the read-data registers' fan-in cone up to the first
 registers); it needs the top placed again and was not tried.
