@@ -164,3 +164,71 @@ proc report_eco_density {stage new_insts} {
       [expr {100 * $total}] [expr {100 * $area}]]
   }
 }
+
+# The tile's own global route, run on the patched tile, took clock nets through the
+# crowded channel west of the first macro column (clknet_3_5_0_clk_regs: 149 guides for
+# 29, and 31.6 fF of wire for 7.3), and the routed tile missed setup by 345.8 ps and hold
+# by 327.1 ps. The tree's nets that the patch left alone therefore keep the base's guides,
+# which the router then follows.
+proc save_clock_guides {path new_insts} {
+  set block [ord::get_db_block]
+  set new_names [dict create]
+  foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+  }
+  set file [open $path w]
+  set kept 0
+  set skipped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_names [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    set guides [$net getGuides]
+    if {$touched || $guides eq {}} {
+      incr skipped
+      continue
+    }
+    set rows {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend rows [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts $file [list [$net getName] $rows]
+    incr kept
+  }
+  close $file
+  puts "eco: base guides kept for $kept clock nets, $skipped clock nets routed anew"
+}
+
+proc restore_clock_guides {path} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $path]
+  set restored 0
+  while {[gets $file line] >= 0} {
+    lassign $line name rows
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: clock net $name is gone"
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach row $rows {
+      lassign $row layer via x0 y0 x1 y1
+      set via_layer [expr {$via eq "" ? "NULL" : [$tech findLayer $via]}]
+      odb::dbGuide_create $net [$tech findLayer $layer] $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr restored
+  }
+  close $file
+  puts "eco: base guides restored on $restored clock nets"
+}

@@ -4,7 +4,10 @@ package require json
 source flow/common/libraries.tcl
 source flow/common/cell_counts.tcl
 
-read_db $::env(BUILD_DIR)/placed.odb
+# ECO_REUSE_GRT = 1 starts from the global route that an earlier run of this stage wrote
+# for the same placed database, and only lays the base's clock guides in again.
+set reuse_grt [expr {[info exists ::env(ECO_REUSE_GRT)] && $::env(ECO_REUSE_GRT) eq "1"}]
+read_db $::env(BUILD_DIR)/[expr {$reuse_grt ? "eco_grt.odb" : "placed.odb"}]
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 set db [ord::get_db]
@@ -24,48 +27,53 @@ foreach name $new_flop_names {
 }
 
 
-# wires of every signal net, the changed ones among them
-# Read in a session of its own, a routed database is routed again from the guides over
-# its old wires (880,220 violations at 30% of the first pass on the extract), so every
-# signal wire goes and the router lays the tile again around the unchanged placement.
-set rerouted 0
-set empty {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+if {!$reuse_grt} {
+  save_clock_guides $build/clock_guides.tcl $new_insts
+
+  # wires of every signal net, the changed ones among them
+  # Read in a session of its own, a routed database is routed again from the guides over
+  # its old wires (880,220 violations at 30% of the first pass on the extract), so every
+  # signal wire goes and the router lays the tile again around the unchanged placement.
+  set rerouted 0
+  set empty {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[net_pins $net] eq {}} {
+      lappend empty $net
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
   }
-  if {[net_pins $net] eq {}} {
-    lappend empty $net
-    continue
+  # Every wire goes, so the global route is the tile's own, with its layer adjustments and
+  # rounds. Five incremental rounds with the default adjustments left the router 98,412
+  # markers after its first pass and 79,034 after its second.
+  puts "eco: $rerouted nets to route again"
+  # nets that lost every pin
+  foreach net $empty {
+    odb::dbNet_destroy $net
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  puts "eco: [llength $empty] empty nets removed"
+  # The tree's root nets carry a double-spacing rule, which the tile's own global route
+  # takes off before routing.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
   }
-  incr rerouted
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
+  set_global_routing_layer_adjustment M5 0.1
+  set_global_routing_layer_adjustment M6 0.05
+  set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
+    -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -verbose
 }
-# Every wire goes, so the global route is the tile's own, with its layer adjustments and
-# rounds. Five incremental rounds with the default adjustments left the router 98,412
-# markers after its first pass and 79,034 after its second.
-puts "eco: $rerouted nets to route again"
-# nets that lost every pin
-foreach net $empty {
-  odb::dbNet_destroy $net
-}
-puts "eco: [llength $empty] empty nets removed"
-# The tree's root nets carry a double-spacing rule, which the tile's own global route
-# takes off before routing.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
-set_global_routing_layer_adjustment M5 0.1
-set_global_routing_layer_adjustment M6 0.05
-set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
-  -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -verbose
+restore_clock_guides $build/clock_guides.tcl
 write_db $build/eco_grt.odb
 if {[info exists ::env(ECO_GRT_ONLY)] && $::env(ECO_GRT_ONLY) eq "1"} {
   puts "eco: stopped after global route, as ECO_GRT_ONLY asks"
