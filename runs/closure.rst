@@ -488,3 +488,27 @@ here (GPL-0156: every instance placed), hence ``-skip_initial_place``. The densi
 swap reaching a frozen net through a new cell), so it now runs with
 ``-skip_pin_swap``, and the new registers' scan inputs get delay cells at the pin
 (``HB1xp67``, 22 of them at 0.75 and 26 at 0.62), which takes their hold from -23.2 ps to +6.0 ps.
+
+Route of the spread patch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage ran on the 0.75 placement (``make NUM_CORES=8 build/taa_bank_tile_eco/final.odb``
+with the base's built stages held by ``make -o``, 2026-12-27 01:41 to 03:14). Global route
+ended with 263 edges over capacity (the base: 272), and the router went from 15,052
+markers after its first pass to 22 after its ninth (the base: 12,645 to 7), which it
+judged finished, with no antenna violation. The changed endpoints fell to -126.7 ps of
+setup and -59.7 ps of hold, and the whole tile to -345.8 ps and -327.1 ps.
+
+The worst hold path (``u_write_queue.head_stamp[0]`` into
+``u_wait_monitor.granted_stamp_q[0]``, ``eco_hold.rpt``) has 105.2 ps at FF in one
+BUFx12f of the register tree, ``clkbuf_4_10__f_clk_regs``, behind the net
+``clknet_3_5_0_clk_regs``. That net carries 31.6 fF of wire in the ECO's parasitics and
+7.3 fF in the base's, for the same four loads between x 22 and 56 um. Its global-route
+guides in ``eco_grt.odb`` are 149 boxes running south from y 62 um to below y 42 um
+through the channel west of the first macro column; the base has 29. The tile's own
+global route, with 40 rounds of rip-up on a channel that the new cells fill to 85 to 94%,
+moves the tree's nets as freely as any other, and so lengthens the tree where the patch
+went. The stage now keeps the base's guides on every clock net that the patch did not
+touch (1,604 nets; the 4 leaf nets that took a new register get new guides), and the
+router follows them. That route was started from the same global route
+(``ECO_REUSE_GRT=1``, 12 threads, from 03:22).
