@@ -5,7 +5,7 @@ source flow/common/libraries.tcl
 source flow/common/cell_counts.tcl
 
 # ECO_REUSE_GRT = 1 starts from the global route that an earlier run of this stage wrote
-# for the same placed database, and only lays the base's clock guides in again.
+# for the same placed database, and only lays the base's guides in again.
 set reuse_grt [expr {[info exists ::env(ECO_REUSE_GRT)] && $::env(ECO_REUSE_GRT) eq "1"}]
 read_db $::env(BUILD_DIR)/[expr {$reuse_grt ? "eco_grt.odb" : "placed.odb"}]
 set ::clock_tree_built 1
@@ -28,7 +28,7 @@ foreach name $new_flop_names {
 
 
 if {!$reuse_grt} {
-  save_clock_guides $build/clock_guides.tcl $new_insts
+  save_base_guides $build/base_guides.tcl $base_insts
 
   # wires of every signal net, the changed ones among them
   # Read in a session of its own, a routed database is routed again from the guides over
@@ -73,7 +73,7 @@ if {!$reuse_grt} {
   global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
     -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -verbose
 }
-restore_clock_guides $build/clock_guides.tcl
+restore_base_guides $build/base_guides.tcl
 write_db $build/eco_grt.odb
 if {[info exists ::env(ECO_GRT_ONLY)] && $::env(ECO_GRT_ONLY) eq "1"} {
   puts "eco: stopped after global route, as ECO_GRT_ONLY asks"
