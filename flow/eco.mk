@@ -105,12 +105,16 @@ check-scan-eco: $(ECO_TILE_DIR)/final.odb
 	python3 tests/scan/check_scan.py taa_bank_tile --build-dir $(ECO_TILE_DIR)/checks/scan \
 		--netlist $(ECO_TILE_DIR)/checks/scan/taa_bank_tile.v --chains $(ECO_TILE_DIR)/scan_chains.txt
 
-# The top is reused as signed off: its database, netlist and parasitics are copied, and
-# only its layout is merged again, with the changed tile's.
-$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb
+# The top is reused as signed off: its DEF, netlist and parasitics are copied, its database
+# is read again from that DEF over the changed tile's abstract (a plain copy is the
+# original layout itself, which the frozen check refuses), and its layout is merged again
+# with the changed tile's.
+$(ECO_TOP_DIR)/final.odb: $(TOP_DIR)/final.odb $(ECO_TILE_DIR)/views/taa_bank_tile.lef flow/$(TOP)/eco_top.tcl
 	mkdir -p $(@D)
 	cp $(TOP_DIR)/final.def $(TOP_DIR)/final.v $(TOP_DIR)/final.spef $(@D)/
-	cp $< $@
+	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' TILE_VIEWS=$(ECO_TILE_DIR)/views \
+		EXTRACT_VIEWS=build/taa_extract/views TOP_DEF=$(@D)/final.def BUILD_DIR=$(@D) \
+		$(OPENROAD) -log $(@D)/eco_top.log flow/$(TOP)/eco_top.tcl
 
 ECO_PARTITION_LEFS := $(ECO_TILE_DIR)/views/taa_bank_tile.lef build/taa_extract/views/taa_extract.lef
 ECO_PARTITION_GDS := $(ECO_TILE_DIR)/final.gds build/taa_extract/final.gds
