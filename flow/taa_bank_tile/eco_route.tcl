@@ -85,7 +85,7 @@ global_connect
 # The router can stop with DRT-1231 on an untouched pin beside a new cell, whose kept wire
 # blocks its access. The wires of every net that meets a cell within 2 um of a new one then
 # go too, and the router runs again.
-proc route_and_extract {name new_insts} {
+proc route_eco {name new_insts} {
   global build
   set arguments [list -output_drc $build/${name}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
   if {[catch {detailed_route {*}$arguments} message]} {
@@ -133,15 +133,14 @@ proc route_and_extract {name new_insts} {
     puts "eco: [dict size $nets] more nets to route again"
     detailed_route {*}$arguments
   }
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef $build/$name.spef
 }
 
-route_and_extract eco_route $new_insts
-set ::register_insts [register_names]
-report_changed_paths routed $eco_pins
+# Extraction drops the router's patches from the database, so every database and DEF is
+# written ahead of it (a route extracted first lost them, and sign-off's wire check found
+# the database and its GDS apart).
+route_eco eco_route $new_insts
 check_antennas
+write_db $build/eco_route.odb
 
 # cells added and removed against the base
 set added 0
