@@ -512,3 +512,33 @@ went. The stage now keeps the base's guides on every clock net that the patch di
 touch (1,604 nets; the 4 leaf nets that took a new register get new guides), and the
 router follows them. That route was started from the same global route
 (``ECO_REUSE_GRT=1``, 12 threads, from 03:22).
+
+With the clock guides kept (``ECO_REUSE_GRT=1``, 12 threads, 03:22 to 04:20) the router
+went from 14,796 markers to 1 after its ninth pass, and hold came back to the base's
+(-20.0 ps at FF over the tile, -12.5 ps on the changed endpoints), but setup was -334.4 ps
+over the tile and -85.4 ps on the changed endpoints. The worst path runs from
+``u_macro_array.read_macro_q[2]`` into ``g_reader[5].u_return_queue.g_slot[0].data_q[26]``
+through a BUFx6f driving 65.0 fF to 42 loads (424.9 ps into the next AO22) and a BUFx2
+on 48.9 fF (314 ps of slew): the return queues' read-data nets, which the fresh global
+route also took round the crowded channel. The stage now keeps the base's guides on every
+net whose pins all belong to base cells (20,700 nets; 2,947 nets meet a new cell or are
+new and take the new global route).
+
+A sign-off of that database was started as a check of the ECO configuration
+(``signoff run signoff/taa_bank_tile_eco.toml -j 5 --out build/signoff/eco_try_tile``,
+04:30) and stopped after its first checks: ``rebuilt``, ``lock``, ``placement``, ``grid``,
+``size``, ``structure``, ``design``, ``frozen`` (the 1,071 removed cells excepted),
+``crossings``, ``equiv`` and ``macros`` passed, and ``lvs`` failed on its wire check:
+three shapes of the database on M2 (at 9.114, 1.197; 60.996, 10.845; 60.996, 19.395 um)
+are not in the GDS. The ECO stage extracted parasitics before it wrote the database and
+the DEF, and extraction drops the router's patches (the base's DEF has 48,549 patch
+rectangles, this one none); the flow's own final stage writes first for that reason. The
+stage now writes the routed database (``eco_route.odb``), the final database and the DEF
+ahead of any extraction. The run with the base's guides on every unchanged net, which had
+reached the router's first pass with the old order, was stopped at 04:45 and started again
+with the new one (14 threads, from 04:46).
+
+The top's ECO database was a copy of the original, which ``frozen`` refuses ("frozen.start
+is the final layout itself"). It is now read again from the top's DEF over the changed
+tile's abstract (``flow/duisburg_taa/eco_top.tcl``), and ``frozen`` passes its 25 items on
+it (``--only frozen``, 04:44).
