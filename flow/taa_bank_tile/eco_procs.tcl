@@ -165,7 +165,53 @@ proc report_eco_density {stage new_insts} {
   }
 }
 
-# guides written by save_base_guides, laid in again after the global route
+# The tile's own global route, run on the patched tile, took clock nets through the
+# crowded channel west of the first macro column (clknet_3_5_0_clk_regs: 149 guides for
+# 29, and 31.6 fF of wire for 7.3), and the routed tile missed setup by 345.8 ps and hold
+# by 327.1 ps. The tree's nets that the patch left alone therefore keep the base's guides,
+# which the router then follows.
+proc save_clock_guides {path new_insts} {
+  set block [ord::get_db_block]
+  set new_names [dict create]
+  foreach inst $new_insts {
+    dict set new_names [$inst getName] 1
+  }
+  set file [open $path w]
+  set kept 0
+  set skipped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_names [[$iterm getInst] getName]]} {
+        set touched 1
+      }
+    }
+    set guides [$net getGuides]
+    if {$touched || $guides eq {}} {
+      incr skipped
+      continue
+    }
+    set rows {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend rows [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    puts $file [list [$net getName] $rows]
+    incr kept
+  }
+  close $file
+  puts "eco: base guides kept for $kept clock nets, $skipped clock nets routed anew"
+}
+
+# guides written by save_clock_guides, laid in again after the global route. Keeping the
+# base's guides on every net whose pins all belong to base cells (20,700 nets) was tried as
+# well: the router then stood at 2,796 markers after five passes, against 191 with the
+# clock nets' guides alone, and was stopped.
 proc restore_base_guides {path} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -189,50 +235,4 @@ proc restore_base_guides {path} {
   }
   close $file
   puts "eco: base guides restored on $restored nets"
-}
-
-# The tile's own global route, run on the whole patched tile, took the tree's nets through
-# the crowded channel west of the first macro column (clknet_3_5_0_clk_regs: 149 guides for
-# 29, 31.6 fF of wire for 7.3; setup -345.8 ps and hold -327.1 ps routed), and with the
-# clock nets' guides kept, the return queues' read-data nets (setup -334.4 ps). Every net
-# whose pins all belong to base cells therefore keeps the base's guides, which the router
-# follows; only nets that meet a new cell, or that the base did not have, take the new
-# global route.
-proc save_base_guides {path base_insts} {
-  set block [ord::get_db_block]
-  set file [open $path w]
-  set kept 0
-  set skipped 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set touched 0
-    foreach iterm [$net getITerms] {
-      if {![dict exists $base_insts [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-    set guides [$net getGuides]
-    # nets that lost every pin are removed before the route
-    if {[net_pins $net] eq {}} {
-      continue
-    }
-    if {$touched || $guides eq {}} {
-      incr skipped
-      continue
-    }
-    set rows {}
-    foreach guide $guides {
-      set box [$guide getBox]
-      set via [$guide getViaLayer]
-      lappend rows [list [[$guide getLayer] getName] [expr {$via eq "NULL" ? "" : [$via getName]}] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    puts $file [list [$net getName] $rows]
-    incr kept
-  }
-  close $file
-  puts "eco: base guides kept for $kept nets, $skipped nets routed anew"
 }

@@ -28,7 +28,7 @@ foreach name $new_flop_names {
 
 
 if {!$reuse_grt} {
-  save_base_guides $build/base_guides.tcl $base_insts
+  save_clock_guides $build/clock_guides.tcl $new_insts
 
   # wires of every signal net, the changed ones among them
   # Read in a session of its own, a routed database is routed again from the guides over
@@ -73,7 +73,7 @@ if {!$reuse_grt} {
   global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
     -congestion_report_file $::env(BUILD_DIR)/eco_congestion.rpt -verbose
 }
-restore_base_guides $build/base_guides.tcl
+restore_base_guides $build/clock_guides.tcl
 write_db $build/eco_grt.odb
 if {[info exists ::env(ECO_GRT_ONLY)] && $::env(ECO_GRT_ONLY) eq "1"} {
   puts "eco: stopped after global route, as ECO_GRT_ONLY asks"
