@@ -42,7 +42,10 @@ or to rebuild it.
 
 The views of the late change come from the rebuilt tile in
 ``build/taa_bank_tile_eco/`` and the top in ``build/duisburg_taa_eco/``,
-whose timing models are written again with the new tile's. The extract is
+whose timing models are written again with the new tile's. The top's database
+there is the signed-off top read again from its DEF over the changed tile's
+abstract; its netlist, placement, wiring and parasitics are those of the
+original sign-off. The extract is
 delivered unchanged from ``build/taa_extract/``. The tile keeps its pins
 through the late change, so both deliveries carry the same pin table.
 

@@ -21,7 +21,7 @@ ECO_TCL := flow/taa_bank_tile/eco_procs.tcl $(addprefix flow/common/,libraries.t
 	check-eco-equivalence check-eco-equivalence-bad check-scan-eco report-sram-inputs-eco
 
 synth-taa_bank_tile_eco: $(ECO_TILE_DIR)/synth.v
-eco-taa_bank_tile: $(ECO_TILE_DIR)/final.odb
+eco-taa_bank_tile: $(ECO_TILE_DIR)/final.odb runs/final_taa_bank_tile_eco.png
 gds-taa_bank_tile_eco: $(ECO_TILE_DIR)/final.gds
 views-taa_bank_tile_eco: $(ECO_TILE_DIR)/views/taa_bank_tile.lef \
 	$(foreach corner,$(VIEW_CORNERS),$(ECO_TILE_DIR)/views/taa_bank_tile_$(corner).lib)
@@ -58,6 +58,10 @@ $(ECO_TILE_DIR)/placed.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL) fl
 # routing of the whole tile around the patch, extraction, fill
 $(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
+
+# the picture goes into runs/ with a palette, to stay small
+runs/final_taa_bank_tile_eco.png: $(ECO_TILE_DIR)/final.odb
+	magick $(ECO_TILE_DIR)/final.png -resize 1000x1000 PNG8:$@
 
 # GDS by the partitions' rule
 $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb

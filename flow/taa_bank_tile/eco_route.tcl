@@ -3,6 +3,7 @@
 package require json
 source flow/common/libraries.tcl
 source flow/common/cell_counts.tcl
+source flow/common/reports.tcl
 
 # ECO_REUSE_GRT = 1 starts from the global route that an earlier run of this stage wrote
 # for the same placed database, and only lays the base's guides in again.
@@ -186,3 +187,4 @@ report_checks -path_delay max -corner slow -to $eco_pins -format full_clock_expa
 report_checks -path_delay min -corner fast -to $eco_pins -format full_clock_expanded -fields {slew cap fanout} \
   -digits 1 > $build/eco_hold.rpt
 write_scan_chains $build/scan_chains.txt
+save_layout_image $build/final.png
