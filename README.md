@@ -9,10 +9,12 @@ OpenROAD-flow-scripts for synthesis and the project's own Tcl stages after it. I
 hardened in two levels: the bank tile `taa_bank_tile` (placed four times) and the extract
 partition `taa_extract`, under the top `duisburg_taa`.
 
-![Routed top level with the late change: four bank tiles in a row, the extract partition along the south edge](runs/final_duisburg_taa.png)
+![Routed top level, which the late change reuses: four bank tiles in a row, the extract partition along the south edge](runs/final_duisburg_taa.png)
 
-The picture is the top's routed database, which the late change reuses unchanged, with
-the tiles and the extract drawn as their abstracts.
+The picture is the top's routed database with the tiles and the extract drawn as their
+abstracts. The late change's top is the same database read again over the changed tile's
+abstract, whose pins and outline are unchanged, so it draws the same; the changed tile
+itself is in `runs/final_taa_bank_tile_eco.png`.
 
 ## Status of release 1.0
 
@@ -35,13 +37,22 @@ with its figure and cause in `signoff/pending`:
   slew misses; the IR drop, the DRC deck, the passing bus and the structure check now
   pass, and the run's FAIL comes from two pending rows (IR drop, DRC) that were left in
   after those checks passed.
-- Late change: the aging arbiter is in the RTL patch with its tests, model and review,
-  and the ECO stage computes the patch on the routed tile (381 changed endpoints, 9 new
-  registers, 2,417 cells added and 1,071 removed) and places and repairs it (changed
-  endpoints +44.4 ps at SS on placement parasitics). Its route of every signal wire was
-  stopped after two passes of the detailed router (`make NUM_CORES=8 eco-taa_bank_tile`,
-  22:51 to 00:31; 50,259 and 39,297 markers), so neither ECO configuration is signed
-  off and `make handoff-eco` has nothing to deliver.
+- Late change: the aging arbiter is in the RTL patch with its tests, model and review.
+  The ECO stage patches the routed tile (381 changed endpoints, 9 new registers, 2,417
+  cells added and 1,071 removed), spreads the new cells with every base cell locked,
+  and routes the tile again with the base's guides on its untouched clock nets
+  (2026-12-27, placement 01:41 to 01:48, route 03:22 to 04:20 at 12 threads, commit
+  fa3742f). The routed netlist is equivalent to the patched RTL's (8,660 compared
+  outputs) and shifts through its 4 chains. Its sign-off (`signoff run
+  signoff/taa_bank_tile_eco.toml -j 7 --record`, 05:52 to ECO_TILE_END) says
+  ECO_TILE_VERDICT: the tile is frozen as required and the aging bench passes (longest
+  bank wait 8 cycles, starved reader 17), but setup misses by 334.4 ps (the return
+  queues' read-data nets, which the new global route lengthened), the grant-to-address
+  path by 67.1 ps, the router's patches were lost (4,000 to 7,000 minimum-area and
+  corner-spacing markers a layer), and 363 pins miss the slew limit. The ECO top, the
+  signed-off top read again over the changed tile's abstract, says ECO_TOP_VERDICT
+  (05:52 to ECO_TOP_END). Both are listed in `signoff/pending`, and the hand-off of the
+  late change is written from those runs.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
