@@ -542,3 +542,78 @@ The top's ECO database was a copy of the original, which ``frozen`` refuses ("fr
 is the final layout itself"). It is now read again from the top's DEF over the changed
 tile's abstract (``flow/duisburg_taa/eco_top.tcl``), and ``frozen`` passes its 25 items on
 it (``--only frozen``, 04:44).
+
+The base-guide run was stopped at 05:52 after its fifth pass, at 19,868, 8,289, 7,042,
+3,468 and 2,796 markers (against 14,796, 3,395, 2,753, 349 and 105 with the clock
+guides alone): on the base's guides, the nets beside the new cells could not leave the
+paths that the removed cones had left them. The stage keeps the clock guides alone.
+
+Sign-off of the late change's tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The routed database of the clock-guide run (03:22 to 04:20; its database and DEF were
+written after extraction, in the stage's old order) was signed off
+(``signoff run signoff/taa_bank_tile_eco.toml -j 7 --record``, 2026-12-27 05:52 to 06:15):
+SIGNOFF FAIL, 24 checks passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen
+     - passes: outline, ports, pins, pin order and the place of every cell but the 1,071
+       that the patch removed
+   * - bench, goals
+     - pass: 3.4764 samples a cycle, longest bank wait 8 cycles, the starved reader 17
+       (at most 24)
+   * - coverage, mutants, gatesim, equiv, rtl, crossings, structure, design
+     - pass; lines and branches 100%, mutants and control mutants 100%
+   * - ir, power, grid, placement, macros, corners, parasitics, sdc, constrained, exceptions
+     - pass; IR drop 0.46%, 62.4 mW
+   * - routing
+     - fails: 7,117 minimum-area markers on M2, 659 on M3, 951 on M4, 664 on M5, and
+       corner spacing 2,387 on M3 and 2,233 on M4
+   * - drc
+     - fails: 8,317 V1 enclosures by M2, 873 M3 and 167 M2 corner spacings, 13 V1
+       corner spacings
+   * - lvs
+     - fails: 3 M2 shapes of the database missing from the GDS
+   * - slack
+     - setup -334.4 ps at SS (2,756 of 15,226 endpoints), -88.5 ps at TT; hold -17.1 ps
+       at FF on 16 endpoints (``wr_data_q[49]``)
+   * - clocks
+     - port skew 51.0 ps (2 of 796), clock-pin slew 384.6 ps at TT on 56 pins
+   * - electrical
+     - 363 slew misses at SS, worst 871 ps
+
+Routing, DRC and LVS fail on the patches that the extraction dropped. Setup fails on
+the read-data nets that the fresh global route lengthened, and the grant-to-address
+path (``make report-sram-inputs-eco``, 06:00; before and after in
+``build/taa_bank_tile_eco/sram_inputs_base.rpt`` and ``sram_inputs.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins (worst of 8 macros, SS)
+     - Signed-off tile
+     - Late change
+   * - addresses
+     - +41.1 ps
+     - -67.1 ps (from ``g_reader[5].u_request_fifo.head_valid`` through 12 cells of the
+       aging logic and two BUFx16f into ``u_macro5``)
+   * - enables
+     - +84.3 ps
+     - -47.0 ps
+   * - write enables
+     - +336.5 ps
+     - +232.6 ps
+   * - write data
+     - +109.4 ps
+     - +157.5 ps
+
+The same database passes ``make check-eco-equivalence`` (8,660 outputs, scan held off),
+its three bad cases fail as they must, and ``make check-scan-eco`` shifts its 4 chains
+(06:00). The next run of the stage, in its new order, keeps the patches; the slack
+needs a repair on the routed wires and a reroute of what it changes, which the stage
+does not have.
