@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 2026-12-25 or 2026-12-26 (UTC) at 943 ps with 28 ps setup
+Every run below was made on 2026-12-25, 2026-12-26 or 2026-12-27 (UTC) at 943 ps with 28 ps setup
 uncertainty and 5% derates (10% on the SRAM). Setup is read at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF). Placement timing uses ideal clocks and the
 platform's wire parasitics. After the clock tree the clocks are propagated, with placement
@@ -471,4 +471,54 @@ is the standard-cell area without macros, taps or fill.
      -
      - 0
      - 4,477.4
+     - ``closure.rst``
+   * - ``ECO_SPREAD`` placements at densities 0.62 and 0.75, 2026-12-27 01:05 to 01:37 (``build/eco_try``)
+     - ECO tile
+     - patch, spread, repair, legalization, global route
+     - +2.9 and +12.0 (changed endpoints, placement)
+     -
+     - +6.2 and +6.0
+     - 267 and 241 congested edges
+     -
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_bank_tile_eco/final.odb``, 2026-12-27 01:41 to 03:14
+     - ECO tile
+     - patch at 0.75, fresh global and detailed route of every net
+     - -345.8
+     -
+     - -327.1
+     - 263
+     - 22
+     -
+     - ``closure.rst``
+   * - ``ECO_REUSE_GRT=1``, clock guides kept, 12 threads, 2026-12-27 03:22 to 04:20
+     - ECO tile
+     - detailed route, fill, extraction
+     - -334.4
+     -
+     - -20.0
+     - 263
+     - 1
+     -
+     - ``closure.rst``
+   * - the same with the base's guides on every untouched net, 14 threads, 04:46 to 05:52
+     - ECO tile
+     - stopped after 5 of 9 router passes
+     -
+     -
+     -
+     -
+     - 2,796
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile_eco.toml -j 7 --record``, 2026-12-27 06:15
+     - ECO tile
+     - whole sign-off, SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical)
+     - -334.4
+     -
+     - -17.1
+     -
+     - 7,117 minimum-area markers on M2 and more
+     - 4,633.8
      - ``closure.rst``
