@@ -633,6 +633,9 @@ the tile was OPEN (slack, clocks, electrical; ``signoff run
 signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-26 23:04), the extract OPEN
 and the top FAIL, and flat timing failed at
 both corners (``make -j4 flat-timing``, 2026-12-26 22:36). Each miss is listed
-with its figure and cause among the README's open items. The late change has
-not been signed off, so ``make handoff-eco`` has no tile or top to deliver
-yet.
+with its figure and cause among the README's open items. The late change's tile
+failed its sign-off (``signoff run signoff/taa_bank_tile_eco.toml -j 7
+--record``, 2026-12-27 06:15) on routing, DRC and LVS, where its route lost the
+router's patches, and on slack (setup -334.4 ps), clocks and electrical; its
+views and those of the top built on it are delivered by ``make handoff-eco`` as
+they stand, for integration trials only.

@@ -139,9 +139,13 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   extract (-84.4 ps), and in shift `rst_n` misses removal by 160.2 ps at its synchronizer.
   The router left shorts on M3 against the pads of the M2-to-M7 supply stacks in the
   middle of the north band and along the extract's north edge.
-- Late change: see the status above. The ECO stage's global route of every signal wire
-  had only five rounds, and the detailed router started from 98,412 markers (12,645 on
-  the tile's own route from a 40-round global route).
+- Late change: the ECO route that was signed off lost the router's patches, because its
+  stage extracted parasitics before it wrote the database; the stage now writes first,
+  and has not been run again. Its fresh global route of every signal net lengthened the
+  return queues' read-data nets (setup -334.4 ps) and the grant-to-address path (-67.1
+  ps against the 0 ps that the change must keep), and the stage has no repair on the
+  routed wires. Keeping the base's guides on every untouched net did not converge
+  (2,796 markers after five passes). Flat timing of the late change has not been run.
 - `make signoff` was not run end to end on a clean checkout; each level's stages were
   run by their own `make` targets. The top was built before the tile's third route, so
   its placement and tree stages record the second tile's timing views, and `make` would
