@@ -21,6 +21,8 @@ name = "taa_bank_tile"
 lef = "build/taa_bank_tile_eco/views/taa_bank_tile.lef"
 gds = "build/taa_bank_tile_eco/final.gds"
 lib = { slow = "build/taa_bank_tile_eco/views/taa_bank_tile_slow.lib", typical = "build/taa_bank_tile_eco/views/taa_bank_tile_typical.lib", fast = "build/taa_bank_tile_eco/views/taa_bank_tile_fast.lib" }
+# the changed tile's own sign-off, which levels reads in place of build/signoff/taa_bank_tile
+report = "build/signoff/taa_bank_tile_eco/report.json"
 
 [[macro]]
 name = "taa_extract"
