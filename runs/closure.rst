@@ -589,7 +589,7 @@ SIGNOFF FAIL, 24 checks passing.
 
 Routing, DRC and LVS fail on the patches that the extraction dropped. Setup fails on
 the read-data nets that the fresh global route lengthened, and the grant-to-address
-path (``make report-sram-inputs-eco``, 06:00; before and after in
+path (``make report-sram-inputs-eco``, 05:56; before and after in
 ``build/taa_bank_tile_eco/sram_inputs_base.rpt`` and ``sram_inputs.rpt``):
 
 .. list-table::
@@ -614,7 +614,7 @@ path (``make report-sram-inputs-eco``, 06:00; before and after in
 
 The same database passes ``make check-eco-equivalence`` (8,660 outputs, scan held off),
 its three bad cases fail as they must, and ``make check-scan-eco`` shifts its 4 chains
-(06:00). The next run of the stage, in its new order, keeps the patches; the slack
+(05:53 and 05:56). The next run of the stage, in its new order, keeps the patches; the slack
 needs a repair on the routed wires and a reroute of what it changes, which the stage
 does not have.
 
@@ -623,7 +623,7 @@ Sign-off of the late change's top
 
 The ECO top (the signed-off top read again from its DEF over the changed tile's
 abstract, with the changed tile's views and GDS) was signed off
-(``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-27 05:52 to 07:13):
+(``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-27 05:52 to 07:07):
 SIGNOFF FAIL, 24 checks passing, among them ``frozen`` (25 items: netlist, tree,
 placement, layers M1 to M9, pins, pin order and outline of the top unchanged), bench and
 goals (longest bank wait 8 cycles, starved reader 17), IR drop, coverage, mutants and
@@ -634,9 +634,9 @@ shift -160.2 ps of removal on ``rst_n``. The DRC deck, which passed on the origi
 fails inside the tiles (10,694 V1 enclosures by M2 and more), on the changed tile's lost
 router patches. ``levels`` found no run of the tile, since the configuration named none;
 its tile entry now names ``build/signoff/taa_bank_tile_eco/report.json``, and ``--only
-levels`` (07:15) reads that run's FAIL.
+levels`` (07:14) reads that run's FAIL.
 
 Flat timing on the two ECO runs and the extract's (``make -j8 flat-timing-eco``,
-07:16 to 07:20) read setup -330.0 ps at SS (11,708 endpoints) and +21.2 ps at FF, hold
+07:14 to 07:18) read setup -330.0 ps at SS (11,708 endpoints) and +21.2 ps at FF, hold
 -54.7 ps at SS and -86.7 ps at FF in func, and hold -117.3 ps at SS and -106.9 ps at FF
-in shift. ``make handoff-eco`` then wrote 34 files under ``build/handoff-eco/`` (07:21).
+in shift. ``make handoff-eco`` then wrote 34 files under ``build/handoff-eco/`` (07:18).

@@ -522,7 +522,7 @@ is the standard-cell area without macros, taps or fill.
      - 7,117 minimum-area markers on M2 and more
      - 4,633.8
      - ``closure.rst``
-   * - ``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-27 07:13
+   * - ``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-27 07:07
      - ECO top
      - whole sign-off, SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, levels)
      - -246.9
@@ -532,7 +532,7 @@ is the standard-cell area without macros, taps or fill.
      - 37 judged, 24 shorts
      - 2,588.1
      - ``closure.rst``
-   * - ``make -j8 flat-timing-eco``, 2026-12-27 07:20
+   * - ``make -j8 flat-timing-eco``, 2026-12-27 07:18
      - flat, late change
      - setup and hold, both modes, SS and FF
      - -330.0

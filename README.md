@@ -53,11 +53,11 @@ with its figure and cause in `signoff/pending`:
   markers each on M3 and M4, with the same faults in the DRC deck and 3 M2 shapes
   missing in the GDS), and 363 pins miss the slew limit. The ECO top, the
   signed-off top read again over the changed tile's abstract, says SIGNOFF FAIL
-  (05:52 to 07:13), on the reused top's own misses and on the changed tile's lost patches
+  (05:52 to 07:07), on the reused top's own misses and on the changed tile's lost patches
   and failed run. Flat timing on both fails (setup -330.0 ps at SS, hold -86.7 ps
-  at FF; `make -j8 flat-timing-eco`, 07:16 to 07:20). All of it is listed in
+  at FF; `make -j8 flat-timing-eco`, 07:14 to 07:18). All of it is listed in
   `signoff/pending`, and `make handoff-eco` wrote the late change's views from those runs
-  (2026-12-27 07:21), for integration trials only.
+  (2026-12-27 07:18), for integration trials only.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
@@ -74,7 +74,7 @@ estimates as well. The sign-off runs of 2026-12-26 are: tile 22:40 to 23:04 (the
 19:36 to 19:58 run) and extract
 14:38 to 15:09 (flows of commits e8ccaf9 and c4186ee), top 21:07 to 22:38 (commit e8ccaf9,
 on the views of the tile's and the extract's runs), and for the late change
-on 2026-12-27 the tile 05:52 to 06:15 and the top 05:52 to 07:13 (the ECO stage of commit fa3742f;
+on 2026-12-27 the tile 05:52 to 06:15 and the top 05:52 to 07:07 (the ECO stage of commit fa3742f;
 the configurations and the ECO top's database of commit b7ea3d2).
 
 | Target (the specification's) | Limit | Original | Late change | Run |
@@ -85,12 +85,12 @@ the configurations and the ECO top's database of commit b7ea3d2).
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 | 8; a reader starved behind the writer waits 31 cycles with the original arbiter and 17 with the change (`+test=aging`) | same runs |
 | Setup at 943 ps, tile | WNS at least 0 | +3.8 ps routed (SS) | -334.4 ps routed (SS, the return queues' read data, 2,756 of 15,226 endpoints) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 05:52 to 06:15 |
 | Hold, tile | WNS at least 0 | -20.1 ps at FF, -8.0 ps at SS (3 endpoints, `wr_data_q[49]`) | -17.1 ps at FF, -5.8 ps at SS (`wr_data_q[49]`, the base's own) | same runs |
-| Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | -67.1 ps to the addresses, -47.0 ps to the enables, +232.6 ps to the write enables, +157.5 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 06:00) | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
+| Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | -67.1 ps to the addresses, -47.0 ps to the enables, +232.6 ps to the write enables, +157.5 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 05:56) | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +6.6 ps routed (SS) | unchanged | the extract's sign-off run |
 | Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
-| Setup at 943 ps, top | WNS at least 0 | -246.9 ps routed (SS, `s_axil_araddr` into the register block's read data, 131 of 9,707 endpoints); output setup -84.4 ps (`m_group_tvalid` from the core reset synchronizer through the extract); the passing bus now passes | -246.9 ps routed (SS, the same path, 116 endpoints); output setup -84.4 ps (the ECO top's sign-off, 2026-12-27 05:52 to 07:13) | the top's sign-off runs |
-| Hold, top | WNS at least 0 | -52.7 ps at FF (return data from tile 1 into the return station, 154 endpoints); in shift, removal -160.2 ps (`rst_n` into its synchronizer) and hold -108.9 ps (`rst_n` into the reset station) | -69.8 ps at FF (return data from tile 0 into the return station, 171 endpoints); in shift removal -160.2 ps and hold -108.9 ps, as before (the ECO top's sign-off, 2026-12-27 05:52 to 07:13) | same runs |
-| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -246.9 ps at SS (803 endpoints), +76.0 ps at FF; hold -40.6 ps at SS, -69.3 ps at FF; shift: hold -116.0 ps at SS, -108.1 ps at FF; on the tile's 19:58, the extract's 15:09 and the top's 21:07 sign-off outputs, `make -j4 flat-timing`, 22:31 to 22:36 | func: setup -330.0 ps at SS (11,708 endpoints), +21.2 ps at FF; hold -54.7 ps at SS, -86.7 ps at FF; shift: hold -117.3 ps at SS, -106.9 ps at FF (`make -j8 flat-timing-eco`, 2026-12-27 07:16 to 07:20) | `make flat-timing`, `make flat-timing-eco` |
+| Setup at 943 ps, top | WNS at least 0 | -246.9 ps routed (SS, `s_axil_araddr` into the register block's read data, 131 of 9,707 endpoints); output setup -84.4 ps (`m_group_tvalid` from the core reset synchronizer through the extract); the passing bus now passes | -246.9 ps routed (SS, the same path, 116 endpoints); output setup -84.4 ps (the ECO top's sign-off, 2026-12-27 05:52 to 07:07) | the top's sign-off runs |
+| Hold, top | WNS at least 0 | -52.7 ps at FF (return data from tile 1 into the return station, 154 endpoints); in shift, removal -160.2 ps (`rst_n` into its synchronizer) and hold -108.9 ps (`rst_n` into the reset station) | -69.8 ps at FF (return data from tile 0 into the return station, 171 endpoints); in shift removal -160.2 ps and hold -108.9 ps, as before (the ECO top's sign-off, 2026-12-27 05:52 to 07:07) | same runs |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -246.9 ps at SS (803 endpoints), +76.0 ps at FF; hold -40.6 ps at SS, -69.3 ps at FF; shift: hold -116.0 ps at SS, -108.1 ps at FF; on the tile's 19:58, the extract's 15:09 and the top's 21:07 sign-off outputs, `make -j4 flat-timing`, 22:31 to 22:36 | func: setup -330.0 ps at SS (11,708 endpoints), +21.2 ps at FF; hold -54.7 ps at SS, -86.7 ps at FF; shift: hold -117.3 ps at SS, -106.9 ps at FF (`make -j8 flat-timing-eco`, 2026-12-27 07:14 to 07:18) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.9 ps (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 51.0 ps on 2 of 796 and 384.6 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15) | the partitions' sign-off runs |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.04% (VDD) and 2.31% (VSS) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15) | the levels' sign-off runs |
@@ -102,8 +102,8 @@ the configurations and the ECO top's database of commit b7ea3d2).
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | unchanged | `make synth-duisburg_taa` |
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15); top passes (ECO bench runs, 2026-12-26) | same runs |
-| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 06:00) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF FAIL | tile SIGNOFF FAIL (open: routing, drc, lvs, slack, clocks, electrical; 2026-12-27 05:52 to 06:15), top SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, levels; 05:52 to 07:13) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF FAIL | tile SIGNOFF FAIL (open: routing, drc, lvs, slack, clocks, electrical; 2026-12-27 05:52 to 06:15), top SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, levels; 05:52 to 07:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
