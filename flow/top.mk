@@ -105,7 +105,7 @@ $(TOP_DIR)/place.stamp: $(TOP_DIR)/scan.odb $(PARTITION_LIBS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc flow/$(TOP)/place.tcl \
 		flow/$(TOP)/scan_stitch.tcl flow/$(TOP)/reports.tcl flow/common/libraries.tcl \
 		flow/common/timing.tcl flow/common/scan_stitch.tcl flow/common/reports.tcl \
-		flow/common/cell_counts.tcl flow/common/utilization.tcl
+		flow/common/cell_counts.tcl flow/common/utilization.tcl flow/common/regions.tcl
 
 $(TOP_DIR)/place.odb: $(TOP_DIR)/place.stamp
 	$(TOP_ENV) $(OPENROAD) -log $(TOP_DIR)/place.log flow/$(TOP)/place.tcl

@@ -4,6 +4,7 @@ source flow/common/cell_counts.tcl
 source flow/common/utilization.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/reports.tcl
+source flow/common/regions.tcl
 source flow/duisburg_taa/scan_stitch.tcl
 source flow/duisburg_taa/reports.tcl
 
@@ -12,8 +13,43 @@ source flow/common/timing.tcl
 set block [ord::get_db_block]
 set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 
+set partition_boxes [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict set partition_boxes [$inst getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
+  }
+}
+
+# register read mux
+# The read-data registers and the mux ahead of them are fenced for the global placement at
+# the west end of the north band, beside the register interface pins. Placed freely, the
+# mux's first levels sat in the south channel beside the held status registers, so the
+# address crossed the die's height twice, and the read path missed setup by 246.9 ps after
+# routing (top sign-off of 2026-12-26, 21:07 to 22:38). The held registers stay free,
+# since their paths into the mux have the whole reg_clk period.
+set read_ends {}
+set read_cone {}
+foreach inst [$block getInsts] {
+  if {[string match {u_reg_block.s_axil_r*} [$inst getName]] && [is_flop $inst]} {
+    lappend read_ends [sta::find_pin [$inst getName]/D]
+    lappend read_cone $inst
+  }
+}
+set read_starts [lmap cell [get_fanin -to $read_ends -flat -only_cells -startpoints_only] {sta::sta_to_db_inst $cell}]
+foreach cell [get_fanin -to $read_ends -flat -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ni $read_starts && $inst ni $read_cone && ![[$inst getMaster] isBlock]} {
+    lappend read_cone $inst
+  }
+}
+set band_bottom [expr {[lindex [dict get $partition_boxes u_tile0] 3] + 1.5}]
+set core_top [expr {[[$block getCoreArea] yMax] / $dbu - 0.5}]
+create_fence read_mux [list 8.0 $band_bottom 68.0 $core_top] $read_cone
+
 # global placement around the fixed partitions
 global_placement -timing_driven -routability_driven -density 0.6
+release_fences
 stitch_top_chains $::env(BUILD_DIR)/scan_chains.txt {clk 20 reg_clk 21}
 write_db $::env(BUILD_DIR)/place_global.odb
 
@@ -43,17 +79,10 @@ estimate_parasitics -placement
 report_cell_mix
 report_utilization
 
-set partitions {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict set partitions [$inst getName] [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
-  }
-}
-lassign [dict get $partitions u_tile0] west_x0 tile_y0 west_x1 tile_y1
-set east_x1 [lindex [dict get $partitions u_tile3] 2]
-set extract_y0 [lindex [dict get $partitions u_extract] 1]
-set extract_y1 [lindex [dict get $partitions u_extract] 3]
+lassign [dict get $partition_boxes u_tile0] west_x0 tile_y0 west_x1 tile_y1
+set east_x1 [lindex [dict get $partition_boxes u_tile3] 2]
+set extract_y0 [lindex [dict get $partition_boxes u_extract] 1]
+set extract_y1 [lindex [dict get $partition_boxes u_extract] 3]
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / $dbu}]
 set die_y1 [expr {[$die yMax] / $dbu}]
