@@ -175,6 +175,47 @@ delay_tree clk {partition_register_arrival slow} $::env(TRUNK_DELAY_CELL)
 delay_tree reg_clk {mean_clock_arrival clk slow} $::env(TRUNK_DELAY_CELL)
 global_connect
 
+# buffers out of the south strip
+# The tree builder placed a branch buffer and its load between sinks in the south channel,
+# over the extract, and legalization took them down into the strip below it. That branch
+# then crossed the extract twice and took 349 ps at global route
+# (clknet_2_2_0_clk_regs), and a repair buffer on the extract's reset did the same. Tree
+# cells below the extract, and buffers with no other pin in the strip or on the extract's
+# south edge, go to the channel above it.
+set extract_box [[$block findInst u_extract] getBBox]
+set channel_y [expr {[$extract_box yMax] + 2 * $dbu}]
+set lifted 0
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  if {$y >= [$extract_box yMin] || [$inst isFixed] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock 0
+  set below 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      set clock 1
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst && [lindex [$other getAvgXY] 2] < [$extract_box yMin] + $dbu} {
+        set below 1
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      set below 1
+    }
+  }
+  if {$clock || !$below} {
+    $inst setLocation $x $channel_y
+    incr lifted
+  }
+}
+puts "buffers lifted from the south strip: $lifted"
+
 # the SDC again, its port budgets from the delayed registers
 source flow/common/timing.tcl
 estimate_parasitics -placement
