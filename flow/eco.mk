@@ -55,8 +55,10 @@ $(ECO_TILE_DIR)/patch.json: $(ECO_TILE_DIR)/base.v $(ECO_TILE_DIR)/synth.v flow/
 $(ECO_TILE_DIR)/placed.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL) flow/taa_bank_tile/eco.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco.log flow/taa_bank_tile/eco.tcl
 
-# routing of the whole tile around the patch, extraction, fill
-$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl
+# routing of the whole tile around the patch, repair on the routed wires and a second
+# route of what it changed, fill, extraction
+$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl \
+	flow/common/post_route.tcl flow/common/ports.tcl flow/common/regions.tcl flow/common/port_skew.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
 
 # the picture goes into runs/ with a palette, to stay small
@@ -136,8 +138,8 @@ $(ECO_TOP_DIR)/final.gds: $(ECO_TOP_DIR)/final.odb $(ECO_PARTITION_GDS) $(ECO_PA
 .PHONY: signoff-eco signoff-taa_bank_tile_eco signoff-duisburg_taa_eco flat-timing-eco eco-checks
 # The frozen check's exceptions, the cells that the patch removed, are committed in the
 # configuration's folder; sign-off compares that copy with the one written here.
-$(ECO_TILE_DIR)/frozen.toml: $(ECO_TILE_DIR)/patch.json scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $< $@
+$(ECO_TILE_DIR)/frozen.toml: $(ECO_TILE_DIR)/patch.json $(ECO_TILE_DIR)/final.odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $< $(ECO_TILE_DIR)/repair_moved.txt $@
 
 .PHONY: eco-frozen
 eco-frozen: $(ECO_TILE_DIR)/frozen.toml

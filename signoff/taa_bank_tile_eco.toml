@@ -61,12 +61,13 @@ reason = "scan_mode only bypasses the reset synchronizers, which sit in the top,
 
 # The ECO script edits the signed-off tile database in place. Outline, ports, pins and every
 # cell that the aging logic does not replace, the macros among them, stay where they were.
-# The cells that the patch removed are the exceptions, in the included file that
-# scripts/eco_frozen.py writes from the patch.
+# The cells that the patch removed, and the base cells that the repair on the routed tile
+# resized and the legalizer moved, are the exceptions, in the included file that
+# scripts/eco_frozen.py writes from the patch and the route stage's list.
 [frozen]
 start = "build/taa_bank_tile/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "late change on the bank arbiter: the tile outline, pins and macros stay fixed, since the top and extract databases are reused; the excepted cells are the old arbiter cones that the patch replaced"
+reason = "late change on the bank arbiter: the tile outline, pins and macros stay fixed, since the top and extract databases are reused; the excepted cells are the old arbiter cones that the patch replaced and the base cells that the repair on the routed tile resized and the legalizer moved"
 
 [[rebuilt]]
 committed = "signoff/taa_bank_tile_eco.frozen.toml"

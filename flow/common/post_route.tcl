@@ -39,9 +39,11 @@ buffer_open_ports BUFx4f_ASAP7_75t_R [concat {*}$clock_ports]
 if {[file exists flow/$::env(LEVEL)/repair.tcl]} {
   source flow/$::env(LEVEL)/repair.tcl
 }
+# A stage may add setup-repair options in ::post_route_setup_args; the partitions and the
+# top add none.
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
 
 # New and resized cells are legalized with every other cell locked.
 set locked {}

@@ -236,3 +236,77 @@ proc restore_base_guides {path} {
   close $file
   puts "eco: base guides restored on $restored nets"
 }
+
+# The router can stop with DRT-1231 on an untouched pin beside a new cell, whose kept wire
+# blocks its access. The wires of every net that meets a cell within 2 um of a new one then
+# go too, and the router runs again.
+proc route_eco {name new_insts} {
+  global build
+  set arguments [list -output_drc $build/${name}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
+  if {[catch {detailed_route {*}$arguments} message]} {
+    puts "eco: detailed route stopped ($message), wires beside the new cells go"
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set margin [expr {2 * $dbu}]
+    set bin [expr {10 * $dbu}]
+    set bins [dict create]
+    foreach inst $new_insts {
+      set box [$inst getBBox]
+      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      for {set x [expr {[lindex $area 0] / $bin - 1}]} {$x <= [lindex $area 2] / $bin} {incr x} {
+        for {set y [expr {[lindex $area 1] / $bin - 1}]} {$y <= [lindex $area 3] / $bin} {incr y} {
+          dict lappend bins "$x $y" $area
+        }
+      }
+    }
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach area [dict get $bins $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+              dict set nets [$net getName] $net
+            }
+          }
+          break
+        }
+      }
+    }
+    global_route -start_incremental
+    dict for {net_name net} $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -allow_congestion -congestion_iterations 5
+    puts "eco: [dict size $nets] more nets to route again"
+    detailed_route {*}$arguments
+  }
+}
+
+# base cells that the repair resized and the legalizer moved, for the frozen check's
+# exceptions
+proc write_moved_base_cells {path base_insts} {
+  set file [open $path w]
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base_insts $name]} {
+      continue
+    }
+    lassign [dict get $base_insts $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    if {$new_x != $x || $new_y != $y} {
+      puts $file [list [string map {\\ {}} $name] $master [[$inst getMaster] getName] $x $y $new_x $new_y]
+      incr moved
+    }
+  }
+  close $file
+  puts "eco: $moved base cells moved by the repair, written to $path"
+}

@@ -1,5 +1,6 @@
 # Second stage of the late change: the placed patch of the first stage, routed again in
-# full with the tile's own global route, then extracted, filled and written.
+# full with the tile's own global route, repaired on the routed wires, routed again where
+# the repair changed it, then filled, written and extracted.
 package require json
 source flow/common/libraries.tcl
 source flow/common/cell_counts.tcl
@@ -83,65 +84,27 @@ if {[info exists ::env(ECO_GRT_ONLY)] && $::env(ECO_GRT_ONLY) eq "1"} {
 
 global_connect
 
-# The router can stop with DRT-1231 on an untouched pin beside a new cell, whose kept wire
-# blocks its access. The wires of every net that meets a cell within 2 um of a new one then
-# go too, and the router runs again.
-proc route_eco {name new_insts} {
-  global build
-  set arguments [list -output_drc $build/${name}_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1]
-  if {[catch {detailed_route {*}$arguments} message]} {
-    puts "eco: detailed route stopped ($message), wires beside the new cells go"
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set margin [expr {2 * $dbu}]
-    set bin [expr {10 * $dbu}]
-    set bins [dict create]
-    foreach inst $new_insts {
-      set box [$inst getBBox]
-      set area [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-      for {set x [expr {[lindex $area 0] / $bin - 1}]} {$x <= [lindex $area 2] / $bin} {incr x} {
-        for {set y [expr {[lindex $area 1] / $bin - 1}]} {$y <= [lindex $area 3] / $bin} {incr y} {
-          dict lappend bins "$x $y" $area
-        }
-      }
-    }
-    set nets [dict create]
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      set key "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]"
-      if {![dict exists $bins $key]} {
-        continue
-      }
-      foreach area [dict get $bins $key] {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-              dict set nets [$net getName] $net
-            }
-          }
-          break
-        }
-      }
-    }
-    global_route -start_incremental
-    dict for {net_name net} $nets {
-      odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental -allow_congestion -congestion_iterations 5
-    puts "eco: [dict size $nets] more nets to route again"
-    detailed_route {*}$arguments
-  }
-}
-
-# Extraction drops the router's patches from the database, so every database and DEF is
-# written ahead of it (a route extracted first lost them, and sign-off's wire check found
-# the database and its GDS apart).
 route_eco eco_route $new_insts
 check_antennas
 write_db $build/eco_route.odb
+
+# repair on the routed wires
+# The fresh global route lengthens nets that the base had routed short: in the first
+# signed-off route of the change, the read-macro select of the return queues (a BUFx6f
+# with 42 loads) carried 65 fF and 425 ps of wire delay, and setup missed by 334.4 ps.
+# The repair runs in the router's own session, as in the partitions' route stage, so
+# that the second route lays only what changed. Buffer removal stays off, since a removed
+# base cell fails the frozen placement, and pin swaps stay off (ODB-0372 on a patched
+# cell). A base cell that the repair resized may be moved by the legalizer, and is then
+# listed among the frozen check's exceptions.
+set eco_before_repair [llength [$block getInsts]]
+set ::post_route_setup_args {-skip_pin_swap -skip_buffer_removal}
+source flow/common/post_route.tcl
+puts "eco: the repair added [expr {[llength [$block getInsts]] - $eco_before_repair}] cells"
+write_moved_base_cells $build/repair_moved.txt $base_insts
+route_eco eco_repair $new_insts
+check_antennas
+write_db $build/eco_repair.odb
 
 # cells added and removed against the base
 set added 0
