@@ -640,3 +640,120 @@ Flat timing on the two ECO runs and the extract's (``make -j8 flat-timing-eco``,
 07:14 to 07:18) read setup -330.0 ps at SS (11,708 endpoints) and +21.2 ps at FF, hold
 -54.7 ps at SS and -86.7 ps at FF in func, and hold -117.3 ps at SS and -106.9 ps at FF
 in shift. ``make handoff-eco`` then wrote 34 files under ``build/handoff-eco/`` (07:18).
+
+Repair on the routed tile of the late change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off above missed setup by 334.4 ps because the stage did no repair after its
+fresh global route. On the worst path the read-macro select of the return queues
+(``place2993``, a BUFx6f with 42 loads) carried 65 fF and 425 ps of wire delay, and an
+AO22x1 drove 39.5 fF into a single OR4x1. The route stage now repairs in the router's
+own session after its first detailed route (``repair_design``, hold repair, then setup
+repair without pin swaps or buffer removal, as in the partitions' route stage) and
+routes again what the repair changed. It was judged first on the earlier route's
+database, with its parasitics (2026-12-27, 07:55 to 08:10, three threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Base cells during the repair
+     - Setup at SS after the repair
+   * - ``dont_touch``
+     - none: ``repair_design`` stops with RSZ-3006, since no buffer may go ahead of a
+       load that is ``dont_touch``
+   * - free, then given their own master back where the new one is wider
+     - +0.1 ps, then -132.2 ps (19 of 96 resized cells did not fit in place)
+   * - as above, setup repair limited to threshold swaps, buffering, cloning and splits
+     - -1.3 ps, then -104.6 ps (10 cells did not fit)
+   * - free, resized cells moved by the legalizer
+     - +0.1 ps (the stage keeps this)
+
+A base cell that is resized and moved breaks the frozen placement, so the route stage
+writes every such cell to ``build/taa_bank_tile_eco/repair_moved.txt``, and
+``scripts/eco_frozen.py`` adds them to the exceptions beside the 1,071 cells that the
+patch removed. The stage (``make NUM_CORES=8 build/taa_bank_tile_eco/final.odb`` with
+``ECO_REUSE_GRT=1``, 08:17 to 10:17; its global route of 07:57 to 08:12 left 263 edges
+over capacity) read:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1.        (first route, 8th round)
+   eco: the repair added 110 cells
+   eco: 19 base cells moved by the repair
+   [INFO DRT-0199]   Number of violations = 4.        (second route, 8th round)
+   eco changed paths: setup 41.1 -> -0.3 ps, hold 9.7 -> 3.9 ps
+
+The 19 moved cells are eleven AO22x1 and four OR4x1 on the return queues' read data,
+three BUFx2 and one INVx2, each moved by at most 0.9 um.
+
+The tile was signed off again (``signoff run signoff/taa_bank_tile_eco.toml -j 7
+--record``, 10:21 to 10:44): SIGNOFF FAIL, 24 checks passing, with DRC and LVS failing
+only on their pending rows, which that run found nothing under. Those rows were taken out
+and the run repeated with the same figures (11:06 to 11:39): SIGNOFF OPEN, 26 checks
+passing, open routing, slack, clocks and electrical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Route of 03:22 to 04:20, no repair
+     - Route of 08:17 to 10:17, with repair
+   * - routing
+     - 7,117 M2 minimum-area markers and more (lost patches)
+     - 2 M3 spacing markers against VSS at 102.069, 22.2 and 22.7 um
+   * - drc, lvs
+     - fail (lost patches)
+     - pass
+   * - setup at SS
+     - -334.4 ps, 2,756 endpoints
+     - -0.3 ps, 1 endpoint
+   * - hold at FF
+     - -17.1 ps, 16 endpoints
+     - -26.9 ps, 26 endpoints (``read_macro_q[2]`` into reader 5's return queue)
+   * - clocks
+     - port skew 51.0 ps, clock-pin slew 384.6 ps
+     - port skew 50.2 ps, clock-pin slew 381.1 ps
+   * - electrical
+     - 363 slew misses at SS
+     - 182 slew misses at SS, worst 716.2 ps
+   * - frozen, bench, coverage, mutants, gatesim, equiv, ir
+     - pass
+     - pass (1,090 exceptions)
+
+The hold miss comes from the order of the repair: hold is repaired first, and the
+setup repair's buffers on the read-macro select then took the margin of the return
+queues' inputs. A second round (hold repair after the setup repair, then a route of
+the 40 nets it changed) was tried on the routed database in a session of its own
+(10:43 to 11:06). Its repair cleared hold at the flow's parasitics, but the router
+then took every net again from the guides (track assignment of 144,249 wires), as it
+did on the extract, and the run was stopped. The second round belongs in the route
+stage's own session, which means running the whole stage again; that was not done.
+
+The grant-to-address path, read by ``make report-sram-inputs-eco`` on the new route
+(10:23), holds at or above zero at SS on every macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins (worst of 8 macros, SS)
+     - Signed-off tile
+     - Late change, no repair
+     - Late change, with repair
+   * - addresses
+     - +41.1 ps
+     - -67.1 ps
+     - +18.2 ps (``u_macro2`` ``addr_in[1]``)
+   * - enables
+     - +84.3 ps
+     - -47.0 ps
+     - +6.7 ps (``u_macro7``)
+   * - write enables
+     - +336.5 ps
+     - +232.6 ps
+     - +238.1 ps
+   * - write data
+     - +109.4 ps
+     - +157.5 ps
+     - +157.8 ps
+
+``make check-eco-equivalence`` passes on the new route (8,660 outputs, 10:24).

@@ -542,3 +542,43 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_bank_tile_eco/final.odb``, repair on the routed wires and a second route, global route of 07:57 to 08:12 reused, 2026-12-27 10:17
+     - ECO tile
+     - global route, detailed route, repair, second detailed route, fill
+     - -0.3
+     -
+     - -25.6
+     - 263
+     - 4 (router)
+     -
+     - ``closure.rst``
+   * - a second repair round on that database in a session of its own, 10:43 to 11:06
+     - ECO tile
+     - stopped in the router's track assignment, which took every net again
+     - +4.8 (before routing)
+     -
+     - +6.0 (before routing)
+     -
+     -
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile_eco.toml -j 7 --record``, 2026-12-27 11:39
+     - ECO tile
+     - whole sign-off, SIGNOFF OPEN (routing, slack, clocks, electrical); its run of 10:21 to 10:44 on the same database said FAIL on two stale pending rows
+     - -0.3
+     - -0.3
+     - -26.9
+     -
+     - 2 judged (M3 spacing)
+     - 4,643
+     - ``closure.rst``
+   * - ``make NUM_CORES=4 build/duisburg_taa/place.odb``, read mux fenced, 2026-12-27 08:20
+     - top
+     - detailed placement
+     - +7.9
+     - 0
+     -
+     -
+     -
+     -
+     - ``closure.rst``

@@ -65,18 +65,18 @@ taa_bank_tile_eco,bench_output_samples_per_cycle,3.4764
 taa_bank_tile_eco,bench_peak_samples_per_cycle,1.9971
 taa_bank_tile_eco,bench_sample_backlog_words,1
 taa_bank_tile_eco,bench_starved_wait_cycles,17
-taa_bank_tile_eco,cell_area_um2,4633.76
+taa_bank_tile_eco,cell_area_um2,4643.02
 taa_bank_tile_eco,core_area_um2,13580.2
 taa_bank_tile_eco,die_area_um2,13833.2
 taa_bank_tile_eco,excepted_endpoints,0
 taa_bank_tile_eco,exceptions,2
-taa_bank_tile_eco,hold_slack_ns,-0.017058
+taa_bank_tile_eco,hold_slack_ns,-0.026894
 taa_bank_tile_eco,period_ns,0.943
-taa_bank_tile_eco,power_mw,62.3546
-taa_bank_tile_eco,setup_slack_ns,-0.334389
+taa_bank_tile_eco,power_mw,62.3565
+taa_bank_tile_eco,setup_slack_ns,-0.000253
 taa_bank_tile_eco,synth_cells,16765
 taa_bank_tile_eco,timed_endpoints,31678
-taa_bank_tile_eco,wire_length_um,350587
+taa_bank_tile_eco,wire_length_um,348858
 taa_extract,bench_capacity_samples_per_cycle,7.9902
 taa_extract,bench_cycles,70712
 taa_extract,bench_max_bank_wait_cycles,8

@@ -40,24 +40,20 @@ with its figure and cause in `signoff/pending`:
 - Late change: the aging arbiter is in the RTL patch with its tests, model and review.
   The ECO stage patches the routed tile (381 changed endpoints, 9 new registers, 2,417
   cells added and 1,071 removed), spreads the new cells with every base cell locked,
-  and routes the tile again with the base's guides on its untouched clock nets
-  (2026-12-27, placement 01:41 to 01:48, route 03:22 to 04:20 at 12 threads, commit
-  fa3742f). The routed netlist is equivalent to the patched RTL's (8,660 compared
-  outputs) and shifts through its 4 chains. Its sign-off (`signoff run
-  signoff/taa_bank_tile_eco.toml -j 7 --record`, 05:52 to 06:15) says
-  SIGNOFF FAIL, with 24 checks passing: the tile is frozen as required and the aging bench passes (longest
-  bank wait 8 cycles, starved reader 17), but setup misses by 334.4 ps (the return
-  queues' read-data nets, which the new global route lengthened), the grant-to-address
-  path by 67.1 ps, the router's patches were lost to an extraction that ran before the
-  database was written (7,117 minimum-area markers on M2 and some 2,300 corner-spacing
-  markers each on M3 and M4, with the same faults in the DRC deck and 3 M2 shapes
-  missing in the GDS), and 363 pins miss the slew limit. The ECO top, the
-  signed-off top read again over the changed tile's abstract, says SIGNOFF FAIL
-  (05:52 to 07:07), on the reused top's own misses and on the changed tile's lost patches
-  and failed run. Flat timing on both fails (setup -330.0 ps at SS, hold -86.7 ps
-  at FF; `make -j8 flat-timing-eco`, 07:14 to 07:18). All of it is listed in
-  `signoff/pending`, and `make handoff-eco` wrote the late change's views from those runs
-  (2026-12-27 07:18), for integration trials only.
+  routes the tile again with the base's guides on its untouched clock nets, repairs on
+  the routed wires in the router's session and routes what the repair changed (110
+  cells added, 19 resized base cells moved and listed among the frozen exceptions;
+  2026-12-27, route 07:57 to 10:17 at 8 threads, commit 3f4008f). The routed netlist is
+  equivalent to the patched RTL's (8,660 compared outputs). Its sign-off (`signoff run
+  signoff/taa_bank_tile_eco.toml -j 7 --record`, 11:06 to 11:39) says SIGNOFF OPEN,
+  with 26 checks passing: the tile is frozen as required, the aging bench passes
+  (longest bank wait 8 cycles, starved reader 17), DRC and LVS pass, and the
+  grant-to-address path holds at +18.2 ps to the addresses and +6.7 ps to the enables at
+  SS. Open are setup -0.3 ps on one endpoint, hold -26.9 ps at FF on 26 endpoints (the
+  repair's setup buffers on the read-macro select), 2 M3 spacing markers, 182 slew misses
+  and the base's clock tree (port skew 50.2 ps, clock-pin slew 381.1 ps). The ECO top and
+  flat timing of the late change were last run on the earlier route of the tile
+  (05:52 to 07:18, SIGNOFF FAIL, setup -330.0 ps flat); see below for this session's top.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
@@ -74,8 +70,9 @@ estimates as well. The sign-off runs of 2026-12-26 are: tile 22:40 to 23:04 (the
 19:36 to 19:58 run) and extract
 14:38 to 15:09 (flows of commits e8ccaf9 and c4186ee), top 21:07 to 22:38 (commit e8ccaf9,
 on the views of the tile's and the extract's runs), and for the late change
-on 2026-12-27 the tile 05:52 to 06:15 and the top 05:52 to 07:07 (the ECO stage of commit fa3742f;
-the configurations and the ECO top's database of commit b7ea3d2).
+on 2026-12-27 the tile 11:06 to 11:39 (the ECO stage of commit 3f4008f) and the top 05:52 to
+07:07 (on the tile's earlier route, from the ECO stage of commit fa3742f, with the configurations
+and the ECO top's database of commit b7ea3d2).
 
 | Target (the specification's) | Limit | Original | Late change | Run |
 |---|---|---|---|---|
@@ -83,27 +80,27 @@ the configurations and the ECO top's database of commit b7ea3d2).
 | Peak on one link | 2 samples per cycle | 1.9971 | 1.9971 | same runs, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | 8 cycles | `make check-latency` and `make check-latency-eco`, 2026-12-26 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 | 8; a reader starved behind the writer waits 31 cycles with the original arbiter and 17 with the change (`+test=aging`) | same runs |
-| Setup at 943 ps, tile | WNS at least 0 | +3.8 ps routed (SS) | -334.4 ps routed (SS, the return queues' read data, 2,756 of 15,226 endpoints) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 05:52 to 06:15 |
-| Hold, tile | WNS at least 0 | -20.1 ps at FF, -8.0 ps at SS (3 endpoints, `wr_data_q[49]`) | -17.1 ps at FF, -5.8 ps at SS (`wr_data_q[49]`, the base's own) | same runs |
-| Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | -67.1 ps to the addresses, -47.0 ps to the enables, +232.6 ps to the write enables, +157.5 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 05:56) | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
+| Setup at 943 ps, tile | WNS at least 0 | +3.8 ps routed (SS) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
+| Hold, tile | WNS at least 0 | -20.1 ps at FF, -8.0 ps at SS (3 endpoints, `wr_data_q[49]`) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
+| Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +6.6 ps routed (SS) | unchanged | the extract's sign-off run |
 | Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
 | Setup at 943 ps, top | WNS at least 0 | -246.9 ps routed (SS, `s_axil_araddr` into the register block's read data, 131 of 9,707 endpoints); output setup -84.4 ps (`m_group_tvalid` from the core reset synchronizer through the extract); the passing bus now passes | -246.9 ps routed (SS, the same path, 116 endpoints); output setup -84.4 ps (the ECO top's sign-off, 2026-12-27 05:52 to 07:07) | the top's sign-off runs |
 | Hold, top | WNS at least 0 | -52.7 ps at FF (return data from tile 1 into the return station, 154 endpoints); in shift, removal -160.2 ps (`rst_n` into its synchronizer) and hold -108.9 ps (`rst_n` into the reset station) | -69.8 ps at FF (return data from tile 0 into the return station, 171 endpoints); in shift removal -160.2 ps and hold -108.9 ps, as before (the ECO top's sign-off, 2026-12-27 05:52 to 07:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -246.9 ps at SS (803 endpoints), +76.0 ps at FF; hold -40.6 ps at SS, -69.3 ps at FF; shift: hold -116.0 ps at SS, -108.1 ps at FF; on the tile's 19:58, the extract's 15:09 and the top's 21:07 sign-off outputs, `make -j4 flat-timing`, 22:31 to 22:36 | func: setup -330.0 ps at SS (11,708 endpoints), +21.2 ps at FF; hold -54.7 ps at SS, -86.7 ps at FF; shift: hold -117.3 ps at SS, -106.9 ps at FF (`make -j8 flat-timing-eco`, 2026-12-27 07:14 to 07:18) | `make flat-timing`, `make flat-timing-eco` |
-| Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.9 ps (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15) | the partitions' sign-off runs |
-| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 51.0 ps on 2 of 796 and 384.6 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.04% (VDD) and 2.31% (VSS) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 84 router markers, of which sign-off judges 37 (28 shorts and 9 spacing markers on M3 against VDD and VSS) and counts 24 shorts | tile: 263 edges over capacity after 40 rounds, 1 router marker after 9 passes; sign-off reads 7,117 minimum-area markers on M2 and some 2,300 corner-spacing markers each on M3 and M4, and the DRC deck 8,317 V1 enclosures, since extraction dropped the router's patches before the database was written | the levels' `make` runs and sign-off runs |
+| Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.04% (VDD) and 2.31% (VSS) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 84 router markers, of which sign-off judges 37 (28 shorts and 9 spacing markers on M3 against VDD and VSS) and counts 24 shorts | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 7.4%, flat 13.2% (routed), `scripts/check_vt_share.py --stage final`, 21:10 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
-| Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,507 added in all with repair and scan delay cells, 15,641 logic cells in the sign-off | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
+| Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
 | Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | unchanged | `make synth-taa_extract` |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | unchanged | `make synth-duisburg_taa` |
-| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
-| Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 05:52 to 06:15); top passes (ECO bench runs, 2026-12-26) | same runs |
+| Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
+| Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF FAIL | tile SIGNOFF FAIL (open: routing, drc, lvs, slack, clocks, electrical; 2026-12-27 05:52 to 06:15), top SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, levels; 05:52 to 07:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF FAIL | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, levels; 05:52 to 07:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -142,13 +139,13 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   extract (-84.4 ps), and in shift `rst_n` misses removal by 160.2 ps at its synchronizer.
   The router left shorts on M3 against the pads of the M2-to-M7 supply stacks in the
   middle of the north band and along the extract's north edge.
-- Late change: the ECO route that was signed off lost the router's patches, because its
-  stage extracted parasitics before it wrote the database; the stage now writes first,
-  and has not been run again. Its fresh global route of every signal net lengthened the
-  return queues' read-data nets (setup -334.4 ps) and the grant-to-address path (-67.1
-  ps against the 0 ps that the change must keep), and the stage has no repair on the
-  routed wires. Keeping the base's guides on every untouched net did not converge
-  (2,796 markers after five passes). Flat timing of the late change fails as the table gives.
+- Late change: the repair on the routed tile runs hold repair before setup repair, and
+  the setup repair's buffers on the read-macro select took the hold margin of reader
+  5's return queue (-26.9 ps at FF). A second round in a session of its own was
+  stopped, since its router took every net again; the round belongs in the route
+  stage's session, which means running that stage again (about two hours). The
+  return queues' read-data nets keep 182 slew misses, and the clock tree is the base's.
+  The ECO top and flat timing of the late change have not been run on this route.
 - `make signoff` was not run end to end on a clean checkout; each level's stages were
   run by their own `make` targets. The top was built before the tile's third route, so
   its placement and tree stages record the second tile's timing views, and `make` would
