@@ -634,8 +634,9 @@ signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-26 23:04), the extract OPEN
 and the top FAIL, and flat timing failed at
 both corners (``make -j4 flat-timing``, 2026-12-26 22:36). Each miss is listed
 with its figure and cause among the README's open items. The late change's tile
-failed its sign-off (``signoff run signoff/taa_bank_tile_eco.toml -j 7
---record``, 2026-12-27 06:15) on routing, DRC and LVS, where its route lost the
-router's patches, and on slack (setup -334.4 ps), clocks and electrical; its
-views and those of the top built on it are delivered by ``make handoff-eco`` as
-they stand, for integration trials only.
+is OPEN after the repair on its routed wires (``signoff run
+signoff/taa_bank_tile_eco.toml -j 7 --record``, 2026-12-27 11:39), with setup
+-0.3 ps on one endpoint, hold -26.9 ps at FF, two M3 spacing markers, 182 slew
+misses and the base's clock skew and slew open. Its views and those of the top
+built on it are delivered by ``make handoff-eco`` as they stand, for integration
+trials only.

@@ -757,3 +757,108 @@ The grant-to-address path, read by ``make report-sram-inputs-eco`` on the new ro
      - +157.8 ps
 
 ``make check-eco-equivalence`` passes on the new route (8,660 outputs, 10:24).
+
+Top: rebuilt on the routed partitions' views
+--------------------------------------------
+
+The top signed off on 2026-12-26 was placed and given its tree on the second tile's
+views, and its stamps no longer matched the third tile's, so ``make`` would place it
+again. It was built again from placement on 2026-12-27 with three changes, each judged
+at its stage.
+
+The register block's read mux and its 33 read-data registers (465 cells, found by a
+fan-in query from the registers' D pins, less the registers that start the cone) are
+fenced for the global placement at the west end of the north band, beside the register
+interface pins, and released after it. Placed freely, the mux's first levels stood in the
+south channel (264 of the 534 placed cells of its fan-in cone at x 250 to 300 um, y 25 to 50 um) beside the held
+status registers, so the address crossed the die's height twice. The held registers stay
+free, since their paths into the mux have the whole reg_clk period. At placement (SS,
+ideal clocks) the worst read path went from +37.5 ps to +369.1 ps, and the top's worst
+slack from +28.1 ps to +7.9 ps, on ``u_core_sync`` into ``m_group_tvalid[7]``.
+
+``rst_n`` gets five HB4xp67 ahead of its loads in the route stage's repair hook, as
+``reg_rst_n`` has three, for the shift-mode removal and hold misses of 150.0 ps and
+108.9 ps at FF.
+
+The first tree on the fenced placement put a branch buffer of the register tree and its
+load cell into the strip below the extract, between sinks in the south channel, so the
+branch crossed the extract twice:
+
+.. code-block:: text
+
+   9   68.5   61.0  349.2  831.4 ^ clkbuf_2_2_0_clk_regs/Y (BUFx12f_ASAP7_75t_SL)
+   1    2.2   74.2  445.2 1276.7 ^ wire5750/Y (BUFx16f_ASAP7_75t_SL)
+
+and global route read -1,294.5 ps. The tree stage now lifts every tree cell in the
+strip, and every buffer there with no other pin in the strip or on the extract's south
+edge, to the channel above the extract (two cells on this placement). Global route then
+read -1,379.6 ps on ``net2899``, a buffer of the core reset's repair tree that stands in
+the strip and drives the reset station's ``extract_rst_n`` register north of the extract
+(109 fF, 1,197 ps of wire). It is the net that left 45 edges over capacity in the earlier
+top, and its chain of placement buffers runs down into the strip for the
+``m_group_tvalid`` gates and back up, which the lifting rule does not catch since each
+buffer has another pin in the strip.
+
+The rebuilt top (2026-12-27: placement 08:18 to 08:20, tree and global route 08:42 to
+10:00 at four threads, route 10:02 to 12:29 and final 12:30 at seven threads) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at FF
+     - Overflow or markers
+   * - global route and repair (1,407 hold buffers)
+     - -780.2 ps in the stage's own report; +433.7 ps on that path read again in a
+       session of its own on the same guides
+     - -58.3 ps
+     - 45 edges over capacity (``net2899``)
+   * - first detailed route
+     - -621.5 ps
+     - -70.9 ps
+     - 9 markers
+   * - repair (1,497 nets routed again), second route, fill
+     - -223.9 ps (TNS -3,240.2 ps)
+     - -63.5 ps
+     - 14 markers
+
+The register block's read path is no longer among the worst. The worst path now runs
+from the request station's ``valid_q[0]``, clocked at 639.4 ps on the late register
+branch, through ``place2889`` (a BUFx12f on 109.5 fF, 486.4 ps of wire) into tile 3, and
+the core reset synchronizer still reaches ``m_group_tvalid`` late (-169.6 ps).
+
+The top's port register skew (122.3 ps at SS in the sign-off of 2026-12-26) was studied
+at the tree stage on the fenced placement, with copies of the stage script, and not yet
+carried into a route. The tree builder gives each clock a tree for its clock gates and a
+second one (``clk_regs``, 400 registers; ``reg_clk_regs``, 250) for the registers that no
+gate drives, pads that second tree with 12 to 13 delay buffers, and the long-wire repair
+then adds two to four repeaters to some of its leaves only: ``clk_regs`` spread from 483
+to 625 ps at SS, with the reset synchronizers behind ``wire4724``. Every balancing step
+also measures before legalization, and after the stage's repair and detailed placement
+the gated branches arrive 35 to 55 ps earlier while the free tree moves 6 ps later. A
+step that legalizes first, then per round removes the nearest padding buffer above a
+port register more than 15 ps late and adds a sink buffer on the leaf of one more than
+20 ps early, gave at the end of the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst port register against its clock's mean
+     - clk, SS
+     - clk, FF
+     - reg_clk, SS
+     - reg_clk, FF
+   * - stage without the step
+     - +60.5 ps
+     - +60.6 ps
+     - -58.7 ps
+     - -44.7 ps
+   * - with the balancing step
+     - -12.9 ps
+     - +11.7 ps
+     - +67.1 ps
+     - +36.3 ps
+
+It also raised the hold buffers after the tree from 2,704 to 3,355. It was not in the
+rebuilt top, whose route had to start by 10:00 to be signed off in the session.

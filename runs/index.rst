@@ -580,5 +580,25 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      -
+     - 1,999.3
+     - ``closure.rst``
+   * - ``make NUM_CORES=4 build/duisburg_taa/grt.odb``, tree cells lifted out of the south strip, 2026-12-27 10:00
+     - top
+     - tree, global route, 40 rounds, and repair
+     - -780.2 (stage report)
+     - -10,776.7
+     - -58.3
+     - 45
      -
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=7 build/duisburg_taa/final.odb``, rst_n hold buffers, 2026-12-27 12:30
+     - top
+     - detailed route, repair, second detailed route, fill
+     - -223.9
+     - -3,240.2
+     - -63.5
+     -
+     - 14 (router)
+     - 2,534.1
      - ``closure.rst``
