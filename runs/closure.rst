@@ -862,3 +862,44 @@ port register more than 15 ps late and adds a sink buffer on the leaf of one mor
 
 It also raised the hold buffers after the tree from 2,704 to 3,355. It was not in the
 rebuilt top, whose route had to start by 10:00 to be signed off in the session.
+
+The rebuilt top was signed off (``signoff run signoff/duisburg_taa.toml -j 8 --record``,
+2026-12-27 12:31 to 13:48): SIGNOFF OPEN, 24 checks passing, with every failing item
+under its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top of 2026-12-26 (21:07 to 22:38)
+     - Rebuilt top (2026-12-27 12:31 to 13:48)
+   * - setup at SS
+     - -246.9 ps (read path, 131 endpoints)
+     - -223.9 ps (request station into tile 3, 33 endpoints)
+   * - output setup at SS
+     - -84.4 ps (``m_group_tvalid``)
+     - -141.7 ps (``m_group_tvalid``)
+   * - hold at FF
+     - -52.7 ps (return data from tile 1)
+     - -29.5 ps (``m_group_tready[5]`` into the extract, 9 endpoints)
+   * - shift, ``rst_n``
+     - removal -160.2 ps, hold -108.9 ps
+     - pass
+   * - port register skew
+     - 122.3 ps on clk (20 registers), 103.5 ps on reg_clk
+     - 65.7 ps on clk (1 register, ``u_core_sync.stage2``), reg_clk passes
+   * - routing and LVS
+     - 37 markers judged, 24 shorts
+     - 5 markers judged, 2 shorts on M3; LVS 1 short
+   * - electrical
+     - 95 slew misses at SS
+     - 104 slew misses at SS
+   * - DRC, IR drop, bench, coverage, mutants, gatesim, equiv
+     - pass
+     - pass (IR 2.31%, lines 98.0%, mutants 96.7%)
+
+Flat timing on the partitions' sign-off outputs and the rebuilt top's (``make -j4
+flat-timing``, 13:49 to 13:54) reads setup -447.2 ps at SS on the request station's
+paths into tile 3's request registers, about 220 ps more than the top reads against the
+tile's timing model, and -169.6 ps at FF. Its hold misses (-20.1 ps at FF, -9.1 ps at SS)
+are the tile's own ``wr_data_q[49]`` in every tile, and the shift-mode reset paths pass.

@@ -602,3 +602,23 @@ is the standard-cell area without macros, taps or fill.
      - 14 (router)
      - 2,534.1
      - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 8 --record``, 2026-12-27 13:48
+     - top
+     - whole sign-off, SIGNOFF OPEN (routing, lvs, slack, clocks, electrical, levels)
+     - -223.9
+     - -2,289
+     - -29.5
+     -
+     - 5 judged, 2 shorts
+     - 2,534.1
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 2026-12-27 13:54
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -447.2
+     - -36,106.2
+     - -20.1
+     -
+     -
+     -
+     - ``closure.rst``
