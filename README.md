@@ -55,8 +55,8 @@ with its figure and cause in `signoff/pending`:
   SS. Open are setup -0.3 ps on one endpoint, hold -26.9 ps at FF on 26 endpoints (the
   repair's setup buffers on the read-macro select), 2 M3 spacing markers, 182 slew misses
   and the base's clock tree (port skew 50.2 ps, clock-pin slew 381.1 ps). The ECO top,
-  the rebuilt top read again over the changed tile's abstract, says @@ECOV@@
-  (12:35 to @@ECOEND@@) on the reused top's own misses.
+  the rebuilt top read again over the changed tile's abstract, was being signed off
+  from 12:35; its checks other than DRC and levels give the reused top's own misses.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
