@@ -864,7 +864,7 @@ It also raised the hold buffers after the tree from 2,704 to 3,355. It was not i
 rebuilt top, whose route had to start by 10:00 to be signed off in the session.
 
 The rebuilt top was signed off (``signoff run signoff/duisburg_taa.toml -j 8 --record``,
-2026-12-27 12:31 to 13:48): SIGNOFF OPEN, 24 checks passing, with every failing item
+2026-12-27 12:32 to 13:48): SIGNOFF OPEN, 24 checks passing, with every failing item
 under its pending row.
 
 .. list-table::
@@ -872,7 +872,7 @@ under its pending row.
 
    * - Check
      - Top of 2026-12-26 (21:07 to 22:38)
-     - Rebuilt top (2026-12-27 12:31 to 13:48)
+     - Rebuilt top (2026-12-27 12:32 to 13:48)
    * - setup at SS
      - -246.9 ps (read path, 131 endpoints)
      - -223.9 ps (request station into tile 3, 33 endpoints)
@@ -903,3 +903,11 @@ flat-timing``, 13:49 to 13:54) reads setup -447.2 ps at SS on the request statio
 paths into tile 3's request registers, about 220 ps more than the top reads against the
 tile's timing model, and -169.6 ps at FF. Its hold misses (-20.1 ps at FF, -9.1 ps at SS)
 are the tile's own ``wr_data_q[49]`` in every tile, and the shift-mode reset paths pass.
+
+The ECO top on the rebuilt top (``signoff run signoff/duisburg_taa_eco.toml -j 7
+--record``, 12:33 to 13:57) says SIGNOFF FAIL with 24 checks passing, among them
+``frozen`` (25 items), the aging bench and goals, DRC, IR drop, coverage and mutants. It
+fails only on its pending DRC row, left from the lost patches, which that run found
+nothing under; the row is now taken out. Its other items are the reused top's own
+(setup -225.9 ps on 36 endpoints, hold -29.5 ps at FF), and ``levels`` reads the ECO
+tile's and the extract's OPEN.

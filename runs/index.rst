@@ -622,3 +622,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-27 13:57
+     - ECO top
+     - whole sign-off, SIGNOFF FAIL on a stale pending row (drc); open: routing, lvs, slack, clocks, electrical, levels
+     - -225.9
+     - -2,330
+     - -29.5
+     -
+     - 5 judged, 2 shorts
+     - 2,534.1
+     - ``closure.rst``

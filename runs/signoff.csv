@@ -26,19 +26,19 @@ duisburg_taa_eco,bench_output_samples_per_cycle,3.4764
 duisburg_taa_eco,bench_peak_samples_per_cycle,1.9971
 duisburg_taa_eco,bench_sample_backlog_words,1
 duisburg_taa_eco,bench_starved_wait_cycles,17
-duisburg_taa_eco,cell_area_um2,2588.11
+duisburg_taa_eco,cell_area_um2,2534.11
 duisburg_taa_eco,core_area_um2,86763.9
 duisburg_taa_eco,die_area_um2,87509.4
 duisburg_taa_eco,excepted_endpoints,12
 duisburg_taa_eco,exceptions,4
-duisburg_taa_eco,hold_slack_ns,-0.160192
+duisburg_taa_eco,hold_slack_ns,-0.029457
 duisburg_taa_eco,max_delays_ns,0.943
 duisburg_taa_eco,period_ns,0.943
-duisburg_taa_eco,power_mw,17.6774
-duisburg_taa_eco,setup_slack_ns,-0.246895
+duisburg_taa_eco,power_mw,267.133
+duisburg_taa_eco,setup_slack_ns,-0.225847
 duisburg_taa_eco,synth_cells,7719
 duisburg_taa_eco,timed_endpoints,21658
-duisburg_taa_eco,wire_length_um,241533
+duisburg_taa_eco,wire_length_um,291240
 taa_bank_tile,bench_capacity_samples_per_cycle,7.9902
 taa_bank_tile,bench_cycles,70712
 taa_bank_tile,bench_max_bank_wait_cycles,8

@@ -29,7 +29,7 @@ with its figure and cause in `signoff/pending`:
   drop and LVS passed.
 - `taa_extract`: SIGNOFF OPEN, with hold -0.9 ps at FF on 3 endpoints, port register skew
   51.5 ps on one register, clock-pin slew 96.0 ps on 6 pins and 70 slew misses.
-- `duisburg_taa`: SIGNOFF OPEN (2026-12-27 12:31 to 13:48), rebuilt from placement on the
+- `duisburg_taa`: SIGNOFF OPEN (2026-12-27 12:32 to 13:48), rebuilt from placement on the
   routed partitions' views with the register read mux fenced beside its pins, five hold
   buffers on `rst_n` for shift and the tree's buffers kept out of the strip below the
   extract (commits 4934480 to e6bcec4). Setup is -223.9 ps at SS (the request station
@@ -55,8 +55,10 @@ with its figure and cause in `signoff/pending`:
   SS. Open are setup -0.3 ps on one endpoint, hold -26.9 ps at FF on 26 endpoints (the
   repair's setup buffers on the read-macro select), 2 M3 spacing markers, 182 slew misses
   and the base's clock tree (port skew 50.2 ps, clock-pin slew 381.1 ps). The ECO top,
-  the rebuilt top read again over the changed tile's abstract, was being signed off
-  from 12:35; its checks other than DRC and levels give the reused top's own misses.
+  the rebuilt top read again over the changed tile's abstract, says SIGNOFF FAIL
+  (12:33 to 13:57), with 24 checks passing, `frozen` among them (25 items): it fails only
+  on its pending DRC row, which that run found nothing under and which is now taken
+  out, and its other misses are the reused top's own.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
@@ -88,13 +90,13 @@ and the ECO top's database of commit b7ea3d2).
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +6.6 ps routed (SS) | unchanged | the extract's sign-off run |
 | Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
-| Setup at 943 ps, top | WNS at least 0 | -223.9 ps routed (SS, the request station's `valid_q[0]` into tile 3, 33 of 9,707 endpoints); output setup -141.7 ps (`m_group_tvalid` from the core reset synchronizer); the register block's read path and the passing bus pass (the top's sign-off, 2026-12-27 12:31 to 13:48) | -246.9 ps routed (SS, the same path, 116 endpoints); output setup -84.4 ps (the ECO top's sign-off, 2026-12-27 05:52 to 07:07) | the top's sign-off runs |
-| Hold, top | WNS at least 0 | -29.5 ps at FF (`m_group_tready[5]` into the extract, 9 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-27 12:31 to 13:48) | -69.8 ps at FF (return data from tile 0 into the return station, 171 endpoints); in shift removal -160.2 ps and hold -108.9 ps, as before (the ECO top's sign-off, 2026-12-27 05:52 to 07:07) | same runs |
+| Setup at 943 ps, top | WNS at least 0 | -223.9 ps routed (SS, the request station's `valid_q[0]` into tile 3, 33 of 9,707 endpoints); output setup -141.7 ps (`m_group_tvalid` from the core reset synchronizer); the register block's read path and the passing bus pass (the top's sign-off, 2026-12-27 12:32 to 13:48) | -225.9 ps routed (SS, the same path, 36 endpoints); output setup -141.7 ps (the ECO top's sign-off, 2026-12-27 12:33 to 13:57) | the top's sign-off runs |
+| Hold, top | WNS at least 0 | -29.5 ps at FF (`m_group_tready[5]` into the extract, 9 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-27 12:32 to 13:48) | -29.5 ps at FF (`m_group_tready[5]` into the extract, 15 endpoints), in both modes (the ECO top's sign-off, 2026-12-27 12:33 to 13:57) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -447.2 ps at SS (784 endpoints, the request station into tile 3), -169.6 ps at FF; hold -9.1 ps at SS, -20.1 ps at FF (the tile's own `wr_data_q[49]`); shift: hold -9.1 ps at SS, -20.1 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-27 13:48, `make -j4 flat-timing`, 2026-12-27 13:49 to 13:54 | func: setup -330.0 ps at SS (11,708 endpoints), +21.2 ps at FF; hold -54.7 ps at SS, -86.7 ps at FF; shift: hold -117.3 ps at SS, -106.9 ps at FF (`make -j8 flat-timing-eco`, 2026-12-27 07:14 to 07:18) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-27 12:31 to 13:48) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 14 router markers, of which sign-off judges 5 (2 shorts against VDD and 3 spacing markers against VSS on M3) and LVS counts 1 short; the DRC deck passes (2026-12-27 12:31 to 13:48) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39) | the levels' `make` runs and sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-27 12:32 to 13:48) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 14 router markers, of which sign-off judges 5 (2 shorts against VDD and 3 spacing markers against VSS on M3) and LVS counts 1 short; the DRC deck passes (2026-12-27 12:32 to 13:48) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 7.4%, flat 13.2% (routed), `scripts/check_vt_share.py --stage final`, 21:10 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
@@ -103,7 +105,7 @@ and the ECO top's database of commit b7ea3d2).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-27 12:31 to 13:48) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF FAIL (routing, drc, lvs, slack, clocks, electrical, levels; 05:52 to 07:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-27 12:32 to 13:48) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF FAIL on a stale pending row (open: routing, lvs, slack, clocks, electrical, levels; 12:33 to 13:57) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
