@@ -899,7 +899,7 @@ under its pending row.
      - pass (IR 2.31%, lines 98.0%, mutants 96.7%)
 
 Flat timing on the partitions' sign-off outputs and the rebuilt top's (``make -j4
-flat-timing``, 13:49 to 13:54) reads setup -447.2 ps at SS on the request station's
+flat-timing``, 13:50 to 13:54) reads setup -447.2 ps at SS on the request station's
 paths into tile 3's request registers, about 220 ps more than the top reads against the
 tile's timing model, and -169.6 ps at FF. Its hold misses (-20.1 ps at FF, -9.1 ps at SS)
 are the tile's own ``wr_data_q[49]`` in every tile, and the shift-mode reset paths pass.
@@ -911,3 +911,9 @@ fails only on its pending DRC row, left from the lost patches, which that run fo
 nothing under; the row is now taken out. Its other items are the reused top's own
 (setup -225.9 ps on 36 endpoints, hold -29.5 ps at FF), and ``levels`` reads the ECO
 tile's and the extract's OPEN.
+
+Flat timing of the late change on those runs (``make -j4 flat-timing-eco``, 14:03 to
+14:08) reads setup -449.4 ps at SS and -169.9 ps at FF, the rebuilt top's own paths, and
+hold -36.1 ps at FF on 155 endpoints of the return station from the changed tiles'
+return data, whose hold repair at the top was made on the original tile's views; in
+shift the same hold misses stand.

@@ -632,3 +632,13 @@ is the standard-cell area without macros, taps or fill.
      - 5 judged, 2 shorts
      - 2,534.1
      - ``closure.rst``
+   * - ``make -j4 flat-timing-eco``, 2026-12-27 14:08
+     - flat, late change
+     - setup and hold, both modes, SS and FF
+     - -449.4
+     - -36,841.0
+     - -36.1
+     -
+     -
+     -
+     - ``closure.rst``

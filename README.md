@@ -92,7 +92,7 @@ and the ECO top's database of commit b7ea3d2).
 | Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
 | Setup at 943 ps, top | WNS at least 0 | -223.9 ps routed (SS, the request station's `valid_q[0]` into tile 3, 33 of 9,707 endpoints); output setup -141.7 ps (`m_group_tvalid` from the core reset synchronizer); the register block's read path and the passing bus pass (the top's sign-off, 2026-12-27 12:32 to 13:48) | -225.9 ps routed (SS, the same path, 36 endpoints); output setup -141.7 ps (the ECO top's sign-off, 2026-12-27 12:33 to 13:57) | the top's sign-off runs |
 | Hold, top | WNS at least 0 | -29.5 ps at FF (`m_group_tready[5]` into the extract, 9 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-27 12:32 to 13:48) | -29.5 ps at FF (`m_group_tready[5]` into the extract, 15 endpoints), in both modes (the ECO top's sign-off, 2026-12-27 12:33 to 13:57) | same runs |
-| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -447.2 ps at SS (784 endpoints, the request station into tile 3), -169.6 ps at FF; hold -9.1 ps at SS, -20.1 ps at FF (the tile's own `wr_data_q[49]`); shift: hold -9.1 ps at SS, -20.1 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-27 13:48, `make -j4 flat-timing`, 2026-12-27 13:49 to 13:54 | func: setup -330.0 ps at SS (11,708 endpoints), +21.2 ps at FF; hold -54.7 ps at SS, -86.7 ps at FF; shift: hold -117.3 ps at SS, -106.9 ps at FF (`make -j8 flat-timing-eco`, 2026-12-27 07:14 to 07:18) | `make flat-timing`, `make flat-timing-eco` |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -447.2 ps at SS (784 endpoints, the request station into tile 3), -169.6 ps at FF; hold -9.1 ps at SS, -20.1 ps at FF (the tile's own `wr_data_q[49]`); shift: hold -9.1 ps at SS, -20.1 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-27 13:48, `make -j4 flat-timing`, 2026-12-27 13:50 to 13:54 | func: setup -449.4 ps at SS (791 endpoints), -169.9 ps at FF; hold -9.1 ps at SS, -36.1 ps at FF (the return station from the changed tile); shift: hold -9.1 ps at SS, -36.1 ps at FF (`make -j4 flat-timing-eco`, 2026-12-27 14:03 to 14:08) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-27 12:32 to 13:48) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the levels' sign-off runs |
