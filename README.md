@@ -155,9 +155,10 @@ closure work by class is recorded in `runs/closure.rst`. In short:
 - `make signoff` was not run end to end on a clean checkout; each level's stages were
   run by their own `make` targets, the partitions' route stages held with `make -o`
   after the repair script gained an option that only the late change sets. The top
-  was built again from placement on the routed partitions' views (2026-12-27). The
-  hand-off of the original sign-off was written by `make handoff` on 2026-12-26 23:11
-  from the earlier top, and was not written again.
+  was built again from placement on the routed partitions' views (2026-12-27).
+  `make handoff` and `make handoff-eco` wrote both hand-offs again from this session's
+  sign-off runs (2026-12-27 14:09 to 14:10, 34 files each), with the built stages held
+  by `make -o`; the late change's views are for integration trials only.
 
 ## Tools
 
