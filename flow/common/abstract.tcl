@@ -64,4 +64,28 @@ close $latency
 # The model must not hold the source latency of the partition's clock pin.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$kind -cell_name $level $view_dir/${level}_$kind.lib
+
+# Input slew limit of the model
+# write_timing_model gives each input check a single value, taken with the SDC's driving
+# cell (BUFx4_ASAP7_75t_R) on the pin, so the model does not see the slew that the top
+# brings. A top net that reached tile 3 with 1.46 ns of slew (sign-off of 2026-12-27 12:32
+# to 13:48) cost 220 ps more in flat timing than against the model, and nothing limited
+# it, since the model's pins had no max_transition. Every input pin of the model now
+# carries the limit below, so that the top's repair buffers such nets and its sign-off
+# checks them. 150 ps is under half of the library's 320 ps, since the first cells behind
+# the pins are port and hold buffers, whose delay grows with the slew; how far the
+# single-value checks then stand from the partition's own timing is read in flat timing.
+set input_slew_limit 150
+set model_file $view_dir/${level}_$kind.lib
+set channel [open $model_file r]
+set model [read $channel]
+close $channel
+set limited [regsub -all {(\n( *)direction : input;)} $model "\\1\n\\2max_transition : $input_slew_limit;" model]
+if {$limited == 0} {
+  error "no input pin in $model_file"
+}
+set channel [open $model_file w]
+puts -nonewline $channel $model
+close $channel
+puts "view $model_file: max_transition $input_slew_limit ps on $limited input pins and buses"
 puts "view $view_dir/${level}_$kind.lib from $::env(VIEW_DB), clock tree built: $::clock_tree_built, routed: $routed"

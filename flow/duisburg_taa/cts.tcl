@@ -2,6 +2,7 @@ source flow/common/libraries.tcl
 source flow/duisburg_taa/views.tcl
 source flow/common/cell_counts.tcl
 source flow/common/reports.tcl
+source flow/common/regions.tcl
 source /opt/signoff/sdc.tcl
 
 read_db $::env(BUILD_DIR)/place.odb
@@ -55,10 +56,161 @@ foreach iterm $partition_pins {
 repair_clock_nets -max_wire_length 80
 global_connect
 
+# Legalize before any arrival is measured. Taken after repair_timing's legalization, the
+# gated branches came out 35 to 55 ps earlier and the ungated tree 6 ps later than the
+# balancing steps below had measured them.
+detailed_placement
+
 # latencies with the tree
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 estimate_parasitics -placement
+
+# port registers balanced by leaf net
+# The tree builder puts the registers that no clock gate drives on a tree of their own and
+# pads its root with delay buffers to match the gated branches. The long-wire repair then
+# adds repeaters to some of its leaves only, so that tree spreads over 140 ps and the reset
+# synchronizers came 60 ps after the mean. Routing makes that tree later still, so the window
+# is tighter than the 47 ps limit, at both corners: the nearest delay buffer above a port
+# register more than 15 ps late is taken out, one a round, and the leaf net of a port
+# register more than 20 ps early gets one more sink buffer ahead of its registers.
+proc balance_port_leaves {clock_name port_registers cell_name} {
+  set block [ord::get_db_block]
+  set removed 0
+  set inserted 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock_name]
+    set leaves [dict create]
+    set totals {slow 0.0 fast 0.0}
+    dict for {pin corners} $pins {
+      foreach corner {slow fast} {
+        dict set totals $corner [expr {[dict get $totals $corner] + [dict get $corners $corner] * 1e12}]
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {[dict exists $port_registers [$inst getName]]} {
+        dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $pin $corners]
+      }
+    }
+
+    set late {}
+    set early {}
+    dict for {name sinks} $leaves {
+      set offsets {}
+      foreach corner {slow fast} {
+        set mean [expr {[dict get $totals $corner] / [dict size $pins]}]
+        foreach sink $sinks {
+          lappend offsets [expr {[dict get [lindex $sink 1] $corner] * 1e12 - $mean}]
+        }
+      }
+      if {[tcl::mathfunc::max {*}$offsets] > 15.0} {
+        set delay [upstream_delay_buffer [$block findNet $name]]
+        if {$delay ne "NULL" && [$delay getName] ni $late} {
+          lappend late [$delay getName]
+        }
+      } elseif {[tcl::mathfunc::min {*}$offsets] < -20.0} {
+        lappend early [lindex $sinks 0 0]
+      }
+    }
+    if {$late ne {}} {
+      foreach name $late {
+        remove_delay_buffer [$block findInst $name]
+        incr removed
+      }
+    } elseif {$early ne {}} {
+      foreach pin $early {
+        # only the leaf's register clock pins go behind the buffer, not a clock gate on it
+        set net [get_nets -of_objects $pin]
+        set register_pins {}
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+          if {[is_flop [sta::sta_to_db_inst [$load instance]]]} {
+            lappend register_pins $load
+          }
+        }
+        insert_buffer -buffer_cell $cell_name -net $net -load_pins $register_pins \
+          -buffer_name ${clock_name}_port_delay_$inserted -net_name ${clock_name}_port_delayed_$inserted
+        incr inserted
+      }
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d delay buffers taken out, %d port leaf buffers, mean register arrival %.1f ps at the slow corner" \
+    $clock_name $removed $inserted [mean_clock_arrival $clock_name slow]]
+}
+
+proc upstream_delay_buffer {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[$driver getMaster] getName]]} {
+      return NULL
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+proc remove_delay_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set held [concat clk reg_clk scan_en scan_mode]
+set ports [lmap bterm [$block getBTerms] {
+  expr {[$bterm getName] in $held || [$bterm getSigType] in {POWER GROUND} ? [continue] : [$bterm getName]}
+}]
+# Port registers are searched through any number of repeaters, since port_flops stops
+# after four nets and misses half of the register block's read data.
+set port_registers [dict create]
+foreach port $ports {
+  set bterm [$block findBTerm $port]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$input != [$iterm isInputSignal] || [dict exists $port_registers [$inst getName]]} {
+          continue
+        }
+        if {[is_flop $inst]} {
+          dict set port_registers [$inst getName] 1
+        } elseif {[is_repeater $inst]} {
+          set onward [$inst findITerm [expr {$input ? "Y" : "A"}]]
+          if {$onward ne "NULL" && [$onward getNet] ne "NULL" && [$onward getNet] ne $net} {
+            lappend next [$onward getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+# Only clk: at the tree stage the step took clk's worst port register from +60.5 to
+# -12.9 ps at SS, and reg_clk's from -58.7 to +67.1 ps, while reg_clk's port skew passes
+# at sign-off without it (sign-off of 2026-12-27 12:32 to 13:48).
+balance_port_leaves clk $port_registers [lindex $::env(CTS_BUFFERS) 0]
 
 # register arrival of each partition: the clock pin's arrival in the top, plus the mean
 # register arrival inside the partition that its view's latency file gives
