@@ -280,6 +280,16 @@ configurations hold them to the same figures. Every budget counts from the mean 
 views, where its delay would enter every arc. ``scan_en`` and ``scan_mode``
 are held at 0 in ``func`` and at 1 in ``shift``, and have no budget.
 
+Each input pin of a partition's timing views carries ``max_transition : 150``
+(ps). OpenSTA's ``write_timing_model`` gives every input check a single value,
+taken with the driver above, so a model does not follow the slew that the top
+brings. In the top signed off on 2026-12-27 (12:32 to 13:48) one net reached
+``u_tile3/rd_req_valid[0]`` with 1.46 ns of slew, and the request station's
+paths into tile 3 were 220 ps worse in flat timing than against the model. The
+limit makes the top's repair buffer such nets and its sign-off check them. An
+integrator who times against these views keeps the slew at every partition
+input at 150 ps or less, or times the block flat.
+
 .. list-table:: Bank tile
    :header-rows: 1
    :widths: 40 8 10 10 12 10 10
