@@ -121,7 +121,13 @@ runs/place_$(TOP).png: $(TOP_DIR)/place.odb flow/$(TOP)/picture.tcl
 # detailed route after 10. With the denser M7 straps, 10 rounds left 488 edges over
 # capacity, all of them on three long nets across the tile row in the gcell columns that
 # the straps cover.
-GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=40 GRT_ARGS=-allow_congestion GRT_REPAIR=1
+GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=40 GRT_ARGS=-allow_congestion GRT_REPAIR=1 \
+	GRT_TIMING_ARGS='-critical_nets_percentage 10 -resistance_aware'
+# The request station's nets to the tiles run 100 to 300 um along the south channel, where
+# the global route laid them as M2 and M3 staircases round the crowded M4: one BUFx3 drove
+# 89.7 fF through 995.6 ps of wire, and the route read -991.1 ps before repair (cts.odb of
+# 2026-12-27 14:47). Routed resistance-aware, with the worst tenth of the nets first, the
+# same database read -616.6 ps, with the same overflow.
 # The delay chains are SLVT, like the partitions' trees, so that they scale alike from the
 # slow to the fast corner.
 TRUNK_DELAY_CELL := BUFx2_ASAP7_75t_SL

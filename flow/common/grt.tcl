@@ -27,7 +27,9 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
+# GRT_TIMING_ARGS, where a level sets it, go to this first route only.
 global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) \
+  {*}[expr {[info exists ::env(GRT_TIMING_ARGS)] ? $::env(GRT_TIMING_ARGS) : {}}] \
   -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -212,6 +212,37 @@ foreach port $ports {
 # at sign-off without it (sign-off of 2026-12-27 12:32 to 13:48).
 balance_port_leaves clk $port_registers [lindex $::env(CTS_BUFFERS) 0]
 
+# request station's clock gates without padding
+# The request station's registers launch the top's worst paths, 100 to 300 um along the
+# south channel into the tiles' request registers. The tree builder pads the branches of
+# its eight clock gates with up to three latency delay buffers to meet the latest gated
+# branch, and at global route its registers were clocked at 676 ps against the tiles'
+# 505 ps (cts.odb and global route of 2026-12-27, 14:47 and 15:15). Every delay buffer
+# between the root and those gates is taken out. Their paths in, from the extract's
+# readers, had 427.6 ps to spare at placement.
+set unpadded {}
+for {set round 0} {$round < 10} {incr round} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_request_station.g_reader*u_icg} [$inst getName]]} {
+      continue
+    }
+    set delay [upstream_delay_buffer [[$inst findITerm CLK] getNet]]
+    if {$delay ne "NULL" && [$delay getName] ni $found} {
+      lappend found [$delay getName]
+    }
+  }
+  if {$found eq {}} {
+    break
+  }
+  foreach name $found {
+    remove_delay_buffer [$block findInst $name]
+    lappend unpadded $name
+  }
+}
+estimate_parasitics -placement
+puts "request station gates: [llength $unpadded] delay buffers taken out ([join $unpadded {, }])"
+
 # register arrival of each partition: the clock pin's arrival in the top, plus the mean
 # register arrival inside the partition that its view's latency file gives
 proc partition_arrivals {corner} {
