@@ -917,3 +917,62 @@ Flat timing of the late change on those runs (``make -j4 flat-timing-eco``, 14:0
 hold -36.1 ps at FF on 155 endpoints of the return station from the changed tiles'
 return data, whose hold repair at the top was made on the original tile's views; in
 shift the same hold misses stand.
+
+Top: slew at the partition pins, the request station's clock and a resistance-aware route
+-----------------------------------------------------------------------------------------
+
+Read on 2026-12-27 from the sign-off of 12:32 to 13:48 and its flat timing. The top's
+worst path there ends at ``u_tile3/rd_req_valid[0]`` with 1.46 ns of slew: ``place2889``
+(a BUFx12f) drives 109.5 fF with 486.4 ps of wire. Nothing limited that slew, since the
+tile's timing model has no ``max_transition`` on its inputs, and its input checks are
+single values (``write_timing_model`` takes them with the SDC's driving cell, so the
+model does not follow the slew that the top brings). Flat timing read the same paths
+about 220 ps worse, since inside the tile the first cells (``hold5624``, a BUFx2, then
+the port buffer) see the whole slew. In the route stage's log the first route read
+-621.5 ps (``u_tile0/rd_req_index[79]``), and the repair there reached -495.1 ps with
+``makeBufferedNet failed`` on the request station's drivers.
+
+Three causes were fixed, each judged before routing on the slow corner:
+
+- Every input pin of the partitions' timing views now carries ``max_transition : 150``
+  (``flow/common/abstract.tcl``; 726 pins and buses of the tile, 374 of the extract;
+  views written 14:36 to 14:37). The top's repair then buffers such nets, and the top's
+  sign-off checks the pins.
+- The request station's eight clock gates hung behind five latency delay buffers that
+  the tree builder adds to meet the latest gated branch (``delaybuf_0``, ``_1``, ``_2``,
+  ``_12`` and ``_13``), so its registers launched late: at global route 676.4 ps against
+  the tiles' 505 ps. The tree stage takes them out (``flow/duisburg_taa/cts.tcl``). The
+  paths into the station, from the extract's readers, had 427.6 ps to spare at
+  placement.
+- The request station's nets run 100 to 300 um along the south channel to the four
+  tiles, and the global route laid them as M2 and M3 staircases round the crowded M4:
+  ``place4695`` (a BUFx3) drove 89.7 fF through 995.6 ps of wire. The first global route
+  of the top is now resistance-aware with the worst tenth of the nets first
+  (``GRT_TIMING_ARGS`` in ``flow/top.mk``).
+
+The tree stage also balances clk's port registers by leaf (the step described above,
+kept to clk, whose port skew failed, and passing only register clock pins to the leaf
+buffer): it took 4 delay buffers out of the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (2026-12-27, slow corner, the flow's own timing)
+     - Before repair
+     - After repair
+   * - tree stage with the port balance, global route as before (14:40 to 15:24, stopped in hold repair)
+     - -991.1 ps
+     - -295.3 ps (``u_tile2/rd_req_valid[1]``), 722 hold endpoints
+   * - the same tree, global route resistance-aware, no repair (15:17 to 15:23)
+     - -616.6 ps
+     - not run
+   * - tree stage without the padding above the request station, resistance-aware (15:24 to 16:03)
+     - -503.2 ps
+     - -49.9 ps (``pass_in[319]`` into tile 0, 20 endpoints, TNS -215.9 ps), 301 hold endpoints repaired to +6.0 ps
+
+At the end of the tree stage the worst slack went from -13.7 to -7.1 ps and the hold
+buffers from 2,275 to 2,214. The request paths left after the global route's repair are
+-9.8 ps (``g_reader[6].index_q[7]`` into ``u_tile0/rd_req_index[73]``), and the core
+reset synchronizer's path to ``m_group_tvalid[7]`` is -15.1 ps. The overflow is as
+before: 45 edges over capacity on one net (``net7952``), crossing the extract on M3
+where it has no tracks.
