@@ -44,12 +44,6 @@ if {[file exists flow/$::env(LEVEL)/repair.tcl]} {
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
-# A stage may ask for a second hold repair after the setup repair, by setting
-# ::post_route_hold_again to 1, where the setup repair's buffers take hold margin from
-# other paths; the partitions and the top leave it unset.
-if {[info exists ::post_route_hold_again] && $::post_route_hold_again} {
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-}
 
 # New and resized cells are legalized with every other cell locked.
 set locked {}

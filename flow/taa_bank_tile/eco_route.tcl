@@ -99,11 +99,6 @@ write_db $build/eco_route.odb
 # listed among the frozen check's exceptions.
 set eco_before_repair [llength [$block getInsts]]
 set ::post_route_setup_args {-skip_pin_swap -skip_buffer_removal}
-# In the route of 2026-12-27 (10:17), hold repair ran before setup repair only: the flow
-# then read setup +0.06 ps and hold met, and after the second route hold missed by 25.6 ps
-# on the return queues' inputs, whose read-macro select the setup repair had buffered.
-# Hold is repaired once more after the setup repair.
-set ::post_route_hold_again 1
 source flow/common/post_route.tcl
 puts "eco: the repair added [expr {[llength [$block getInsts]] - $eco_before_repair}] cells"
 write_moved_base_cells $build/repair_moved.txt $base_insts
