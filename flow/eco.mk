@@ -79,12 +79,14 @@ $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.odb
 ECO_VIEW_ENV = $(VIEW_ENV) LEVEL=taa_bank_tile VIEW_DB=$(ECO_TILE_DIR)/final.odb \
 	FUNC_SDC=$(SDC_DIR)/taa_bank_tile.func.sdc VIEW_SPEF=$(ECO_TILE_DIR)/final.spef VIEW_DIR=$(ECO_TILE_DIR)/views
 
-$(ECO_TILE_DIR)/views/taa_bank_tile.lef: $(ECO_TILE_DIR)/final.odb
+ECO_VIEW_INPUTS := $(ECO_TILE_DIR)/final.odb flow/common/abstract.tcl $(SDC_DIR)/taa_bank_tile.func.sdc
+
+$(ECO_TILE_DIR)/views/taa_bank_tile.lef: $(ECO_VIEW_INPUTS)
 	mkdir -p $(@D)
 	$(ECO_VIEW_ENV) VIEW_KIND=lef $(OPENROAD) -log $(@D)/lef.log flow/common/abstract.tcl
 
 $(foreach corner,$(VIEW_CORNERS),$(ECO_TILE_DIR)/views/taa_bank_tile_$(corner).lib): \
-	$(ECO_TILE_DIR)/views/taa_bank_tile_%.lib: $(ECO_TILE_DIR)/final.odb
+	$(ECO_TILE_DIR)/views/taa_bank_tile_%.lib: $(ECO_VIEW_INPUTS)
 	mkdir -p $(@D)
 	$(ECO_VIEW_ENV) VIEW_KIND=$* $(OPENROAD) -log $(@D)/$*.log flow/common/abstract.tcl
 
