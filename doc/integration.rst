@@ -642,8 +642,10 @@ No level has reached SIGNOFF PASS. In the whole runs named in section Power
 the tile was OPEN (slack, clocks, electrical; ``signoff run
 signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-26 23:04) and the extract OPEN.
 The top, built again on the routed partitions' views, is OPEN (``signoff run
-signoff/duisburg_taa.toml -j 8 --record``, 2026-12-27 13:48), and flat timing fails
-at both corners (``make -j4 flat-timing``, 2026-12-27 13:54). Each miss is listed
+signoff/duisburg_taa.toml -j 8 --record``, 2026-12-27 19:42), and flat timing fails
+(``make -j4 flat-timing``, 2026-12-27 19:46: setup at SS, hold at both corners). The
+late change's top is OPEN as well (``signoff run signoff/duisburg_taa_eco.toml -j 7
+--record``, 2026-12-27 19:48). Each miss is listed
 with its figure and cause among the README's open items. The late change's tile
 is OPEN after the repair on its routed wires (``signoff run
 signoff/taa_bank_tile_eco.toml -j 7 --record``, 2026-12-27 11:39), with setup

@@ -642,3 +642,73 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``make build/duisburg_taa/grt.odb`` (views with the input slew limit, placement, tree, resistance-aware global route), 2026-12-27 16:03
+     - top
+     - global route with repair
+     - -49.9
+     - -215.9
+     - +6.0
+     - 45 edges on one net
+     -
+     - 2,512.6
+     - ``closure.rst``
+   * - ``make build/duisburg_taa_eco/final.odb`` with a second hold repair after setup, 8 threads, 2026-12-27 16:31
+     - ECO tile
+     - route stage, not kept
+     - -43.5
+     -
+     - -19.6
+     -
+     - 2 router markers
+     -
+     - ``closure.rst``
+   * - ``make build/duisburg_taa/final.odb``, 7 threads, 2026-12-27 18:28
+     - top
+     - route and final, the flow's timing
+     - -302.2
+     - -4,683.8
+     - -5.6
+     -
+     - 6 router markers
+     - 2,569.3
+     - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 8 --record``, 2026-12-27 19:42
+     - top
+     - whole sign-off, SIGNOFF OPEN; open: routing, lvs, slack, clocks, electrical, levels
+     - -302.2
+     - -4,544
+     - -19.8
+     -
+     - 4 judged, 1 short
+     - 2,476.3
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 2026-12-27 19:46
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -366.4
+     - -7,259.6
+     - -37.3
+     -
+     -
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-27 19:48
+     - ECO top
+     - whole sign-off, SIGNOFF OPEN; open: routing, lvs, slack, clocks, electrical, levels
+     - -302.1
+     - -4,480
+     - -41.8
+     -
+     - 4 judged, 1 short
+     - 2,476.3
+     - ``closure.rst``
+   * - ``make -j4 flat-timing-eco``, 2026-12-27 19:55
+     - flat, late change
+     - setup and hold, both modes, SS and FF
+     - -364.7
+     - -7,201.3
+     - -59.6
+     -
+     -
+     -
+     - ``closure.rst``

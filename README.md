@@ -29,17 +29,18 @@ with its figure and cause in `signoff/pending`:
   drop and LVS passed.
 - `taa_extract`: SIGNOFF OPEN, with hold -0.9 ps at FF on 3 endpoints, port register skew
   51.5 ps on one register, clock-pin slew 96.0 ps on 6 pins and 70 slew misses.
-- `duisburg_taa`: SIGNOFF OPEN (2026-12-27 12:32 to 13:48), rebuilt from placement on the
-  routed partitions' views with the register read mux fenced beside its pins, five hold
-  buffers on `rst_n` for shift and the tree's buffers kept out of the strip below the
-  extract (commits 4934480 to e6bcec4). Setup is -223.9 ps at SS (the request station
-  into tile 3, 33 endpoints) and -141.7 ps on `m_group_tvalid` from the core reset
-  synchronizer, hold -29.5 ps at FF (`m_group_tready[5]` into the extract), port register
-  skew 65.7 ps (the core reset synchronizer alone), 5 router markers judged with 2 shorts
-  against VDD on M3, and 104 slew misses. The register block's read path, the shift-mode
-  reset paths and the reg_clk port skew now pass. The top of 2026-12-26 (21:07 to 22:38)
-  had setup -246.9 ps, hold -52.7 ps, removal -160.2 ps in shift, skew 122.3 ps and 24
-  shorts.
+- `duisburg_taa`: SIGNOFF OPEN (2026-12-27 18:29 to 19:42), built again from placement
+  on the routed partitions' views, which now give every partition input a 150 ps slew
+  limit, with the request station's clock gates unpadded, a resistance-aware global
+  route and clk's port registers balanced at the tree stage (commits a6342b8 to
+  eec5f92). Setup is -302.2 ps at SS on 45 endpoints, all but two the request station's
+  paths into the tiles' request pins, hold -19.8 ps at FF (`m_group_tready[5]` into the
+  extract), port register skew 86.8 ps (17 registers early), 4 router markers judged
+  with 1 short against VSS on M3, and 68 slew misses, worst 1.14 ns at
+  `u_tile2/rd_req_valid[1]`. The output path from the core reset synchronizer to
+  `m_group_tvalid` now passes (+53.2 ps). The top of 12:32 to 13:48 on the same day had
+  setup -223.9 ps, hold -29.5 ps, skew 65.7 ps on one register and 5 judged markers; its
+  slew count did not include the partition pins, which had no limit then.
 - Late change: the aging arbiter is in the RTL patch with its tests, model and review.
   The ECO stage patches the routed tile (381 changed endpoints, 9 new registers, 2,417
   cells added and 1,071 removed), spreads the new cells with every base cell locked,
@@ -54,11 +55,13 @@ with its figure and cause in `signoff/pending`:
   grant-to-address path holds at +18.2 ps to the addresses and +6.7 ps to the enables at
   SS. Open are setup -0.3 ps on one endpoint, hold -26.9 ps at FF on 26 endpoints (the
   repair's setup buffers on the read-macro select), 2 M3 spacing markers, 182 slew misses
-  and the base's clock tree (port skew 50.2 ps, clock-pin slew 381.1 ps). The ECO top,
-  the rebuilt top read again over the changed tile's abstract, says SIGNOFF FAIL
-  (12:33 to 13:57), with 24 checks passing, `frozen` among them (25 items): it fails only
-  on its pending DRC row, which that run found nothing under and which is now taken
-  out, and its other misses are the reused top's own.
+  and the base's clock tree (port skew 50.2 ps, clock-pin slew 381.1 ps). A second hold
+  repair after the setup repair was tried in the route stage and taken out (setup -43.5
+  ps in the flow's timing). The ECO top, the rebuilt top read again over the changed
+  tile's abstract, says SIGNOFF OPEN (18:30 to 19:48), with 25 checks passing, `frozen`
+  among them (25 items); its misses are the reused top's, and hold -41.8 ps at FF from
+  the changed tile's `mon_wait_max` outputs, since the top's hold repair was made on the
+  original tile's views.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
@@ -71,13 +74,13 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
-estimates as well. The sign-off runs of 2026-12-26 are: tile 22:40 to 23:04 (the same database as its
-19:36 to 19:58 run) and extract
-14:38 to 15:09 (flows of commits e8ccaf9 and c4186ee), top 21:07 to 22:38 (commit e8ccaf9,
-on the views of the tile's and the extract's runs), and for the late change
-on 2026-12-27 the tile 11:06 to 11:39 (the ECO stage of commit 3f4008f) and the top 05:52 to
-07:07 (on the tile's earlier route, from the ECO stage of commit fa3742f, with the configurations
-and the ECO top's database of commit b7ea3d2).
+estimates as well. The sign-off runs are: tile 2026-12-26 22:40 to 23:04 (the same database as its 19:36 to
+19:58 run) and extract 2026-12-26 14:38 to 15:09 (flows of commits e8ccaf9 and c4186ee),
+top 2026-12-27 18:29 to 19:42 (flow of commit eec5f92, on the views of the tile's and
+the extract's runs, written again at 14:36 with the input slew limit), and for the late
+change the tile 2026-12-27 11:06 to 11:39 (the ECO stage of commit 3f4008f) and the top
+18:30 to 19:48 (the top of 18:29 read again over the changed tile's views, written again
+at 16:36 with the input slew limit).
 
 | Target (the specification's) | Limit | Original | Late change | Run |
 |---|---|---|---|---|
@@ -90,13 +93,13 @@ and the ECO top's database of commit b7ea3d2).
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +6.6 ps routed (SS) | unchanged | the extract's sign-off run |
 | Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
-| Setup at 943 ps, top | WNS at least 0 | -223.9 ps routed (SS, the request station's `valid_q[0]` into tile 3, 33 of 9,707 endpoints); output setup -141.7 ps (`m_group_tvalid` from the core reset synchronizer); the register block's read path and the passing bus pass (the top's sign-off, 2026-12-27 12:32 to 13:48) | -225.9 ps routed (SS, the same path, 36 endpoints); output setup -141.7 ps (the ECO top's sign-off, 2026-12-27 12:33 to 13:57) | the top's sign-off runs |
-| Hold, top | WNS at least 0 | -29.5 ps at FF (`m_group_tready[5]` into the extract, 9 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-27 12:32 to 13:48) | -29.5 ps at FF (`m_group_tready[5]` into the extract, 15 endpoints), in both modes (the ECO top's sign-off, 2026-12-27 12:33 to 13:57) | same runs |
-| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -447.2 ps at SS (784 endpoints, the request station into tile 3), -169.6 ps at FF; hold -9.1 ps at SS, -20.1 ps at FF (the tile's own `wr_data_q[49]`); shift: hold -9.1 ps at SS, -20.1 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-27 13:48, `make -j4 flat-timing`, 2026-12-27 13:50 to 13:54 | func: setup -449.4 ps at SS (791 endpoints), -169.9 ps at FF; hold -9.1 ps at SS, -36.1 ps at FF (the return station from the changed tile); shift: hold -9.1 ps at SS, -36.1 ps at FF (`make -j4 flat-timing-eco`, 2026-12-27 14:03 to 14:08) | `make flat-timing`, `make flat-timing-eco` |
+| Setup at 943 ps, top | WNS at least 0 | -302.2 ps routed (SS, the request station's `g_reader[7].index_q[5]` into `u_tile0/rd_req_index[82]`, 45 of 9,707 endpoints, all but two on the tiles' request pins); output setup +53.2 ps (`m_group_tvalid`); the register block's read path passes (the top's sign-off, 2026-12-27 18:29 to 19:42) | -302.1 ps routed (SS, the same paths, 44 endpoints) (the ECO top's sign-off, 2026-12-27 18:30 to 19:48) | the top's sign-off runs |
+| Hold, top | WNS at least 0 | -19.8 ps at FF (`m_group_tready[5]` into the extract, 31 endpoints), -2.8 ps at SS (the extract into the request station), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-27 18:29 to 19:42) | -41.8 ps at FF (`u_tile2/mon_wait_max[7]` into the configuration station, 56 endpoints), in both modes (the ECO top's sign-off, 2026-12-27 18:30 to 19:48) | same runs |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -366.4 ps at SS (73 endpoints, the request station into the tiles), +4.7 ps at FF; hold -37.3 ps at SS, -29.6 ps at FF (the extract into the request station); shift: hold -37.3 ps at SS, -29.6 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-27 19:42, `make -j4 flat-timing`, 2026-12-27 19:42 to 19:46 | func: setup -364.7 ps at SS (76 endpoints), +5.4 ps at FF; hold -37.3 ps at SS, -59.6 ps at FF (the changed tile's `mon_wait_max` into the configuration station); shift: hold -37.3 ps at SS, -59.6 ps at FF (`make -j4 flat-timing-eco`, 2026-12-27 19:51 to 19:55) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-27 12:32 to 13:48) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 14 router markers, of which sign-off judges 5 (2 shorts against VDD and 3 spacing markers against VSS on M3) and LVS counts 1 short; the DRC deck passes (2026-12-27 12:32 to 13:48) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39) | the levels' `make` runs and sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-27 18:29 to 19:42) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 18:30 to 19:48) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 6 router markers after the second route, of which sign-off judges 4 (1 short and 3 spacing markers against VSS on M3) and LVS counts 1 short; the DRC deck passes (2026-12-27 18:29 to 19:42) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 7.4%, flat 13.2% (routed), `scripts/check_vt_share.py --stage final`, 21:10 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
@@ -105,7 +108,7 @@ and the ECO top's database of commit b7ea3d2).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-27 12:32 to 13:48) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF FAIL on a stale pending row (open: routing, lvs, slack, clocks, electrical, levels; 12:33 to 13:57) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-27 18:29 to 19:42) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 18:30 to 19:48) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -135,29 +138,34 @@ closure work by class is recorded in `runs/closure.rst`. In short:
 - Extract: hold -0.9 ps at FF on 3 endpoints, port skew 51.5 ps on one register, clock
   slew 96.0 ps on 6 pins (a leaf buffer up to 85 um from one of its registers) and 70
   slew misses. Its clock tree is 404.5 ps deep against the planned 250 ps.
-- Top: the request station's registers hang on the late branch of the register tree
-  (639.4 ps) and reach tile 3 through a 109.5 fF net (-223.9 ps), and the core reset
-  synchronizer stands in the north band while the `m_group_tvalid` gates stand in the
-  strip below the extract (-141.7 ps). A repair buffer chain of the core reset runs down
-  into that strip and back up to the reset station, and global route leaves 45 edges
-  over capacity on it. The tree builder pads the register tree and adds long-wire
-  repeaters to some of its leaves only, which leaves the synchronizer 65.7 ps after the
-  mean; a balancing step was judged at the tree stage and not yet routed (see
-  `runs/closure.rst`). The router leaves 2 shorts and 3 spacing markers on M3 against the
-  pads of the M2-to-M7 supply stacks in the north band.
+- Top: the request station's nets into the tiles' request pins run 100 to 300 um along
+  the south channel, whose horizontal tracks are full. The partition views' 150 ps input
+  slew limit, the unpadded clock gates and a resistance-aware global route took the
+  request paths to -49.9 ps after the global route's repair and -147.9 ps after the
+  first route's, but the second route laid some of them round the tile row
+  (`u_tile2/rd_req_valid[1]` takes 1.14 ns of slew), and the repair between the routes
+  put BUFx2 repeaters on long wires by wire-load estimates: -302.2 ps at sign-off. The
+  channel, or where the station's repeaters stand, is the next fix. Hold misses by 19.8
+  ps on `m_group_tready[5]` into the extract, whose deep tree asks 209 ps of hold at
+  that pin. 17 port registers are up to 86.8 ps early, ones that the repair after
+  routing does not count. The router leaves 1 short and 3 spacing markers on M3 at the
+  pads of the M2-to-M7 supply stacks, and global route 45 edges over capacity on one net
+  across the extract.
 - Late change: the repair on the routed tile runs hold repair before setup repair, and
   the setup repair's buffers on the read-macro select took the hold margin of reader
   5's return queue (-26.9 ps at FF). A second round in a session of its own was
   stopped, since its router took every net again; the round belongs in the route
   stage's session, which means running that stage again (about two hours). The
   return queues' read-data nets keep 182 slew misses, and the clock tree is the base's.
-  The ECO top and flat timing of the late change have not been run on this route.
+  A second hold repair after the setup repair, in the same session, put a hold buffer on
+  the read-macro select and the second route lengthened it (setup -43.5 ps in the
+  flow's timing), so it was taken out again.
 - `make signoff` was not run end to end on a clean checkout; each level's stages were
   run by their own `make` targets, the partitions' route stages held with `make -o`
   after the repair script gained an option that only the late change sets. The top
-  was built again from placement on the routed partitions' views (2026-12-27).
-  `make handoff` and `make handoff-eco` wrote both hand-offs again from this session's
-  sign-off runs (2026-12-27 14:09 to 14:10, 34 files each), with the built stages held
+  was built again from placement on the routed partitions' views (2026-12-27, 14:33 to
+  18:28). `make handoff` and `make handoff-eco` wrote both hand-offs again from these
+  sign-off runs (2026-12-27 19:51 to 19:53, 34 files each), with the built stages held
   by `make -o`; the late change's views are for integration trials only.
 
 ## Tools
