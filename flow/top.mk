@@ -131,8 +131,15 @@ GRT_SETTINGS_$(TOP) := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=40 GRT_ARGS=-allow_
 # The delay chains are SLVT, like the partitions' trees, so that they scale alike from the
 # slow to the fast corner.
 TRUNK_DELAY_CELL := BUFx2_ASAP7_75t_SL
+# The repair after routing balances the port registers that it finds within this many
+# nets of a port. At four, 17 of the top's port registers behind the input buffers and
+# hold buffers went uncounted and stayed early, up to 86.8 ps from the mean at SS
+# (sign-off of 2026-12-27 18:29 to 19:42, u_desc_queue.beat_valid_q at 443.2 ps against
+# 530.0 ps).
+PORT_REGISTER_DEPTH := 16
 TOP_BACKEND_ENV = $(TOP_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) \
-	TRUNK_DELAY_CELL=$(TRUNK_DELAY_CELL) $(GRT_SETTINGS_$(TOP)) DRT_END_ITERATION=10
+	TRUNK_DELAY_CELL=$(TRUNK_DELAY_CELL) $(GRT_SETTINGS_$(TOP)) DRT_END_ITERATION=10 \
+	PORT_REGISTER_DEPTH=$(PORT_REGISTER_DEPTH)
 PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/views/$(partition)_$(corner).latency))
 
 .PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP)
@@ -153,14 +160,16 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/cts.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/cts.log flow/$(TOP)/cts.tcl
 
 $(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
-	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(GRT_TCL) flow/$(TOP)/views.tcl -- $(HOLD_MARGIN) $(DONT_USE_CELLS) \
+	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(GRT_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/grt_layers.tcl -- $(HOLD_MARGIN) $(DONT_USE_CELLS) \
 		$(GRT_SETTINGS_$(TOP))
 
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/grt.log flow/common/grt.tcl
 
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/repair.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS)
+	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/repair.tcl \
+		flow/$(TOP)/detours.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) \
+		$(PORT_REGISTER_DEPTH)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl

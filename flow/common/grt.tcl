@@ -18,6 +18,10 @@ set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
 set_global_routing_layer_adjustment M5 0.1
 set_global_routing_layer_adjustment M6 0.05
 set_routing_layers -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# a level's own layer adjustments, sourced after the common ones
+if {[file exists flow/$::env(LEVEL)/grt_layers.tcl]} {
+  source flow/$::env(LEVEL)/grt_layers.tcl
+}
 
 # The tree's root nets carry a double-spacing rule from the tree builder. With it, and
 # pin_access ahead of the router, the tile stopped at once on an edge used forty times

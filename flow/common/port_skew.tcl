@@ -3,7 +3,8 @@
 # corner, and the port budgets count from that mean. On the routed database, a port
 # register that the tree clocks more than 30 ps early gets delay buffers on its clock
 # pin, leaf net by leaf net, one BUFx2 for about each 25 ps that it lacks. Late ones are
-# only reported.
+# only reported. Port registers are searched through PORT_REGISTER_DEPTH nets from the
+# port where a level sets it, else four.
 proc balance_port_registers {delay_cell} {
   set block [ord::get_db_block]
   set clock_ports [concat {*}[lmap clock [all_clocks] {lmap port [get_property $clock sources] {get_name $port}}]]
@@ -26,7 +27,8 @@ proc balance_port_registers {delay_cell} {
     }
     set early [dict create]
     set late 0
-    foreach flop [port_flops $ports] {
+    set depth [expr {[info exists ::env(PORT_REGISTER_DEPTH)] ? $::env(PORT_REGISTER_DEPTH) : 4}]
+    foreach flop [port_flops $ports $depth] {
       set name "[string map {\\ {}} [$flop getName]]/CLK"
       if {![dict exists $by_name $name]} {
         continue

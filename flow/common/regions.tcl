@@ -6,15 +6,15 @@ proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
 
-# flops that the ports reach through buffers and inverters alone
-proc port_flops {ports} {
+# flops that the ports reach through buffers and inverters alone, within depth nets
+proc port_flops {ports {depth_limit 4}} {
   set flops [dict create]
   set block [ord::get_db_block]
   foreach port $ports {
     set bterm [$block findBTerm $port]
     set nets [list [$bterm getNet]]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
-    for {set depth 0} {$depth < 4 && $nets ne {}} {incr depth} {
+    for {set depth 0} {$depth < $depth_limit && $nets ne {}} {incr depth} {
       set next {}
       foreach net $nets {
         foreach iterm [$net getITerms] {

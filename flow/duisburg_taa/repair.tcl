@@ -41,3 +41,20 @@ proc delay_reset_port {port stages} {
 
 delay_reset_port reg_rst_n 3
 delay_reset_port rst_n 5
+
+# repeater chains that the global route took out of the south channel
+source flow/duisburg_taa/detours.tcl
+relay_detours 145.0 40.0 80.0 BUFx16f_ASAP7_75t_SL
+
+# long-wire repeaters of at least BUFx4
+# After the first detailed route, the repair reads the routed wires' parasitics, but the
+# nets that it cuts get only estimates (EST-0027), so it took BUFx2 cells for repeaters
+# on long wires in the south channel and the north band. On the request station's paths
+# into the tiles, three such BUFx2 drove 35.8 to 55.0 fF at 198 to 367 ps of slew, and the
+# stage after each took 133 to 263 ps (sign-off of 2026-12-27 18:29 to 19:42, the paths
+# into u_tile0/rd_req_index[82] and u_tile1/rd_req_valid[4]). The design repair runs here
+# first with BUFx2 and BUFx3 barred; the hold and setup repair that follow may use them.
+set small_buffers [get_lib_cells {BUFx2_ASAP7_75t_* BUFx3_ASAP7_75t_*}]
+set_dont_use $small_buffers
+repair_design
+unset_dont_use $small_buffers
