@@ -142,10 +142,11 @@ TOP_BACKEND_ENV = $(TOP_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MAR
 	PORT_REGISTER_DEPTH=$(PORT_REGISTER_DEPTH)
 PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/views/$(partition)_$(corner).latency))
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) final-$(TOP) gds-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) reroute-$(TOP) final-$(TOP) gds-$(TOP)
 cts-$(TOP): $(TOP_DIR)/cts.odb
 grt-$(TOP): $(TOP_DIR)/grt.odb
 route-$(TOP): $(TOP_DIR)/route.odb
+reroute-$(TOP): $(TOP_DIR)/reroute.odb
 final-$(TOP): $(TOP_DIR)/final.odb
 gds-$(TOP): $(TOP_DIR)/final.gds
 
@@ -174,11 +175,19 @@ $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/route.odb FORCE
+# channel nets that the route took out of the south channel, routed again along it
+$(TOP_DIR)/reroute.stamp: $(TOP_DIR)/route.odb FORCE
+	@$(STAMP) $@ $< flow/$(TOP)/reroute.tcl flow/$(TOP)/detours.tcl flow/$(TOP)/views.tcl \
+		flow/common/libraries.tcl flow/common/timing.tcl -- 10
+
+$(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
+	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/reroute.log flow/$(TOP)/reroute.tcl
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/reroute.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(FINAL_TCL) flow/$(TOP)/views.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
+	$(TOP_BACKEND_ENV) ROUTED_DB=reroute.odb $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
 	magick $(TOP_DIR)/final.png -resize 1400x PNG8:runs/final_$(TOP).png
 
 # the partitions' layouts go in under their abstracts

@@ -5,7 +5,8 @@ if {[info exists ::env(TILE_VIEWS)]} {
 source flow/common/cell_counts.tcl
 source flow/common/reports.tcl
 
-read_db $::env(BUILD_DIR)/route.odb
+# the routed database, or the one of a stage that a level adds after routing
+read_db $::env(BUILD_DIR)/[expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "route.odb"}]
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 

@@ -173,3 +173,29 @@ proc relay_detours {y_limit y_channel step buffer_cell} {
     puts "[$net getName]: [expr {[llength [$net getITerms]] - 1}] loads left on the driver, $added repeaters along the channel"
   }
 }
+
+# signal nets whose pins all stand below y_channel and whose global route guides reach
+# above y_limit
+proc nets_out_of_channel {y_limit y_channel} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set top 0
+    foreach iterm [$net getITerms] {
+      set top [expr {max($top, [[$iterm getBBox] yMax])}]
+    }
+    if {$top / 1000.0 > $y_channel} {
+      continue
+    }
+    set reach 0
+    foreach guide [$net getGuides] {
+      set reach [expr {max($reach, [[$guide getBox] yMax])}]
+    }
+    if {$reach / 1000.0 > $y_limit} {
+      lappend found $net
+    }
+  }
+  return $found
+}
