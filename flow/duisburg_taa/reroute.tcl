@@ -14,11 +14,8 @@ source flow/common/timing.tcl
 source flow/duisburg_taa/detours.tcl
 set block [ord::get_db_block]
 
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/reroute_in.spef
-read_spef $::env(BUILD_DIR)/reroute_in.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
+# No extraction here: it drops the router's patches, and the router then stops on the
+# broken nets (checkConnectivity on pass_in[274], signal 11, in this stage's first run).
 
 set nets [nets_out_of_channel 45.0 40.0]
 puts "channel nets routed out of the channel: [llength $nets] ([join [lmap net $nets {$net getName}] {, }])"
