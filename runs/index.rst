@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made on 2026-12-25, 2026-12-26 or 2026-12-27 (UTC) at 943 ps with 28 ps setup
+Every run below was made between 2026-12-25 and 2026-12-28 (UTC) at 943 ps with 28 ps setup
 uncertainty and 5% derates (10% on the SRAM). Setup is read at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF). Placement timing uses ideal clocks and the
 platform's wire parasitics. After the clock tree the clocks are propagated, with placement
@@ -708,6 +708,66 @@ is the standard-cell area without macros, taps or fill.
      - -364.7
      - -7,201.3
      - -59.6
+     -
+     -
+     -
+     - ``closure.rst``
+   * - ``flow/common/grt.tcl`` with the top's layer adjustments (M4 0.1, M6 0.0) on the tree of 16:03, four threads, 2026-12-27 21:49
+     - top
+     - global route and repair
+     - -51.2
+     - -190.1
+     - +4.0
+     - 45 edges, one net
+     -
+     -
+     - ``closure.rst``
+   * - ``make build/duisburg_taa/final.odb`` at 14 threads: route 21:49 to 23:46, reroute stage 00:12 to 00:46, final 2026-12-28 00:46
+     - top
+     - routed, final stage
+     - -30.2
+     - -119.2
+     - -2.7
+     -
+     - 2 markers
+     - 2,495.3
+     - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 8 --record``, 2026-12-28 02:02
+     - top
+     - whole sign-off, SIGNOFF OPEN; open: routing, lvs, slack, clocks, electrical, levels
+     - -25.3
+     - -58.0
+     - -17.8
+     -
+     - 2 judged, 2 shorts
+     - 2,495.3
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 2026-12-28 02:07
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -65.8
+     - -1,101.0
+     - -21.3
+     -
+     -
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa_eco.toml -j 7 --record``, 2026-12-28 02:07
+     - ECO top
+     - whole sign-off, SIGNOFF OPEN; open: routing, lvs, slack, clocks, electrical, levels
+     - -24.9
+     - -48.8
+     - -24.4
+     -
+     - 2 judged, 2 shorts
+     - 2,495.3
+     - ``closure.rst``
+   * - ``make -j4 flat-timing-eco``, 2026-12-28 02:12
+     - flat, late change
+     - setup and hold, both modes, SS and FF
+     - -65.2
+     - -1,092.2
+     - -41.3
      -
      -
      -

@@ -5,19 +5,19 @@ duisburg_taa,bench_max_bank_wait_cycles,8
 duisburg_taa,bench_output_samples_per_cycle,3.4764
 duisburg_taa,bench_peak_samples_per_cycle,1.9971
 duisburg_taa,bench_sample_backlog_words,1
-duisburg_taa,cell_area_um2,2476.25
+duisburg_taa,cell_area_um2,2495.31
 duisburg_taa,core_area_um2,86763.9
 duisburg_taa,die_area_um2,87509.4
 duisburg_taa,excepted_endpoints,12
 duisburg_taa,exceptions,4
-duisburg_taa,hold_slack_ns,-0.019759
+duisburg_taa,hold_slack_ns,-0.017762
 duisburg_taa,max_delays_ns,0.943
 duisburg_taa,period_ns,0.943
-duisburg_taa,power_mw,266.891
-duisburg_taa,setup_slack_ns,-0.302195
+duisburg_taa,power_mw,266.925
+duisburg_taa,setup_slack_ns,-0.025297
 duisburg_taa,synth_cells,7719
 duisburg_taa,timed_endpoints,21658
-duisburg_taa,wire_length_um,289321
+duisburg_taa,wire_length_um,273235
 duisburg_taa_eco,bench_aging_write_cycles,2260
 duisburg_taa_eco,bench_capacity_samples_per_cycle,7.9902
 duisburg_taa_eco,bench_cycles,70712
@@ -26,19 +26,19 @@ duisburg_taa_eco,bench_output_samples_per_cycle,3.4764
 duisburg_taa_eco,bench_peak_samples_per_cycle,1.9971
 duisburg_taa_eco,bench_sample_backlog_words,1
 duisburg_taa_eco,bench_starved_wait_cycles,17
-duisburg_taa_eco,cell_area_um2,2476.25
+duisburg_taa_eco,cell_area_um2,2495.31
 duisburg_taa_eco,core_area_um2,86763.9
 duisburg_taa_eco,die_area_um2,87509.4
 duisburg_taa_eco,excepted_endpoints,12
 duisburg_taa_eco,exceptions,4
-duisburg_taa_eco,hold_slack_ns,-0.041759
+duisburg_taa_eco,hold_slack_ns,-0.024366
 duisburg_taa_eco,max_delays_ns,0.943
 duisburg_taa_eco,period_ns,0.943
-duisburg_taa_eco,power_mw,267.159
-duisburg_taa_eco,setup_slack_ns,-0.302053
+duisburg_taa_eco,power_mw,267.193
+duisburg_taa_eco,setup_slack_ns,-0.024926
 duisburg_taa_eco,synth_cells,7719
 duisburg_taa_eco,timed_endpoints,21658
-duisburg_taa_eco,wire_length_um,289321
+duisburg_taa_eco,wire_length_um,273235
 taa_bank_tile,bench_capacity_samples_per_cycle,7.9902
 taa_bank_tile,bench_cycles,70712
 taa_bank_tile,bench_max_bank_wait_cycles,8

@@ -29,18 +29,19 @@ with its figure and cause in `signoff/pending`:
   drop and LVS passed.
 - `taa_extract`: SIGNOFF OPEN, with hold -0.9 ps at FF on 3 endpoints, port register skew
   51.5 ps on one register, clock-pin slew 96.0 ps on 6 pins and 70 slew misses.
-- `duisburg_taa`: SIGNOFF OPEN (2026-12-27 18:29 to 19:42), built again from placement
-  on the routed partitions' views, which now give every partition input a 150 ps slew
-  limit, with the request station's clock gates unpadded, a resistance-aware global
-  route and clk's port registers balanced at the tree stage (commits a6342b8 to
-  eec5f92). Setup is -302.2 ps at SS on 45 endpoints, all but two the request station's
-  paths into the tiles' request pins, hold -19.8 ps at FF (`m_group_tready[5]` into the
-  extract), port register skew 86.8 ps (17 registers early), 4 router markers judged
-  with 1 short against VSS on M3, and 68 slew misses, worst 1.14 ns at
-  `u_tile2/rd_req_valid[1]`. The output path from the core reset synchronizer to
-  `m_group_tvalid` now passes (+53.2 ps). The top of 12:32 to 13:48 on the same day had
-  setup -223.9 ps, hold -29.5 ps, skew 65.7 ps on one register and 5 judged markers; its
-  slew count did not include the partition pins, which had no limit then.
+- `duisburg_taa`: SIGNOFF OPEN (2026-12-28 00:48 to 02:02), 24 checks passing. It was
+  routed again from the tree of 2026-12-27 16:03 with the global route's M4 and M6
+  adjustments set as the detailed route uses them, so that the request station's nets
+  stay in the south channel, BUFx4 and larger for the repair's long-wire repeaters, and a
+  stage after routing that lays again along the channel the one net that the route had
+  taken out of it (commits aab2aac to 846522b). Setup is -25.3 ps at SS on 4 endpoints
+  (the request station's index bits into tile 0; -302.2 ps on 45 in the run of
+  2026-12-27 18:29 to 19:42), output setup -10.1 ps (`s_desc_tready`), hold -17.8 ps at
+  FF (`m_group_tready[5]` into the extract, 14 endpoints), port register skew 90.8 ps
+  (17 descriptor-queue registers early, which the repair's search through buffers does
+  not reach), 2 router shorts against VDD on M3 in the channel (LVS 1 short) and 46 slew
+  misses, worst `u_tile0/scan_mode` at 565 ps against the views' 150 ps. IR drop is
+  2.31%, DRC passes.
 - Late change: the aging arbiter is in the RTL patch with its tests, model and review.
   The ECO stage patches the routed tile (381 changed endpoints, 9 new registers, 2,417
   cells added and 1,071 removed), spreads the new cells with every base cell locked,
@@ -57,11 +58,11 @@ with its figure and cause in `signoff/pending`:
   repair's setup buffers on the read-macro select), 2 M3 spacing markers, 182 slew misses
   and the base's clock tree (port skew 50.2 ps, clock-pin slew 381.1 ps). A second hold
   repair after the setup repair was tried in the route stage and taken out (setup -43.5
-  ps in the flow's timing). The ECO top, the rebuilt top read again over the changed
-  tile's abstract, says SIGNOFF OPEN (18:30 to 19:48), with 25 checks passing, `frozen`
-  among them (25 items); its misses are the reused top's, and hold -41.8 ps at FF from
-  the changed tile's `mon_wait_max` outputs, since the top's hold repair was made on the
-  original tile's views.
+  ps in the flow's timing). The ECO top, the top of 2026-12-28 read again over
+  the changed tile's abstract, says SIGNOFF OPEN (2026-12-28 00:48 to 02:07), with 25
+  checks passing, `frozen` among them (25 items); its misses are the reused top's, and
+  hold -24.4 ps at FF from the changed tile's return data, since the top's hold repair
+  was made on the original tile's views.
 
 The RTL is frozen (see the specification, section Floorplan, RTL freeze). The die outline
 from the counted cells at the specification's utilization is 524.448 x 166.860 um, 87,509
@@ -76,11 +77,11 @@ every placement figure is an estimate. Figures marked routed come from the sign-
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
 estimates as well. The sign-off runs are: tile 2026-12-26 22:40 to 23:04 (the same database as its 19:36 to
 19:58 run) and extract 2026-12-26 14:38 to 15:09 (flows of commits e8ccaf9 and c4186ee),
-top 2026-12-27 18:29 to 19:42 (flow of commit eec5f92, on the views of the tile's and
-the extract's runs, written again at 14:36 with the input slew limit), and for the late
-change the tile 2026-12-27 11:06 to 11:39 (the ECO stage of commit 3f4008f) and the top
-18:30 to 19:48 (the top of 18:29 read again over the changed tile's views, written again
-at 16:36 with the input slew limit).
+top 2026-12-28 00:48 to 02:02 (flow of commit 9662ac9, on the views of the tile's and
+the extract's runs, written again on 2026-12-27 14:36 with the input slew limit), and for
+the late change the tile 2026-12-27 11:06 to 11:39 (the ECO stage of commit 3f4008f) and
+the top 2026-12-28 00:48 to 02:07 (the top of 00:48 read again over the changed tile's
+views, written again on 2026-12-27 16:36 with the input slew limit).
 
 | Target (the specification's) | Limit | Original | Late change | Run |
 |---|---|---|---|---|
@@ -93,22 +94,22 @@ at 16:36 with the input slew limit).
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +6.6 ps routed (SS) | unchanged | the extract's sign-off run |
 | Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
-| Setup at 943 ps, top | WNS at least 0 | -302.2 ps routed (SS, the request station's `g_reader[7].index_q[5]` into `u_tile0/rd_req_index[82]`, 45 of 9,707 endpoints, all but two on the tiles' request pins); output setup +53.2 ps (`m_group_tvalid`); the register block's read path passes (the top's sign-off, 2026-12-27 18:29 to 19:42) | -302.1 ps routed (SS, the same paths, 44 endpoints) (the ECO top's sign-off, 2026-12-27 18:30 to 19:48) | the top's sign-off runs |
-| Hold, top | WNS at least 0 | -19.8 ps at FF (`m_group_tready[5]` into the extract, 31 endpoints), -2.8 ps at SS (the extract into the request station), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-27 18:29 to 19:42) | -41.8 ps at FF (`u_tile2/mon_wait_max[7]` into the configuration station, 56 endpoints), in both modes (the ECO top's sign-off, 2026-12-27 18:30 to 19:48) | same runs |
-| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -366.4 ps at SS (73 endpoints, the request station into the tiles), +4.7 ps at FF; hold -37.3 ps at SS, -29.6 ps at FF (the extract into the request station); shift: hold -37.3 ps at SS, -29.6 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-27 19:42, `make -j4 flat-timing`, 2026-12-27 19:42 to 19:46 | func: setup -364.7 ps at SS (76 endpoints), +5.4 ps at FF; hold -37.3 ps at SS, -59.6 ps at FF (the changed tile's `mon_wait_max` into the configuration station); shift: hold -37.3 ps at SS, -59.6 ps at FF (`make -j4 flat-timing-eco`, 2026-12-27 19:51 to 19:55) | `make flat-timing`, `make flat-timing-eco` |
+| Setup at 943 ps, top | WNS at least 0 | -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 4 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 2 endpoints); the register block's read path passes (the top's sign-off, 2026-12-28 00:48 to 02:02) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
+| Hold, top | WNS at least 0 | -17.8 ps at FF (`m_group_tready[5]` into the extract, 14 endpoints), -0.3 ps at TT (one scan input), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-28 00:48 to 02:02) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -65.8 ps at SS (49 endpoints: the extract's scan chain end into `scan_out[19]`, then the request station into the tiles at -47.9 ps), +119.5 ps at FF; hold -14.3 ps at SS (the extract into the request station), -21.3 ps at FF (`m_group_tready[5]` into the extract); shift: hold -14.3 ps at SS, -21.3 ps at FF; on the tile's and the extract's sign-off outputs of 2026-12-26 and the top's of 2026-12-28 02:02, `make -j4 flat-timing`, 2026-12-28 02:03 to 02:07 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-27 18:29 to 19:42) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 18:30 to 19:48) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net after 40 global-route rounds, 6 router markers after the second route, of which sign-off judges 4 (1 short and 3 spacing markers against VSS on M3) and LVS counts 1 short; the DRC deck passes (2026-12-27 18:29 to 19:42) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39) | the levels' `make` runs and sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-28 00:48 to 02:02) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 00:48 to 02:02) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
-| SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 7.4%, flat 13.2% (routed), `scripts/check_vt_share.py --stage final`, 21:10 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
+| SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
 | Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | unchanged | `make synth-taa_extract` |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | unchanged | `make synth-duisburg_taa` |
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
-| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (21:33), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-27 18:29 to 19:42) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 18:30 to 19:48) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:02) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
