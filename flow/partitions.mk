@@ -112,14 +112,26 @@ BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGI
 	$(GRT_SETTINGS_$*)
 CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
-FINAL_TCL := $(addprefix flow/common/,final.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl changes.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
+FIX_TCL := $(addprefix flow/common/,fix.tcl fix_rc.tcl extract.tcl changes.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
+FINAL_TCL := $(addprefix flow/common/,final.tcl extract.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+# The fix stage repairs register clock pins whose slew at the slow corner is over this many
+# ps: sign-off holds them to 60 ps at the typical corner, where the extract's worst pin
+# read 96.0 ps against 104.6 ps at the slow corner in the flow (sign-off of 2026-12-26
+# 14:38 to 15:09). Its hold repair keeps this margin, in ps, since the route stage's
+# margin of 6 ps on its own extraction left -0.9 ps at the extract's sign-off.
+FIX_CLOCK_SLEW := 62
+FIX_HOLD_MARGIN := 10
+# Signal nets are repaired from this slew at the slow corner, in ps, against Liberty's
+# 320 ps, since the router lays the changed nets again after the repair.
+FIX_SLEW := 290
 
 .PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=final-%) \
-	$(PARTITIONS:%=gds-%)
+	$(PARTITIONS:%=gds-%) $(PARTITIONS:%=fix-%)
 $(PARTITIONS:%=cts-%): cts-%: build/%/cts.odb
 $(PARTITIONS:%=grt-%): grt-%: build/%/grt.odb
 $(PARTITIONS:%=route-%): route-%: build/%/route.odb
+$(PARTITIONS:%=fix-%): fix-%: build/%/fix.odb
 $(PARTITIONS:%=final-%): final-%: build/%/final.odb
 $(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
@@ -141,11 +153,21 @@ $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
 
-$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/route.odb FORCE
+# repair on the routed wires and vias
+$(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FIX_TCL) $(wildcard flow/$*/fix.tcl) -- $(DRT_END_ITERATION_$*) $(FIX_CLOCK_SLEW) $(FIX_HOLD_MARGIN) $(FIX_SLEW) \
+		$(DONT_USE_CELLS)
+
+$(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
+	$(BACKEND_ENV) FIX_INPUT=route.odb $(OPENROAD) -log build/$*/fix_rc.log flow/common/fix_rc.tcl
+	$(BACKEND_ENV) FIX_INPUT=route.odb FIX_CLOCK_SLEW=$(FIX_CLOCK_SLEW) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SLEW=$(FIX_SLEW) \
+		DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
+
+$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
 
 $(PARTITIONS:%=build/%/final.odb): build/%/final.odb: build/%/final.stamp
-	$(BACKEND_ENV) $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
+	$(BACKEND_ENV) ROUTED_DB=fix.odb $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
 	mkdir -p runs
 	magick build/$*/final.png -resize 1000x1000 PNG8:runs/final_$*.png
 

@@ -4,6 +4,7 @@ if {[info exists ::env(TILE_VIEWS)]} {
 }
 source flow/common/cell_counts.tcl
 source flow/common/reports.tcl
+source flow/common/extract.tcl
 
 # the routed database, or the one of a stage that a level adds after routing
 read_db $::env(BUILD_DIR)/[expr {[info exists ::env(ROUTED_DB)] ? $::env(ROUTED_DB) : "route.odb"}]
@@ -22,9 +23,8 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog $::env(BUILD_DIR)/final.v
 write_verilog -include_pwr_gnd $::env(BUILD_DIR)/final_pg.v
 
-# parasitics, both corners from the one rule set of the kit
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/final.spef
+# parasitics, both corners from the one rule set of the kit, with via resistance
+extract_with_vias $::env(BUILD_DIR)/final.spef
 read_spef $::env(BUILD_DIR)/final.spef
 
 report_cell_mix
