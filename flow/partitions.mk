@@ -111,9 +111,9 @@ DRT_END_ITERATION_taa_extract := 8
 BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) GATE_PATTERN='$(GATE_PATTERN_$*)' \
 	$(GRT_SETTINGS_$*)
 CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+GRT_TCL := $(addprefix flow/common/,grt.tcl routing_resources.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl changes.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
-FIX_TCL := $(addprefix flow/common/,fix.tcl fix_rc.tcl extract.tcl changes.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
+FIX_TCL := $(addprefix flow/common/,fix.tcl fix_rc.tcl extract.tcl changes.tcl routing_resources.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
 FINAL_TCL := $(addprefix flow/common/,final.tcl extract.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 # The fix stage repairs register clock pins whose slew at the slow corner is over this many
 # ps: sign-off holds them to 60 ps at the typical corner, where the extract's worst pin

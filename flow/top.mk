@@ -187,7 +187,7 @@ $(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
 # repair on the routed wires and vias, as at the partitions
 # It times the partitions by their views of the final databases.
 $(TOP_DIR)/fix.stamp: $(TOP_DIR)/reroute.odb $(PARTITION_LIBS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc $(FIX_TCL) flow/$(TOP)/fix.tcl flow/$(TOP)/views.tcl \
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc $(FIX_TCL) flow/$(TOP)/fix.tcl flow/$(TOP)/grt_layers.tcl flow/$(TOP)/views.tcl \
 		-- 10 $(FIX_CLOCK_SLEW) $(FIX_HOLD_MARGIN) $(FIX_SLEW) $(DONT_USE_CELLS) $(PORT_REGISTER_DEPTH)
 
 $(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.stamp

@@ -11,8 +11,9 @@
 #      repair_design, with scan_mode free, since the modes hold it by case analysis and
 #      repair_design leaves a constant net as it is;
 #   4. hold with FIX_HOLD_MARGIN, then setup.
-# New and resized cells are legalized with every other cell locked, the nets whose pins
-# changed or moved lose their wires, and the router lays them again.
+# New and resized cells are legalized with every other cell locked, every signal wire
+# goes, and the router lays the level again from a global route with the level's own
+# resources.
 source flow/common/libraries.tcl
 if {[info exists ::env(TILE_VIEWS)]} {
   source flow/duisburg_taa/views.tcl
@@ -24,9 +25,14 @@ source flow/common/changes.tcl
 set build $::env(BUILD_DIR)
 read_db $build/$::env(FIX_INPUT)
 set ::clock_tree_built 1
+# The parasitics go in ahead of the SDC, whose port budgets count from the register
+# nearest the mean clock arrival: chosen on the unextracted clock tree, the top's
+# reference for m_group_tready was a register 28.5 ps later at the fast corner than the
+# one that sign-off chooses, and the flow read hold at u_extract/m_group_tready[5] as
+# +3.6 ps where it is -24.9 ps (top of 2026-12-28 02:02, read at 04:36).
+read_spef $build/fix_in.spef
 source flow/common/timing.tcl
 set block [ord::get_db_block]
-read_spef $build/fix_in.spef
 # Nets that the repair changes are estimated from the placement; the others keep their
 # routed parasitics.
 est::set_parasitics_src placement
@@ -220,8 +226,6 @@ report_tns -min -digits 1
 # connections, masters and locations before the repair
 set record [record_design]
 
-global_route -start_incremental
-
 fix_clock_slew $::env(FIX_CLOCK_SLEW)
 # a level may add repairs of its own here
 if {[file exists flow/$::env(LEVEL)/fix.tcl]} {
@@ -238,20 +242,22 @@ repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
 repair_timing -setup -repair_tns 100
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 report_slow_clock_pins "clock pins after the repair" $::env(FIX_CLOCK_SLEW)
 
-# New and resized cells are legalized with every other cell locked, and the wires of every
-# net whose pins changed or moved go, for the router to lay again.
+# New and resized cells are legalized with every other cell locked.
 legalize_changed $record
 set added [expr {[llength [$block getInsts]] - [dict size [lindex $record 1]]}]
-set rerouted [destroy_changed_wires $record]
-puts "fix: $added cells added, $rerouted nets to route again"
-global_route -end_incremental
-# Every signal wire goes, the guides stay, and the router lays the whole level again.
-# Routed over their old wires, both partitions' routers stopped on a pin that they found
-# no access point for, on nets that the repair had not touched (DRT-1231: a return-queue
-# register's SE in the tile, in the first pass, and a request register's SE in the
-# extract, in the third).
+puts "fix: $added cells added"
+
+# Every signal wire goes, and the level is routed again from a global route of its own,
+# with the level's resources. Routed over their old wires, both partitions' routers
+# stopped on a pin that they found no access point for, on nets that the repair had not
+# touched (DRT-1231: a return-queue register's SE in the tile, in the first pass, and a
+# request register's SE in the extract, in the third). Routed from an incremental global
+# route of this session, with the common adjustments only, the tile's router ended its
+# eight passes with 658 markers (03:27 to 04:50).
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -260,6 +266,10 @@ foreach net [$block getNets] {
   }
 }
 puts "fix: the wires of all $cleared routed signal nets taken off"
+source flow/common/routing_resources.tcl
+set_routing_resources
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -allow_congestion \
+  -congestion_report_file $build/fix_congestion.rpt -verbose
 global_connect
 detailed_route -output_drc $build/fix_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 check_antennas
