@@ -163,11 +163,19 @@ $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	$(BACKEND_ENV) FIX_INPUT=route.odb FIX_CLOCK_SLEW=$(FIX_CLOCK_SLEW) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SLEW=$(FIX_SLEW) \
 		DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
 
-$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
+# The database that the final stage fills: the extract's fix stage, the tile's route
+# stage. Routed again in full after its repair, the tile's gated clock nets came out up to
+# five times longer (the return queue's g_slot[0].slot_clk_clone4 of reader 5 from 6.4 to
+# 34.2 fF), and the flow read setup at -324.9 ps and hold at -299.8 ps (fix stage of
+# 2026-12-28 04:50 to 06:19, final stage 06:19 to 06:23).
+FINAL_INPUT_taa_bank_tile := route
+FINAL_INPUT_taa_extract := fix
+.SECONDEXPANSION:
+$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/$$(FINAL_INPUT_$$*).odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
 
 $(PARTITIONS:%=build/%/final.odb): build/%/final.odb: build/%/final.stamp
-	$(BACKEND_ENV) ROUTED_DB=fix.odb $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
+	$(BACKEND_ENV) ROUTED_DB=$(FINAL_INPUT_$*).odb $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
 	mkdir -p runs
 	magick build/$*/final.png -resize 1000x1000 PNG8:runs/final_$*.png
 

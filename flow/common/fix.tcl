@@ -10,7 +10,7 @@
 #   3. slew on the routed nets (fix_routed_slew), then slew and capacitance by
 #      repair_design, with scan_mode free, since the modes hold it by case analysis and
 #      repair_design leaves a constant net as it is;
-#   4. hold with FIX_HOLD_MARGIN, then setup.
+#   4. hold with FIX_HOLD_MARGIN, delay cells at the pins of what it leaves, then setup.
 # New and resized cells are legalized with every other cell locked, every signal wire
 # goes, and the router lays the level again from a global route with the level's own
 # resources.
@@ -217,6 +217,85 @@ proc fix_routed_slew {limit} {
   puts "routed slew repair: [llength $slow] nets over $limit ps, $sized drivers sized up, $buffered buffers"
 }
 
+# Hold that repair_timing leaves (RSZ-0064): at the top it left -13.1 ps on
+# u_extract/m_group_tready[5] in a trial of this stage (2026-12-28 05:14 to 05:21). Each
+# endpoint still under the margin at the fast corner gets delay cells at its pin, one
+# BUFx2 a round and four at most; a cell that takes the endpoint's setup slack at the
+# slow corner under 5 ps is taken out again, and the endpoint is left.
+proc worst_pin_slack {pin delay corner} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -to [list $pin] -group_path_count 1] {
+    set worst [expr {[$path_end slack] * 1e12}]
+  }
+  return $worst
+}
+
+# The buffer that drives PIN goes, and PIN is driven from the buffer's input again.
+proc take_out_buffer {pin} {
+  set block [ord::get_db_block]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+  if {$inst eq "NULL"} {
+    error "take_out_buffer: no driver instance for [get_full_name $pin]"
+  }
+  set source [[$inst findITerm A] getNet]
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $source
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+proc mend_hold {margin} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin] {
+    lappend pins [$path_end pin]
+  }
+  set inserted 0
+  set left 0
+  foreach pin $pins {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL"} {
+      incr left
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL"} {
+      incr left
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    for {set round 0} {$round < 4} {incr round} {
+      set hold [worst_pin_slack $pin min fast]
+      if {$hold eq "" || $hold >= $margin} {
+        break
+      }
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [list $pin] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name hold_mend_$inserted -net_name hold_mend_${inserted}_net
+      incr inserted
+      set setup [worst_pin_slack $pin max slow]
+      if {$setup ne "" && $setup < 5} {
+        take_out_buffer $pin
+        break
+      }
+    }
+    set hold [worst_pin_slack $pin min fast]
+    set setup [worst_pin_slack $pin max slow]
+    if {$hold ne "" && $hold < $margin} {
+      incr left
+    }
+    puts [format "hold mend: %s hold %.1f ps (fast), setup %.1f ps (slow)" [get_full_name $pin] $hold $setup]
+  }
+  puts "hold mend: [llength $pins] endpoints under $margin ps, $inserted delay cells tried, $left still under"
+}
+
 puts "before the repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -241,6 +320,7 @@ fix_routed_slew $::env(FIX_SLEW)
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN)
+mend_hold $::env(FIX_HOLD_MARGIN)
 repair_timing -setup -repair_tns 100
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
