@@ -56,20 +56,10 @@ $(ECO_TILE_DIR)/placed.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL) fl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco.log flow/taa_bank_tile/eco.tcl
 
 # routing of the whole tile around the patch, repair on the routed wires and a second
-# route of what it changed
-$(ECO_TILE_DIR)/eco_repair.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl \
-	flow/common/post_route.tcl flow/common/changes.tcl flow/common/ports.tcl flow/common/regions.tcl flow/common/port_skew.tcl
+# route of what it changed, fill, extraction
+$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl \
+	flow/common/post_route.tcl flow/common/ports.tcl flow/common/regions.tcl flow/common/port_skew.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
-
-# the partitions' fix stage on the routed change
-$(ECO_TILE_DIR)/fix.odb: $(ECO_TILE_DIR)/eco_repair.odb $(FIX_TCL)
-	$(ECO_ENV) FIX_INPUT=eco_repair.odb $(OPENROAD) -log $(ECO_TILE_DIR)/fix_rc.log flow/common/fix_rc.tcl
-	$(ECO_ENV) FIX_INPUT=eco_repair.odb FIX_CLOCK_SLEW=$(FIX_CLOCK_SLEW) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) \
-		FIX_SLEW=$(FIX_SLEW) $(OPENROAD) -log $(ECO_TILE_DIR)/fix.log flow/common/fix.tcl
-
-# fill, extraction and the changed paths' reports
-$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/fix.odb $(ECO_TCL) flow/taa_bank_tile/eco_final.tcl flow/common/extract.tcl
-	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_final.log flow/taa_bank_tile/eco_final.tcl
 
 # the picture goes into runs/ with a palette, to stay small
 runs/final_taa_bank_tile_eco.png: $(ECO_TILE_DIR)/final.odb

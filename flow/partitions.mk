@@ -111,27 +111,15 @@ DRT_END_ITERATION_taa_extract := 8
 BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) GATE_PATTERN='$(GATE_PATTERN_$*)' \
 	$(GRT_SETTINGS_$*)
 CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-GRT_TCL := $(addprefix flow/common/,grt.tcl routing_resources.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl changes.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
-FIX_TCL := $(addprefix flow/common/,fix.tcl fix_rc.tcl extract.tcl changes.tcl routing_resources.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
+GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
+ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
 FINAL_TCL := $(addprefix flow/common/,final.tcl extract.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-# The fix stage repairs register clock pins whose slew at the slow corner is over this many
-# ps: sign-off holds them to 60 ps at the typical corner, where the extract's worst pin
-# read 96.0 ps against 104.6 ps at the slow corner in the flow (sign-off of 2026-12-26
-# 14:38 to 15:09). Its hold repair keeps this margin, in ps, since the route stage's
-# margin of 6 ps on its own extraction left -0.9 ps at the extract's sign-off.
-FIX_CLOCK_SLEW := 62
-FIX_HOLD_MARGIN := 10
-# Signal nets are repaired from this slew at the slow corner, in ps, against Liberty's
-# 320 ps, since the router lays the changed nets again after the repair.
-FIX_SLEW := 290
 
 .PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=final-%) \
-	$(PARTITIONS:%=gds-%) $(PARTITIONS:%=fix-%)
+	$(PARTITIONS:%=gds-%)
 $(PARTITIONS:%=cts-%): cts-%: build/%/cts.odb
 $(PARTITIONS:%=grt-%): grt-%: build/%/grt.odb
 $(PARTITIONS:%=route-%): route-%: build/%/route.odb
-$(PARTITIONS:%=fix-%): fix-%: build/%/fix.odb
 $(PARTITIONS:%=final-%): final-%: build/%/final.odb
 $(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
@@ -153,29 +141,11 @@ $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
 
-# repair on the routed wires and vias
-$(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
-	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FIX_TCL) $(wildcard flow/$*/fix.tcl) -- $(DRT_END_ITERATION_$*) $(FIX_CLOCK_SLEW) $(FIX_HOLD_MARGIN) $(FIX_SLEW) \
-		$(DONT_USE_CELLS)
-
-$(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
-	$(BACKEND_ENV) FIX_INPUT=route.odb $(OPENROAD) -log build/$*/fix_rc.log flow/common/fix_rc.tcl
-	$(BACKEND_ENV) FIX_INPUT=route.odb FIX_CLOCK_SLEW=$(FIX_CLOCK_SLEW) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SLEW=$(FIX_SLEW) \
-		DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
-
-# The database that the final stage fills: the extract's fix stage, the tile's route
-# stage. Routed again in full after its repair, the tile's gated clock nets came out up to
-# five times longer (the return queue's g_slot[0].slot_clk_clone4 of reader 5 from 6.4 to
-# 34.2 fF), and the flow read setup at -324.9 ps and hold at -299.8 ps (fix stage of
-# 2026-12-28 04:50 to 06:19, final stage 06:19 to 06:23).
-FINAL_INPUT_taa_bank_tile := route
-FINAL_INPUT_taa_extract := fix
-.SECONDEXPANSION:
-$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/$$(FINAL_INPUT_$$*).odb FORCE
+$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
 
 $(PARTITIONS:%=build/%/final.odb): build/%/final.odb: build/%/final.stamp
-	$(BACKEND_ENV) ROUTED_DB=$(FINAL_INPUT_$*).odb $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
+	$(BACKEND_ENV) $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
 	mkdir -p runs
 	magick build/$*/final.png -resize 1000x1000 PNG8:runs/final_$*.png
 

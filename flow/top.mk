@@ -142,12 +142,11 @@ TOP_BACKEND_ENV = $(TOP_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MAR
 	PORT_REGISTER_DEPTH=$(PORT_REGISTER_DEPTH)
 PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/views/$(partition)_$(corner).latency))
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) reroute-$(TOP) fix-$(TOP) final-$(TOP) gds-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) reroute-$(TOP) final-$(TOP) gds-$(TOP)
 cts-$(TOP): $(TOP_DIR)/cts.odb
 grt-$(TOP): $(TOP_DIR)/grt.odb
 route-$(TOP): $(TOP_DIR)/route.odb
 reroute-$(TOP): $(TOP_DIR)/reroute.odb
-fix-$(TOP): $(TOP_DIR)/fix.odb
 final-$(TOP): $(TOP_DIR)/final.odb
 gds-$(TOP): $(TOP_DIR)/final.gds
 
@@ -184,22 +183,11 @@ $(TOP_DIR)/reroute.stamp: $(TOP_DIR)/route.odb FORCE
 $(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/reroute.log flow/$(TOP)/reroute.tcl
 
-# repair on the routed wires and vias, as at the partitions
-# It times the partitions by their views of the final databases.
-$(TOP_DIR)/fix.stamp: $(TOP_DIR)/reroute.odb $(PARTITION_LIBS) FORCE
-	@$(STAMP) $@ $(filter-out FORCE,$^) $(SDC_DIR)/$(TOP).func.sdc $(FIX_TCL) flow/$(TOP)/fix.tcl flow/$(TOP)/grt_layers.tcl flow/$(TOP)/views.tcl \
-		-- 10 $(FIX_CLOCK_SLEW) $(FIX_HOLD_MARGIN) $(FIX_SLEW) $(DONT_USE_CELLS) $(PORT_REGISTER_DEPTH)
-
-$(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.stamp
-	$(TOP_BACKEND_ENV) FIX_INPUT=reroute.odb $(OPENROAD) -log $(TOP_DIR)/fix_rc.log flow/common/fix_rc.tcl
-	$(TOP_BACKEND_ENV) FIX_INPUT=reroute.odb FIX_CLOCK_SLEW=$(FIX_CLOCK_SLEW) FIX_HOLD_MARGIN=$(FIX_HOLD_MARGIN) FIX_SLEW=$(FIX_SLEW) \
-		$(OPENROAD) -log $(TOP_DIR)/fix.log flow/common/fix.tcl
-
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/fix.odb FORCE
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/reroute.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(FINAL_TCL) flow/$(TOP)/views.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_BACKEND_ENV) ROUTED_DB=fix.odb $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
+	$(TOP_BACKEND_ENV) ROUTED_DB=reroute.odb $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
 	magick $(TOP_DIR)/final.png -resize 1400x PNG8:runs/final_$(TOP).png
 
 # the partitions' layouts go in under their abstracts

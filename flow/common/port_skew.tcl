@@ -5,22 +5,6 @@
 # pin, leaf net by leaf net, one BUFx2 for about each 25 ps that it lacks. Late ones are
 # only reported. Port registers are searched through PORT_REGISTER_DEPTH nets from the
 # port where a level sets it, else four.
-# Delay buffers on clock pins: EARLY maps {leaf net, stages} to the pins that get them,
-# and the buffers are named PREFIX_N from START on. Returns how many went in.
-proc insert_clock_delays {early delay_cell prefix start} {
-  set inserted 0
-  dict for {key loads} $early {
-    lassign $key net_name stages
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set index [expr {$start + $inserted}]
-      insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-        -buffer_name ${prefix}_$index -net_name ${prefix}_${index}_net
-      incr inserted
-    }
-  }
-  return $inserted
-}
-
 proc balance_port_registers {delay_cell} {
   set block [ord::get_db_block]
   set clock_ports [concat {*}[lmap clock [all_clocks] {lmap port [get_property $clock sources] {get_name $port}}]]
@@ -59,7 +43,14 @@ proc balance_port_registers {delay_cell} {
         incr late
       }
     }
-    incr inserted [insert_clock_delays $early $delay_cell port_skew $inserted]
+    dict for {key loads} $early {
+      lassign $key net_name stages
+      for {set stage 0} {$stage < $stages} {incr stage} {
+        insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+          -buffer_name port_skew_${inserted} -net_name port_skew_${inserted}_net
+        incr inserted
+      }
+    }
     puts [format "port registers of %s: mean %.1f ps, %d early ones on %d leaf nets, %d later than 47 ps" \
       $clock [expr {$mean * 1e12}] [tcl::mathop::+ 0 {*}[lmap loads [dict values $early] {llength $loads}]] \
       [dict size $early] $late]

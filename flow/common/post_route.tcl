@@ -4,7 +4,6 @@
 source flow/common/ports.tcl
 source flow/common/regions.tcl
 source flow/common/port_skew.tcl
-source flow/common/changes.tcl
 set block [ord::get_db_block]
 
 # parasitics of the routed wires
@@ -14,8 +13,20 @@ read_spef $::env(BUILD_DIR)/route_first.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# connections, masters and locations before the repair
-set record [record_design]
+# connections and masters before the repair
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
 
 global_route -start_incremental
 
@@ -34,10 +45,47 @@ repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
 
-# New and resized cells are legalized with every other cell locked, and the wires of every
-# net whose pins changed or moved go, for the router to lay again.
-legalize_changed $record
-set rerouted [destroy_changed_wires $record]
+# New and resized cells are legalized with every other cell locked.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# The wires of every net whose pins changed or moved go, and the router lays them again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $masters [$inst getName]]
+        || [dict get $masters [$inst getName]] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      set moved 1
+    }
+  }
+  if {$moved || ![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
 puts "post-route repair: $rerouted nets to route again"
 global_route -end_incremental
 global_connect

@@ -310,15 +310,3 @@ proc write_moved_base_cells {path base_insts} {
   close $file
   puts "eco: $moved base cells moved by the repair, written to $path"
 }
-
-# The endpoints that the patch changed, and the new registers' scan inputs.
-proc eco_endpoints {build new_flop_names} {
-  set file [open $build/patch.json]
-  set patch [json::json2dict [read $file]]
-  close $file
-  set pins [endpoint_pins [dict get $patch changed]]
-  foreach name $new_flop_names {
-    lappend pins [sta::find_pin $name/SI]
-  }
-  return $pins
-}

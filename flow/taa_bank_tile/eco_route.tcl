@@ -1,7 +1,7 @@
 # Second stage of the late change: the placed patch of the first stage, routed again in
-# full with the tile's own global route, repaired on the routed wires, and routed again
-# where the repair changed it. The fix stage (flow/common/fix.tcl) repairs it once more
-# on its extraction with via resistance, and eco_final.tcl fills, writes and extracts it.
+# full with the tile's own global route, repaired on the routed wires, routed again where
+# the repair changed it, then filled, written and extracted.
+package require json
 source flow/common/libraries.tcl
 source flow/common/cell_counts.tcl
 source flow/common/reports.tcl
@@ -18,7 +18,15 @@ set build $::env(BUILD_DIR)
 source flow/taa_bank_tile/eco_procs.tcl
 source $build/placed_state.tcl
 
+set file [open $build/patch.json]
+set patch [json::json2dict [read $file]]
+close $file
 set new_insts [lmap name $new_inst_names {$block findInst $name}]
+set ::register_insts [register_names]
+set eco_pins [endpoint_pins [dict get $patch changed]]
+foreach name $new_flop_names {
+  lappend eco_pins [sta::find_pin $name/SI]
+}
 
 
 if {!$reuse_grt} {
@@ -93,6 +101,53 @@ set eco_before_repair [llength [$block getInsts]]
 set ::post_route_setup_args {-skip_pin_swap -skip_buffer_removal}
 source flow/common/post_route.tcl
 puts "eco: the repair added [expr {[llength [$block getInsts]] - $eco_before_repair}] cells"
+write_moved_base_cells $build/repair_moved.txt $base_insts
 route_eco eco_repair $new_insts
 check_antennas
 write_db $build/eco_repair.odb
+
+# cells added and removed against the base
+set added 0
+set current [dict create]
+foreach inst [$block getInsts] {
+  dict set current [$inst getName] 1
+  if {![dict exists $base_insts [$inst getName]]} {
+    incr added
+  }
+}
+set gone 0
+dict for {name value} $base_insts {
+  if {![dict exists $current $name] && ![regexp {^(FILLER|DECAP)} [lindex $value 0]]} {
+    incr gone
+  }
+}
+puts "eco cells: $added added, $gone removed"
+
+# fill
+filler_placement {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+write_verilog -include_pwr_gnd $build/final_pg.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/final.spef
+read_spef $build/final.spef
+report_cell_mix
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+set ::register_insts [register_names]
+set after_paths [report_changed_paths final $eco_pins]
+puts [format "eco changed paths: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps" \
+  [lindex $before_paths 0] [lindex $after_paths 0] [lindex $before_paths 1] [lindex $after_paths 1]]
+report_checks -path_delay max -corner slow -to $eco_pins -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -corner fast -to $eco_pins -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -corner slow -to $eco_pins -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build/eco_setup.rpt
+report_checks -path_delay min -corner fast -to $eco_pins -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build/eco_hold.rpt
+write_scan_chains $build/scan_chains.txt
+save_layout_image $build/final.png
