@@ -21,12 +21,11 @@ itself is in `runs/final_taa_bank_tile_eco.png`.
 Release 1.0 is **not signed off**. No level reaches SIGNOFF PASS, and each miss is listed
 with its figure and cause in `signoff/pending`:
 
-- `taa_bank_tile`: SIGNOFF OPEN (2026-12-26 22:40 to 23:04), 25 checks passing, with
-  slack, clocks and electrical open. Setup passes at +3.8 ps, hold is -20.1 ps at FF on 3
+- `taa_bank_tile`: SIGNOFF OPEN (2026-12-28 06:30 to 06:58, on the database of its run of
+  2026-12-26 22:40 to 23:04, with the same figures), 25 checks passing, with slack,
+  clocks and electrical open. Setup passes at +3.8 ps, hold is -20.1 ps at FF on 3
   endpoints, the write-queue leaves reach 394.6 ps of clock-pin slew, two port registers
-  are 53.8 ps from the mean and 159 pins miss the slew limit. Its run of 19:36 to 19:58
-  on the same database said FAIL only on three pending rows left in after routing, IR
-  drop and LVS passed.
+  are 53.8 ps from the mean and 159 pins miss the slew limit.
 - `taa_extract`: SIGNOFF OPEN, with hold -0.9 ps at FF on 3 endpoints, port register skew
   51.5 ps on one register, clock-pin slew 96.0 ps on 6 pins and 70 slew misses.
 - `duisburg_taa`: SIGNOFF OPEN (2026-12-28 00:48 to 02:02), 24 checks passing. It was
@@ -133,9 +132,23 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   late change needs.
 - Repair inside the route stage is judged on the first route, and the router's second
   run lays every net again, which doubles the routing time and moves hold. A stage that
-  repairs the finished route in a session of its own was tried and taken out: the
-  detailed router stopped with a segmentation fault on both partitions before its first
-  pass.
+  repairs the finished route in a session of its own was tried twice and taken out
+  (runs/closure.rst, sections Repair on the finished route and Fix stage). In its second
+  form (2026-12-28) it repaired clock-pin slew, routed slew, port skew and hold on the
+  routed parasitics, but a router in a new session either stopped on pins without
+  access points (DRT-1231) over the old wires, or, routing the level again in full,
+  lengthened gated clock nets up to five times: the tile read setup -324.9 ps and hold
+  -299.8 ps, the extract hold -27.0 ps. The fix that stands is a repair round in the
+  route stage's own session, with the findings below, which means routing the
+  partitions again (about two hours each).
+- Three findings from that work are not yet in the flow's repair: the SDCs' port budgets
+  pick their reference register when the SDC is read, and every stage reads it before
+  it has parasitics, so the flow's port timing counts from another register than
+  sign-off's (at the top, 28.5 ps later at FF: the flow read hold on `m_group_tready[5]`
+  at +3.6 ps where it is -24.9 ps); `repair_design` judges a routed net on its placement
+  estimate and leaves detoured nets as they are (the tile's 159 slew misses); and the
+  extraction had no via resistance, which the final stage now adds from the platform's
+  RC settings.
 - Extract: hold -0.9 ps at FF on 3 endpoints, port skew 51.5 ps on one register, clock
   slew 96.0 ps on 6 pins (a leaf buffer up to 85 um from one of its registers) and 70
   slew misses. Its clock tree is 404.5 ps deep against the planned 250 ps.
