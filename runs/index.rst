@@ -772,3 +772,63 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - fix stage, first form (incremental global route, over the old wires), 2026-12-28 02:57 to 04:06
+     - tile, extract
+     - stopped in detailed route on DRT-1231 (tile in its first pass, extract in its third)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
+   * - fix stage, every wire taken off, incremental global route, 2026-12-28 03:27 to 04:50
+     - tile
+     - detailed route, 658 markers after eight passes (no database written)
+     -
+     -
+     -
+     -
+     - 658
+     -
+     - ``closure.rst``
+   * - ``make fix-taa_bank_tile`` and the final stage, full global route, 2026-12-28 04:50 to 06:23
+     - tile
+     - routed again in full, not kept
+     - -324.9
+     - -50,281.2
+     - -299.8
+     -
+     - 0
+     -
+     - ``closure.rst``
+   * - ``make fix-taa_extract``, full global route, 2026-12-28 04:50 to 06:56; final stage 07:02
+     - extract
+     - routed again in full, not kept (read with the parasitics ahead of the SDC)
+     - +1.5
+     - 0
+     - -27.0
+     - 0
+     - 0
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-28 06:58, same database as 2026-12-26 23:04
+     - tile
+     - whole sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - +3.8
+     - 0
+     - -20.1
+     -
+     - 0
+     - 4,477.4
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 14 --record``, 2026-12-28 07:38, same database as 2026-12-26 15:09
+     - extract
+     - whole sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - +6.6
+     - 0
+     - -0.9
+     -
+     - 0
+     - 8,794.6
+     - ``closure.rst``

@@ -26,8 +26,10 @@ with its figure and cause in `signoff/pending`:
   clocks and electrical open. Setup passes at +3.8 ps, hold is -20.1 ps at FF on 3
   endpoints, the write-queue leaves reach 394.6 ps of clock-pin slew, two port registers
   are 53.8 ps from the mean and 159 pins miss the slew limit.
-- `taa_extract`: SIGNOFF OPEN, with hold -0.9 ps at FF on 3 endpoints, port register skew
-  51.5 ps on one register, clock-pin slew 96.0 ps on 6 pins and 70 slew misses.
+- `taa_extract`: SIGNOFF OPEN (2026-12-28 07:12 to 07:38, on the database of its run of
+  2026-12-26 14:38 to 15:09, with the same figures), 24 checks passing, with hold -0.9 ps
+  at FF on 3 endpoints, port register skew 51.5 ps on one register, clock-pin slew
+  96.0 ps on 6 pins and 70 slew misses.
 - `duisburg_taa`: SIGNOFF OPEN (2026-12-28 00:48 to 02:02), 24 checks passing. It was
   routed again from the tree of 2026-12-27 16:03 with the global route's M4 and M6
   adjustments set as the detailed route uses them, so that the request station's nets
