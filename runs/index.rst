@@ -832,3 +832,23 @@ is the standard-cell area without macros, taps or fill.
      - 0
      - 8,794.6
      - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 14 --record``, 2026-12-28 08:34, same database as 02:02, views with via resistance
+     - top
+     - whole sign-off, SIGNOFF OPEN (routing, lvs, slack, clocks, electrical, levels)
+     - -25.3
+     - -58.0
+     - -17.8
+     -
+     - 2 judged, 2 shorts
+     - 2,495.3
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 2026-12-28 08:38
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -65.8
+     - -1,101.0
+     - -21.3
+     -
+     -
+     -
+     - ``closure.rst``
