@@ -7,6 +7,7 @@ ECO_ENV = LEVEL=taa_bank_tile BUILD_DIR=$(ECO_TILE_DIR) FUNC_SDC=$(SDC_DIR)/taa_
 	MIN_ROUTING_LAYER=$(call routing_layer,MIN,taa_bank_tile) MAX_ROUTING_LAYER=$(call routing_layer,MAX,taa_bank_tile) \
 	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen HOLD_MARGIN=$(HOLD_MARGIN) \
+	ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_taa_bank_tile) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
 	DRT_END_ITERATION=$(DRT_END_ITERATION_taa_bank_tile) ECO_BASE=$(ECO_BASE) ECO_BASE_SPEF=$(ECO_BASE_SPEF) \
 	ECO_SPREAD=$(ECO_SPREAD) ECO_DENSITY=$(ECO_DENSITY) $(GRT_SETTINGS_taa_bank_tile)
 # The new cells are spread by the placer with every base cell fixed, to this target
@@ -58,7 +59,8 @@ $(ECO_TILE_DIR)/placed.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL) fl
 # routing of the whole tile around the patch, repair on the routed wires and a second
 # route of what it changed, fill, extraction
 $(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl \
-	flow/common/post_route.tcl flow/common/ports.tcl flow/common/regions.tcl flow/common/port_skew.tcl
+	flow/common/post_route.tcl flow/common/route_repair.tcl flow/common/extract.tcl flow/common/ports.tcl \
+	flow/common/regions.tcl flow/common/port_skew.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
 
 # the picture goes into runs/ with a palette, to stay small

@@ -99,6 +99,19 @@ FORCE:
 CTS_BUFFERS := BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Flat timing reads hold inside a block 4 to 6 ps worse than the block alone.
 HOLD_MARGIN := 6
+# The repair inside the route stage (post_route.tcl) reads the routed parasitics with the
+# cuts' resistance, as sign-off does. Its hold margin in ps is larger than the earlier
+# stages', since the router's second run moves what it judged: the tile's repair to 6 ps
+# on its first route left -20.1 ps at sign-off, the extract's -0.9 ps (runs of 2026-12-28
+# 06:30 and 07:12). It repairs register clock pins over ROUTE_CLOCK_SLEW ps at the slow
+# corner (sign-off holds them to 60 ps at the typical one, where the extract's worst pin
+# read 96.0 ps against 104.6 ps at the slow corner in the flow) and signal nets over
+# ROUTE_SLEW ps there (Liberty's limit is 320 ps), since the second run lays the changed
+# nets again.
+ROUTE_HOLD_MARGIN_taa_bank_tile := 10
+ROUTE_HOLD_MARGIN_taa_extract := 8
+ROUTE_CLOCK_SLEW := 62
+ROUTE_SLEW := 290
 # The tile's route over the macro columns stops after 40 rounds with what overflow is
 # left: 100 rounds took 35 minutes and still left 239 edges, at the mouth of the east
 # channel and over column C.
@@ -112,7 +125,7 @@ BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGI
 	$(GRT_SETTINGS_$*)
 CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
-ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
+ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl route_repair.tcl extract.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
 FINAL_TCL := $(addprefix flow/common/,final.tcl extract.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 
 .PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=final-%) \
@@ -136,10 +149,12 @@ $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
 
 $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS)
+	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
+		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
-	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
+	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
+		ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
 
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)

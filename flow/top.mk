@@ -170,10 +170,11 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/repair.tcl \
 		flow/$(TOP)/detours.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) \
-		$(PORT_REGISTER_DEPTH)
+		$(PORT_REGISTER_DEPTH) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl
+	$(TOP_BACKEND_ENV) ROUTE_HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
+		$(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl
 
 # channel nets that the route took out of the south channel, routed again along it
 $(TOP_DIR)/reroute.stamp: $(TOP_DIR)/route.odb FORCE

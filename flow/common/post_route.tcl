@@ -4,12 +4,24 @@
 source flow/common/ports.tcl
 source flow/common/regions.tcl
 source flow/common/port_skew.tcl
+source flow/common/extract.tcl
+source flow/common/route_repair.tcl
 set block [ord::get_db_block]
 
-# parasitics of the routed wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD_DIR)/route_first.spef
-read_spef $::env(BUILD_DIR)/route_first.spef
+# parasitics of the routed wires, with the resistance of the cuts, for each corner
+extract_with_vias $::env(BUILD_DIR)/route_first.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD_DIR)/route_first.spef
+}
+# The SDC is read once the parasitics are in, since its port budgets count from the
+# register nearest the mean clock arrival: picked on the unextracted tree, the top's
+# reference for m_group_tready was a register 28.5 ps later at the fast corner than the
+# one that sign-off picks, and the flow read hold at u_extract/m_group_tready[5] as
+# +3.6 ps where sign-off reads -17.8 ps (top of 2026-12-28 02:02, read at 04:36).
+source flow/common/timing.tcl
+# Nets that the repair makes or changes are estimated from the placement; the others keep
+# their routed parasitics.
+est::set_parasitics_src placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -30,7 +42,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# port registers, ports, then slew and capacitance, then hold and setup
+# register clock pins, port registers, ports, slew on the routed nets, then slew and
+# capacitance, then hold and setup
+fix_clock_slew $::env(ROUTE_CLOCK_SLEW)
 balance_port_registers BUFx2_ASAP7_75t_SL
 set clock_ports [lmap clock [all_clocks] {
   lmap port [get_property $clock sources] {get_name $port}
@@ -39,25 +53,48 @@ buffer_open_ports BUFx4f_ASAP7_75t_R [concat {*}$clock_ports]
 if {[file exists flow/$::env(LEVEL)/repair.tcl]} {
   source flow/$::env(LEVEL)/repair.tcl
 }
+fix_routed_slew $::env(ROUTE_SLEW)
+# scan_mode is held by case analysis in both modes, and repair_design leaves a constant
+# net as it stands; the top's scan_mode net reached the partitions' pins with 564.7 ps of
+# slew (sign-off of 2026-12-28 07:38).
+unset_case_analysis [get_ports scan_mode]
+repair_design
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 # A stage may add setup-repair options in ::post_route_setup_args; the partitions and the
 # top add none.
-repair_design
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_timing -setup -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_slow_clock_pins "clock pins after the repair" $::env(ROUTE_CLOCK_SLEW)
 
-# New and resized cells are legalized with every other cell locked.
+# New and resized cells are legalized with every other cell locked. A resized cell that
+# was fixed (a port buffer at its pin) is legalized like them, and fixed again after.
 set locked {}
+set unfixed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+  set status [$inst getPlacementStatus]
+  if {![dict exists $masters $name]} {
+    continue
+  }
+  set same [expr {[lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]}]
+  if {$status eq "PLACED" && $same} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {$status in {FIRM LOCKED} && !$same} {
+    $inst setPlacementStatus PLACED
+    lappend unfixed [list $inst $status]
   }
 }
+puts "post-route repair: [llength $unfixed] resized fixed cells legalized with the new ones"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach entry $unfixed {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
 }
 check_placement
 

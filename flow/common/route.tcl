@@ -6,9 +6,8 @@ if {[info exists ::env(TILE_VIEWS)]} {
 read_db $::env(BUILD_DIR)/grt.odb
 read_guides $::env(BUILD_DIR)/route.guide
 set ::clock_tree_built 1
-source flow/common/timing.tcl
 
-# detailed route
+# detailed route (the SDC is read after it, with the parasitics, in post_route.tcl)
 detailed_route -output_drc $::env(BUILD_DIR)/route_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 check_antennas
 write_db $::env(BUILD_DIR)/route_first.odb
