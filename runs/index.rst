@@ -852,3 +852,23 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_extract/route.odb`` (earlier stages held), 2026-12-28 10:16 to 13:45, and ``signoff run signoff/taa_extract.toml -j 14 --record``, 14:35 to 14:48
+     - extract
+     - route stage with the repair on its own extraction, whole sign-off, SIGNOFF OPEN (slack, clocks, electrical)
+     - -7.6
+     - -55.5
+     - +0.2
+     -
+     - 0
+     - 8,779.5
+     - ``closure.rst``
+   * - ``make NUM_CORES=6 build/taa_bank_tile/route.odb`` (earlier stages held), 2026-12-28 10:16 to 12:33
+     - tile
+     - route stage with the repair on its own extraction; 143 router markers after the second route, set aside
+     - +3.1 (flow, after the repair)
+     -
+     - +10.0 (flow, after the repair)
+     -
+     - 143 markers
+     -
+     - ``closure.rst``
