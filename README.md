@@ -23,13 +23,18 @@ with its figure and cause in `signoff/pending`:
 
 - `taa_bank_tile`: SIGNOFF OPEN (2026-12-28 06:30 to 06:58, on the database of its run of
   2026-12-26 22:40 to 23:04, with the same figures), 25 checks passing, with slack,
-  clocks and electrical open. Setup passes at +3.8 ps, hold is -20.1 ps at FF on 3
+  clocks and electrical open. Its route stage, run again with the new repair on
+  2026-12-28 (10:16 to 12:33), ended its second route with 143 markers by SRAM 4 and was
+  set aside, so the tile's `route.odb` is the route of 2026-12-26 and `make` would route
+  it again. Setup passes at +3.8 ps, hold is -20.1 ps at FF on 3
   endpoints, the write-queue leaves reach 394.6 ps of clock-pin slew, two port registers
   are 53.8 ps from the mean and 159 pins miss the slew limit.
-- `taa_extract`: SIGNOFF OPEN (2026-12-28 07:12 to 07:38, on the database of its run of
-  2026-12-26 14:38 to 15:09, with the same figures), 24 checks passing, with hold -0.9 ps
-  at FF on 3 endpoints, port register skew 51.5 ps on one register, clock-pin slew
-  96.0 ps on 6 pins and 70 slew misses.
+- `taa_extract`: SIGNOFF OPEN (2026-12-28 14:35 to 14:48), 24 checks passing, with slack,
+  clocks and electrical open. It was routed again on 2026-12-28 (10:16 to 13:45, no
+  router marker) from its tree of 2026-12-26 19:35, with the route stage's repair on its
+  own extraction with via resistance (commit b1849e0). Hold passes (+0.2 ps) and clock-pin
+  slew passes; setup is -7.6 ps at SS on 11 endpoints, the port register skew 51.2 ps on
+  108 late registers and 50 pins miss the slew limit.
 - `duisburg_taa`: SIGNOFF OPEN (2026-12-28 07:38 to 08:34, on the partitions' views written
   again with via resistance; the same figures as its run of 00:48 to 02:02), 24 checks
   passing. It was
@@ -97,13 +102,13 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Setup at 943 ps, tile | WNS at least 0 | +3.8 ps routed (SS) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
 | Hold, tile | WNS at least 0 | -20.1 ps at FF, -8.0 ps at SS (3 endpoints, `wr_data_q[49]`) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
-| Setup at 943 ps, extract | WNS at least 0 | +6.6 ps routed (SS) | unchanged | the extract's sign-off run |
-| Hold, extract | WNS at least 0 | -0.9 ps at FF (3 of 25,548 endpoints) | unchanged | same run |
+| Setup at 943 ps, extract | WNS at least 0 | -7.6 ps routed (SS, 11 of 25,548 endpoints, `desc_group_q[2]` into reader 7) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
+| Hold, extract | WNS at least 0 | +0.2 ps at FF | unchanged | same run |
 | Setup at 943 ps, top | WNS at least 0 | -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 4 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 2 endpoints); the register block's read path passes (the top's sign-off, 2026-12-28 07:38 to 08:34) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
 | Hold, top | WNS at least 0 | -17.8 ps at FF (`m_group_tready[5]` into the extract, 14 endpoints), -0.3 ps at TT (one scan input), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-28 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -65.8 ps at SS (49 endpoints: the extract's scan chain end into `scan_out[19]`, then the request station into the tiles at -47.9 ps), +119.5 ps at FF; hold -14.3 ps at SS (the extract into the request station), -21.3 ps at FF (`m_group_tready[5]` into the extract); shift: hold -14.3 ps at SS, -21.3 ps at FF; on the sign-off outputs of 2026-12-28 06:58, 07:38 and 08:34, `make -j4 flat-timing`, 2026-12-28 08:34 to 08:38, the same figures as at 02:03 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
-| Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 404.5 ps (mean register arrival, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.5 ps on 1 of 1,160 and 96.0 ps on 6 pins | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 379.6 ps (mean register arrival that the port-skew check reads, routed; the extract's sign-off of 2026-12-28 14:35 to 14:48) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.2 ps on 108 of 1,160, clock-pin slew passes (2026-12-28 14:35 to 14:48) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-28 07:38 to 08:34) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
 | Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
@@ -136,28 +141,21 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   delay buffers that the repair inside the route stage chose from the first route's
   wires. The address inputs of the SRAMs have +41.1 ps at SS against the 60 ps that the
   late change needs.
-- Repair inside the route stage is judged on the first route, and the router's second
-  run lays every net again, which doubles the routing time and moves hold. A stage that
-  repairs the finished route in a session of its own was tried twice and taken out
-  (runs/closure.rst, sections Repair on the finished route and Fix stage). In its second
-  form (2026-12-28) it repaired clock-pin slew, routed slew, port skew and hold on the
-  routed parasitics, but a router in a new session either stopped on pins without
-  access points (DRT-1231) over the old wires, or, routing the level again in full,
-  lengthened gated clock nets up to five times: the tile read setup -324.9 ps and hold
-  -299.8 ps, the extract hold -27.0 ps. The fix that stands is a repair round in the
-  route stage's own session, with the findings below, which means routing the
-  partitions again (about two hours each).
-- Three findings from that work are not yet in the flow's repair: the SDCs' port budgets
-  pick their reference register when the SDC is read, and every stage reads it before
-  it has parasitics, so the flow's port timing counts from another register than
-  sign-off's (at the top, 28.5 ps later at FF: the flow read hold on `m_group_tready[5]`
-  at +3.6 ps where it is -24.9 ps); `repair_design` judges a routed net on its placement
-  estimate and leaves detoured nets as they are (the tile's 159 slew misses); and the
-  extraction had no via resistance, which the final stage now adds from the platform's
-  RC settings.
-- Extract: hold -0.9 ps at FF on 3 endpoints, port skew 51.5 ps on one register, clock
-  slew 96.0 ps on 6 pins (a leaf buffer up to 85 um from one of its registers) and 70
-  slew misses. Its clock tree is 404.5 ps deep against the planned 250 ps.
+- Repair inside the route stage now reads the first route's own extraction with via
+  resistance, with the SDC read after the parasitics, and repairs clock-pin slew, slew
+  on the routed nets, port registers and hold to a margin of its own (commit b1849e0;
+  runs/closure.rst, section Repair inside the route stage, on its own extraction). The
+  router's second run still lays the changed nets again and moves what the repair
+  judged: on the extract, hold and clock-pin slew held and setup fell from +1.0 ps in
+  the flow to -7.6 ps at sign-off; on the tile, the second route ended with 143 markers
+  by SRAM 4 (why there was not read), and that route was set aside. A repair
+  stage on the finished route in a session of its own was tried before and taken out
+  (sections Repair on the finished route and Fix stage).
+- Extract: setup -7.6 ps at SS on 11 endpoints (a descriptor register into reader 7
+  through two placement buffers that drive 28 to 29 fF), port register skew 51.2 ps on
+  108 registers that its tree of 2026-12-26 19:35 clocks late (the repair delays only
+  early ones) and 50 slew misses. Its clock tree is 379.6 ps deep (the mean that the
+  port-skew check reads) against the planned 250 ps.
 - Top: the request station's nets into the tiles' request pins run 100 to 300 um along
   the south channel, whose horizontal tracks are full. The partition views' 150 ps input
   slew limit, the unpadded clock gates and a resistance-aware global route took the
