@@ -872,3 +872,23 @@ is the standard-cell area without macros, taps or fill.
      - 143 markers
      -
      - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 11 --record``, 2026-12-28 15:26 to 16:12, the top of 00:46 over the extract's new views
+     - top
+     - whole sign-off, SIGNOFF OPEN (routing, lvs, slack, clocks, electrical, levels)
+     - -25.3
+     - -82.8
+     - -23.7
+     -
+     - 2 judged, 2 shorts
+     -
+     - ``closure.rst``
+   * - ``make -j4 flat-timing``, 2026-12-28 16:17 to 16:20
+     - flat
+     - setup and hold, both modes, SS and FF
+     - -47.9
+     - -1,988.3
+     - -53.1
+     -
+     -
+     -
+     - ``closure.rst``

@@ -10,10 +10,10 @@ duisburg_taa,core_area_um2,86763.9
 duisburg_taa,die_area_um2,87509.4
 duisburg_taa,excepted_endpoints,12
 duisburg_taa,exceptions,4
-duisburg_taa,hold_slack_ns,-0.017762
+duisburg_taa,hold_slack_ns,-0.023742
 duisburg_taa,max_delays_ns,0.943
 duisburg_taa,period_ns,0.943
-duisburg_taa,power_mw,266.925
+duisburg_taa,power_mw,266.615
 duisburg_taa,setup_slack_ns,-0.025297
 duisburg_taa,synth_cells,7719
 duisburg_taa,timed_endpoints,21658

@@ -35,9 +35,13 @@ with its figure and cause in `signoff/pending`:
   own extraction with via resistance (commit b1849e0). Hold passes (+0.2 ps) and clock-pin
   slew passes; setup is -7.6 ps at SS on 11 endpoints, the port register skew 51.2 ps on
   108 late registers and 50 pins miss the slew limit.
-- `duisburg_taa`: SIGNOFF OPEN (2026-12-28 07:38 to 08:34, on the partitions' views written
-  again with via resistance; the same figures as its run of 00:48 to 02:02), 24 checks
-  passing. It was
+- `duisburg_taa`: SIGNOFF OPEN (2026-12-28 15:26 to 16:12, the top's database of 00:46
+  read over the tile's views and the extract's new ones, with its GDS merged again), 24
+  checks passing. The extract's new tree brings its outputs earlier, and the top's hold
+  repair was made on its earlier views: hold is now -23.7 ps at SS, -17.8 ps at TT and
+  -19.8 ps at FF on the extract's request and credit outputs; the other figures below
+  are as in its run of 07:38 to 08:34. The top has not been built again on the new
+  views. It was
   routed again from the tree of 2026-12-27 16:03 with the global route's M4 and M6
   adjustments set as the detailed route uses them, so that the request station's nets
   stay in the south channel, BUFx4 and larger for the repair's long-wire repeaters, and a
@@ -83,12 +87,11 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
-estimates as well. The sign-off runs are: tile 2026-12-28 06:30 to 06:58 and extract 2026-12-28 07:12 to
-07:38, on the databases of their runs of 2026-12-26 22:40 to 23:04 and 14:38 to 15:09
-(flows of commits e8ccaf9 and c4186ee) and with the same figures; top 2026-12-28 07:38 to
-08:34 (the layout of commit 9662ac9's flow, on the partitions' views written again by
-commit f6ca68a's final stage, with via resistance), with the same figures as its run of
-00:48 to 02:02; and for
+estimates as well. The sign-off runs are: tile 2026-12-28 06:30 to 06:58, on the
+database of its run of 2026-12-26 22:40 to 23:04 (flow of commit e8ccaf9) and with the
+same figures; extract 2026-12-28 14:35 to 14:48 (its route of 2026-12-28 10:16 to 13:45,
+flow of commit b1849e0); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
+flow, over the tile's views of 06:27 and the extract's new views); and for
 the late change the tile 2026-12-27 11:06 to 11:39 (the ECO stage of commit 3f4008f) and
 the top 2026-12-28 00:48 to 02:07 (the top of 00:48 read again over the changed tile's
 views, written again on 2026-12-27 16:36 with the input slew limit).
@@ -104,12 +107,12 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.1 ps to the addresses, +84.3 ps to the enables, +336.5 ps to the write enables, +109.4 ps to the write data | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | -7.6 ps routed (SS, 11 of 25,548 endpoints, `desc_group_q[2]` into reader 7) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
 | Hold, extract | WNS at least 0 | +0.2 ps at FF | unchanged | same run |
-| Setup at 943 ps, top | WNS at least 0 | -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 4 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 2 endpoints); the register block's read path passes (the top's sign-off, 2026-12-28 07:38 to 08:34) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
-| Hold, top | WNS at least 0 | -17.8 ps at FF (`m_group_tready[5]` into the extract, 14 endpoints), -0.3 ps at TT (one scan input), in both modes; the shift-mode reset paths pass (the top's sign-off, 2026-12-28 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
-| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -65.8 ps at SS (49 endpoints: the extract's scan chain end into `scan_out[19]`, then the request station into the tiles at -47.9 ps), +119.5 ps at FF; hold -14.3 ps at SS (the extract into the request station), -21.3 ps at FF (`m_group_tready[5]` into the extract); shift: hold -14.3 ps at SS, -21.3 ps at FF; on the sign-off outputs of 2026-12-28 06:58, 07:38 and 08:34, `make -j4 flat-timing`, 2026-12-28 08:34 to 08:38, the same figures as at 02:03 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
+| Setup at 943 ps, top | WNS at least 0 | -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 7 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 1 endpoint); the register block's read path passes (the top's sign-off, 2026-12-28 15:26 to 16:12) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
+| Hold, top | WNS at least 0 | -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
+| Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -47.9 ps at SS (145 endpoints: the request station into tile 0), +147.4 ps at FF; hold -53.1 ps at SS (the extract's reader 7 request index into the request station), -37.9 ps at FF (the extract's credits into the credit station); shift: hold -53.1 ps at SS, -37.9 ps at FF; on the sign-off outputs of 2026-12-28 06:58 (tile), 14:48 (extract) and 16:12 (top), `make -j4 flat-timing`, 2026-12-28 16:17 to 16:20 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 281.3 ps, extract 379.6 ps (mean register arrival that the port-skew check reads, routed; the extract's sign-off of 2026-12-28 14:35 to 14:48) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 53.8 ps on 2 of 796 port registers and 394.6 ps on 56 of 7,166 pins (the write-queue leaves); extract 51.2 ps on 108 of 1,160, clock-pin slew passes (2026-12-28 14:35 to 14:48) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.33%, top 2.31% (the top's sign-off, 2026-12-28 07:38 to 08:34) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.47% (VDD), extract 0.34% (its sign-off, 2026-12-28 14:35 to 14:48), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
 | Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, 7 router markers, none judged by sign-off, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
@@ -119,7 +122,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical), extract SIGNOFF OPEN, top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 07:38 to 08:34) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 06:30 to 06:58), extract SIGNOFF OPEN (open: slack, clocks, electrical; 14:35 to 14:48), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 15:26 to 16:12) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -178,6 +181,8 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   A second hold repair after the setup repair, in the same session, put a hold buffer on
   the read-macro select and the second route lengthened it (setup -43.5 ps in the
   flow's timing), so it was taken out again.
+- The late change was not run again on the extract's new views: its records stand for the
+  earlier tile and extract. The top was not built again on the extract's new views.
 - `make signoff` was not run end to end on a clean checkout; each level's stages were
   run by their own `make` targets, the partitions' route stages held with `make -o`
   after the repair script gained an option that only the late change sets. The top
