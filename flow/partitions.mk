@@ -110,6 +110,10 @@ HOLD_MARGIN := 6
 # nets again.
 ROUTE_HOLD_MARGIN_taa_bank_tile := 10
 ROUTE_HOLD_MARGIN_taa_extract := 8
+# Setup margin of the same repair, in ps: the extract's second route moved its worst
+# setup by 8.6 ps (+1.0 ps in the flow, -7.6 ps at sign-off, 2026-12-28).
+ROUTE_SETUP_MARGIN_taa_bank_tile := 6
+ROUTE_SETUP_MARGIN_taa_extract := 10
 ROUTE_CLOCK_SLEW := 62
 ROUTE_SLEW := 290
 # The tile's route over the macro columns stops after 40 rounds with what overflow is
@@ -119,7 +123,12 @@ GRT_SETTINGS_taa_bank_tile := GRT_M2_ADJUSTMENT=0.45 GRT_ITERATIONS=40 GRT_ARGS=
 GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=100 GRT_ARGS= GRT_REPAIR=1
 
 # The tile was down to 4 markers after six rounds of detailed routing and stayed there.
-DRT_END_ITERATION_taa_bank_tile := 8
+# With the repair inside the route stage the router lays every net again after it, and
+# the tile's second run ended its 8 rounds at 143 markers, falling by 20 to 30 a round
+# (201, 198, 176, 143), in the channel by SRAM 4 where the repair's slew and hold buffers
+# were legalized (route of 2026-12-28 10:16 to 12:33): the tile's runs go on to 20 rounds,
+# and the router stops earlier at no marker.
+DRT_END_ITERATION_taa_bank_tile := 20
 DRT_END_ITERATION_taa_extract := 8
 BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) GATE_PATTERN='$(GATE_PATTERN_$*)' \
 	$(GRT_SETTINGS_$*)
@@ -150,11 +159,11 @@ $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 
 $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
-		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
+		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
-		ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
+		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
 
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)

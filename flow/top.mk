@@ -167,14 +167,17 @@ $(TOP_DIR)/grt.stamp: $(TOP_DIR)/cts.odb FORCE
 $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/grt.log flow/common/grt.tcl
 
+# setup margin of the repair inside the route stage, in ps (see the partitions')
+ROUTE_SETUP_MARGIN_$(TOP) := 5
+
 $(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/repair.tcl \
 		flow/$(TOP)/detours.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) \
-		$(PORT_REGISTER_DEPTH) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
+		$(PORT_REGISTER_DEPTH) $(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.stamp
-	$(TOP_BACKEND_ENV) ROUTE_HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
-		$(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl
+	$(TOP_BACKEND_ENV) ROUTE_HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$(TOP)) \
+		ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log $(TOP_DIR)/route.log flow/common/route.tcl
 
 # channel nets that the route took out of the south channel, routed again along it
 $(TOP_DIR)/reroute.stamp: $(TOP_DIR)/route.odb FORCE

@@ -61,9 +61,11 @@ unset_case_analysis [get_ports scan_mode]
 repair_design
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-# A stage may add setup-repair options in ::post_route_setup_args; the partitions and the
-# top add none.
-repair_timing -setup -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
+# Setup is repaired to a margin of the level's own, since the router's second run moves
+# what was judged: the extract's repair to +1.0 ps read -7.6 ps at sign-off (route of
+# 2026-12-28 10:16, sign-off of 14:35). A stage may add setup-repair options in
+# ::post_route_setup_args; the partitions and the top add none.
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_slow_clock_pins "clock pins after the repair" $::env(ROUTE_CLOCK_SLEW)
