@@ -158,7 +158,7 @@ $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
 
 $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_TCL) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
+	@$(STAMP) $@ $< $(ROUTE_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
 		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
