@@ -64,8 +64,14 @@ repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 # Setup is repaired to a margin of the level's own, since the router's second run moves
 # what was judged: the extract's repair to +1.0 ps read -7.6 ps at sign-off (route of
 # 2026-12-28 10:16, sign-off of 14:35). A stage may add setup-repair options in
-# ::post_route_setup_args; the partitions and the top add none.
-repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}[expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
+# ::post_route_setup_args; the partitions and the top add none. Buffers are not removed:
+# on the tile's route of 2026-12-28 16:37 the setup repair removed one, and the
+# incremental global route then stopped on signal 11 after the repair.
+set setup_args [expr {[info exists ::post_route_setup_args] ? $::post_route_setup_args : {}}]
+if {"-skip_buffer_removal" ni $setup_args} {
+  lappend setup_args -skip_buffer_removal
+}
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100 {*}$setup_args
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_slow_clock_pins "clock pins after the repair" $::env(ROUTE_CLOCK_SLEW)
