@@ -892,3 +892,53 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=7 build/taa_bank_tile/route.odb`` (earlier stages held), 2026-12-28 16:37 to 17:51
+     - tile
+     - route stage with setup margin 6 ps and 20 router rounds; first route 0 markers after 14 rounds; stopped on signal 11 in the incremental global route after the setup repair removed a buffer
+     - +7.0 (flow, after the repair)
+     -
+     - +10.0 (flow, after the repair)
+     -
+     - 0 markers (first route)
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=8 build/duisburg_taa/reroute.odb`` (earlier stages held), 2026-12-28 16:38 to 17:51
+     - top
+     - route stage with the new repair; first route 6 markers after 10 rounds; stopped with GRT-0703 in the setup repair after 1,458 hold buffers
+     - -147.9 (flow, before the setup repair)
+     -
+     - +6.0 (flow, after the hold repair)
+     -
+     - 6 markers (first route)
+     -
+     - ``closure.rst``
+   * - route stage read from the first route in a session of its own (commit 128265f), tile and extract, 2026-12-28 17:52 to before 18:38
+     - tile, extract
+     - repair done (tile +7.0 / +10.0 ps, extract +10.3 / +8.0 ps, 4 landing gates moved); both second routes stopped on signal 11 after degenerate guides
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=7 build/taa_bank_tile/route.odb`` (earlier stages held, commit c05438c), 2026-12-28 18:44 to 21:15
+     - tile
+     - route stage in one session: first route 0 markers after 14 rounds, repair to +7.0 / +10.0 ps, second route 0 markers after 18 rounds
+     - +7.0 (flow, after the repair)
+     -
+     - +10.0 (flow, after the repair)
+     -
+     - 0 markers
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 7 --record``, 2026-12-28 21:20 to 21:43
+     - tile
+     - whole sign-off, SIGNOFF OPEN (slack, clocks, electrical); clock-pin slew passes
+     - -36.8
+     - -488.4
+     - -10.6
+     -
+     - pass
+     - 4,491.4
+     - ``closure.rst``
