@@ -39,7 +39,10 @@ with its figure and cause in `signoff/pending`:
   router marker) from its tree of 2026-12-26 19:35, with the route stage's repair on its
   own extraction with via resistance (commit b1849e0). Hold passes (+0.2 ps) and clock-pin
   slew passes; setup is -7.6 ps at SS on 11 endpoints, the port register skew 51.2 ps on
-  108 late registers and 50 pins miss the slew limit.
+  108 late registers and 50 pins miss the slew limit. Its route stage was started again
+  on 2026-12-28 at 18:45 with the setup margin of 10 ps and the move of the landing
+  registers' clock gates (`flow/taa_extract/repair.tcl`); until its sign-off is recorded
+  here, the figures above are those of the route of 10:16.
 - `duisburg_taa`: SIGNOFF OPEN (2026-12-28 15:26 to 16:12, the top's database of 00:46
   read over the tile's views and the extract's new ones, with its GDS merged again), 24
   checks passing. The extract's new tree brings its outputs earlier, and the top's hold
