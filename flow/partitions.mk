@@ -129,7 +129,9 @@ GRT_SETTINGS_taa_extract := GRT_M2_ADJUSTMENT=0.3 GRT_ITERATIONS=100 GRT_ARGS= G
 # were legalized (route of 2026-12-28 10:16 to 12:33): the tile's runs go on to 20 rounds,
 # and the router stops earlier at no marker.
 DRT_END_ITERATION_taa_bank_tile := 20
-DRT_END_ITERATION_taa_extract := 8
+# The extract's second run, with the landing gates moved and 1,905 hold buffers, ended its
+# 8 rounds at 87 markers, still falling (177, 103, 87; route of 2026-12-28 18:45).
+DRT_END_ITERATION_taa_extract := 20
 BACKEND_ENV = $(STAGE_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MARGIN) GATE_SPAN=$(GATE_SPAN_$*) GATE_PATTERN='$(GATE_PATTERN_$*)' \
 	$(GRT_SETTINGS_$*)
 CTS_TCL := $(addprefix flow/common/,cts.tcl regions.tcl gate_clones.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)

@@ -34,15 +34,17 @@ with its figure and cause in `signoff/pending`:
   of slew at their registers). The earlier database and its sign-off of 06:30 to 06:58
   are kept outside the repository; the views in `build/` are the new route's, and the
   top has not been signed off over them.
-- `taa_extract`: SIGNOFF OPEN (2026-12-28 14:35 to 14:48), 24 checks passing, with slack,
-  clocks and electrical open. It was routed again on 2026-12-28 (10:16 to 13:45, no
-  router marker) from its tree of 2026-12-26 19:35, with the route stage's repair on its
-  own extraction with via resistance (commit b1849e0). Hold passes (+0.2 ps) and clock-pin
-  slew passes; setup is -7.6 ps at SS on 11 endpoints, the port register skew 51.2 ps on
-  108 late registers and 50 pins miss the slew limit. Its route stage was started again
-  on 2026-12-28 at 18:45 with the setup margin of 10 ps and the move of the landing
-  registers' clock gates (`flow/taa_extract/repair.tcl`); until its sign-off is recorded
-  here, the figures above are those of the route of 10:16.
+- `taa_extract`: SIGNOFF FAIL (2026-12-28 22:31 to 22:58), 21 checks passing. It was
+  routed again on 2026-12-28 (18:45 to 22:24, 8 threads, flow of commit c05438c) with
+  the route stage's repair working setup to a 10 ps margin and moving the landing
+  registers' four clock gates one stage up the tree (`flow/taa_extract/repair.tcl`).
+  Setup now passes (+2.2 ps at SS, from -7.6 ps) and so does the port register skew
+  (37.5 ps, from 51.2 ps on 108 registers). Its second route ended its 8 rounds with 87
+  markers among the landing registers and reader 4, which sign-off judges (routing, 12
+  LVS shorts, 6 DRC deck markers), and hold is -23.8 ps at FF on 79 endpoints; 53 pins
+  miss the slew limit at SS. The checks that fail had no pending row when it ran; they
+  now have one, and the extract's route runs to 20 rounds (commit after this run). Its
+  route of 10:16 and sign-off of 14:35 (SIGNOFF OPEN) are kept outside the repository.
 - `duisburg_taa`: SIGNOFF OPEN (2026-12-28 15:26 to 16:12, the top's database of 00:46
   read over the tile's views and the extract's new ones, with its GDS merged again), 24
   checks passing. The extract's new tree brings its outputs earlier, and the top's hold
@@ -96,8 +98,8 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
 estimates as well. The sign-off runs are: tile 2026-12-28 21:20 to 21:43, on its
-route of 2026-12-28 18:44 to 21:15 (flow of commit c05438c); extract 2026-12-28 14:35 to 14:48 (its route of 2026-12-28 10:16 to 13:45,
-flow of commit b1849e0); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
+route of 2026-12-28 18:44 to 21:15 (flow of commit c05438c); extract 2026-12-28 22:31 to 22:58 (its route of 2026-12-28 18:45 to 22:24,
+flow of commit c05438c); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
 flow, over the tile's views of 2026-12-28 06:27, which the tile's new route replaced
 afterwards, and the extract's views of its route of 10:16); and for
 the late change the tile 2026-12-27 11:06 to 11:39 (the ECO stage of commit 3f4008f) and
@@ -113,15 +115,15 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Setup at 943 ps, tile | WNS at least 0 | -36.8 ps routed (SS, 16 of 15,208 endpoints, `u_macro_array.read_macro_q[6]` into reader 5's return queue; +3.8 ps on the route of 2026-12-26, sign-off of 2026-12-28 06:30) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
 | Hold, tile | WNS at least 0 | -10.6 ps at FF (1 endpoint, reader 5's return queue into the scan input of `u_bank_arbiter.write_done`), +5.0 ps at SS (-20.1 ps at FF on the route of 2026-12-26) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.5 ps to the addresses, +86.4 ps to the enables, +340.3 ps to the write enables, +119.0 ps to the write data (`scripts/report_sram_inputs.tcl` on the route of 2026-12-28 18:44, read at 21:50) | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
-| Setup at 943 ps, extract | WNS at least 0 | -7.6 ps routed (SS, 11 of 25,548 endpoints, `desc_group_q[2]` into reader 7) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
-| Hold, extract | WNS at least 0 | +0.2 ps at FF | unchanged | same run |
+| Setup at 943 ps, extract | WNS at least 0 | +2.2 ps routed (SS; -7.6 ps on the route of 10:16, sign-off of 14:35) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
+| Hold, extract | WNS at least 0 | -23.8 ps at FF (79 endpoints, reader 5's issue valid into its command entries' scan inputs), -12.7 ps at TT (+0.2 ps at FF on the route of 10:16) | unchanged | same run |
 | Setup at 943 ps, top | WNS at least 0 | -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 7 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 1 endpoint); the register block's read path passes (the top's sign-off, 2026-12-28 15:26 to 16:12) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
 | Hold, top | WNS at least 0 | -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -47.9 ps at SS (145 endpoints: the request station into tile 0), +147.4 ps at FF; hold -53.1 ps at SS (the extract's reader 7 request index into the request station), -37.9 ps at FF (the extract's credits into the credit station); shift: hold -53.1 ps at SS, -37.9 ps at FF; on the sign-off outputs of 2026-12-28 06:58 (tile), 14:48 (extract) and 16:12 (top), `make -j4 flat-timing`, 2026-12-28 16:17 to 16:20 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract 51.2 ps on 108 of 1,160, clock-pin slew passes (2026-12-28 14:35 to 14:48) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (37.5 ps; 2026-12-28 22:31 to 22:58) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-off of 2026-12-28 21:20), extract 0.34% (its sign-off, 2026-12-28 14:35 to 14:48), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract: no overflow, no marker, DRC and LVS pass; top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
+| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract: no overflow, 87 router markers after the second route's 8 rounds, judged by sign-off, 6 DRC deck markers and 12 LVS shorts (route of 2026-12-28 18:45 to 22:24); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
@@ -130,7 +132,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF OPEN (open: slack, clocks, electrical; 14:35 to 14:48), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 15:26 to 16:12) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 15:26 to 16:12) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
