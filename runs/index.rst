@@ -942,3 +942,33 @@ is the standard-cell area without macros, taps or fill.
      - pass
      - 4,491.4
      - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_extract/route.odb`` (earlier stages held, commit c05438c), 2026-12-28 18:45 to 22:24
+     - extract
+     - route stage in one session with the landing gates moved: repair to +10.3 / +8.0 ps, second route 87 markers after 8 rounds
+     - +10.3 (flow, after the repair)
+     -
+     - +8.0 (flow, after the repair)
+     -
+     - 87 markers
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 8 --record``, 2026-12-28 22:31 to 22:58
+     - extract
+     - whole sign-off, SIGNOFF FAIL (routing, drc, lvs, clocks' pending row; open: slack, electrical); setup and port skew pass
+     - +2.2
+     -
+     - -23.8
+     -
+     - 87 judged, 12 shorts
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/duisburg_taa.toml -j 7 --record``, 2026-12-28 21:46 to 22:56, the top of 00:46 over the tile's new views
+     - top
+     - whole sign-off, SIGNOFF OPEN (routing, lvs, slack, clocks, electrical, levels)
+     - -38.2
+     - -230.6
+     - -32.4
+     -
+     - 2 judged, 2 shorts
+     -
+     - ``closure.rst``

@@ -10,11 +10,11 @@ duisburg_taa,core_area_um2,86763.9
 duisburg_taa,die_area_um2,87509.4
 duisburg_taa,excepted_endpoints,12
 duisburg_taa,exceptions,4
-duisburg_taa,hold_slack_ns,-0.023742
+duisburg_taa,hold_slack_ns,-0.032418
 duisburg_taa,max_delays_ns,0.943
 duisburg_taa,period_ns,0.943
-duisburg_taa,power_mw,266.615
-duisburg_taa,setup_slack_ns,-0.025297
+duisburg_taa,power_mw,266.571
+duisburg_taa,setup_slack_ns,-0.038176
 duisburg_taa,synth_cells,7719
 duisburg_taa,timed_endpoints,21658
 duisburg_taa,wire_length_um,273235
@@ -83,15 +83,15 @@ taa_extract,bench_max_bank_wait_cycles,8
 taa_extract,bench_output_samples_per_cycle,3.4764
 taa_extract,bench_peak_samples_per_cycle,1.9971
 taa_extract,bench_sample_backlog_words,1
-taa_extract,cell_area_um2,8779.48
+taa_extract,cell_area_um2,8807.47
 taa_extract,core_area_um2,12413.4
 taa_extract,die_area_um2,12992.5
 taa_extract,excepted_endpoints,0
 taa_extract,exceptions,2
-taa_extract,hold_slack_ns,0.000152
+taa_extract,hold_slack_ns,-0.023804
 taa_extract,period_ns,0.943
-taa_extract,power_mw,11.2674
-taa_extract,setup_slack_ns,-0.007564
+taa_extract,power_mw,11.2972
+taa_extract,setup_slack_ns,0.002202
 taa_extract,synth_cells,35478
 taa_extract,timed_endpoints,52704
-taa_extract,wire_length_um,476625
+taa_extract,wire_length_um,481015

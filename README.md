@@ -45,7 +45,14 @@ with its figure and cause in `signoff/pending`:
   miss the slew limit at SS. The checks that fail had no pending row when it ran; they
   now have one, and the extract's route runs to 20 rounds (commit after this run). Its
   route of 10:16 and sign-off of 14:35 (SIGNOFF OPEN) are kept outside the repository.
-- `duisburg_taa`: SIGNOFF OPEN (2026-12-28 15:26 to 16:12, the top's database of 00:46
+- `duisburg_taa`: SIGNOFF OPEN again over the tile's new views (2026-12-28 21:46 to
+  22:56, `-j 7`, the top's database of 00:46 with its GDS merged again from the tile's
+  new GDS; the extract's views of its route of 10:16): 24 checks passing; setup -38.2 ps
+  at SS on 13 endpoints (`u_ingest.wr_data[1]` into `u_tile3/wr_data[1]`), hold -23.7 ps
+  at SS, -19.1 ps at TT and -32.4 ps at FF (72 endpoints, the tiles' monitor outputs into
+  the config station), the rest as in the run of 15:26. The top's repair was made on the
+  partitions' earlier views. Before that:
+  SIGNOFF OPEN (2026-12-28 15:26 to 16:12, the top's database of 00:46
   read over the tile's views and the extract's new ones, with its GDS merged again), 24
   checks passing. The extract's new tree brings its outputs earlier, and the top's hold
   repair was made on its earlier views: hold is now -23.7 ps at SS, -17.8 ps at TT and
@@ -117,8 +124,8 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.5 ps to the addresses, +86.4 ps to the enables, +340.3 ps to the write enables, +119.0 ps to the write data (`scripts/report_sram_inputs.tcl` on the route of 2026-12-28 18:44, read at 21:50) | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +2.2 ps routed (SS; -7.6 ps on the route of 10:16, sign-off of 14:35) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
 | Hold, extract | WNS at least 0 | -23.8 ps at FF (79 endpoints, reader 5's issue valid into its command entries' scan inputs), -12.7 ps at TT (+0.2 ps at FF on the route of 10:16) | unchanged | same run |
-| Setup at 943 ps, top | WNS at least 0 | -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 7 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 1 endpoint); the register block's read path passes (the top's sign-off, 2026-12-28 15:26 to 16:12) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
-| Hold, top | WNS at least 0 | -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
+| Setup at 943 ps, top | WNS at least 0 | -38.2 ps routed (SS, `u_ingest.wr_data[1]` into `u_tile3/wr_data[1]`, 13 endpoints; over the tile's new views, 2026-12-28 21:46 to 22:56); before: -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 7 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 1 endpoint); the register block's read path passes (the top's sign-off, 2026-12-28 15:26 to 16:12) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
+| Hold, top | WNS at least 0 | -32.4 ps at FF (72 endpoints, `u_tile2/mon_wait_max[9]` into the config station), -19.1 ps at TT, -23.7 ps at SS (over the tile's new views, 21:46 to 22:56); before: -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -47.9 ps at SS (145 endpoints: the request station into tile 0), +147.4 ps at FF; hold -53.1 ps at SS (the extract's reader 7 request index into the request station), -37.9 ps at FF (the extract's credits into the credit station); shift: hold -53.1 ps at SS, -37.9 ps at FF; on the sign-off outputs of 2026-12-28 06:58 (tile), 14:48 (extract) and 16:12 (top), `make -j4 flat-timing`, 2026-12-28 16:17 to 16:20 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (37.5 ps; 2026-12-28 22:31 to 22:58) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
@@ -132,7 +139,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 15:26 to 16:12) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
