@@ -181,11 +181,12 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   only fixes after the route stage; the repair put 1,458 hold buffers on the extract's
   earlier outputs, and its setup repair, from -147.9 ps, stopped with GRT-0703 in the
   incremental global route. The top keeps its database of 2026-12-28 00:46.
-- Extract: setup -7.6 ps at SS on 11 endpoints (a descriptor register into reader 7
-  through two placement buffers that drive 28 to 29 fF), port register skew 51.2 ps on
-  108 registers that its tree of 2026-12-26 19:35 clocks late (the repair delays only
-  early ones) and 50 slew misses. Its clock tree is 379.6 ps deep (the mean that the
-  port-skew check reads) against the planned 250 ps.
+- Extract: its route of 2026-12-28 18:45 passes setup (+2.2 ps) and port skew (37.5 ps)
+  with the setup margin and the landing gates moved up the tree, but its second route
+  ended 8 rounds with 87 markers among the landing registers and reader 4 (12 LVS
+  shorts, 6 DRC markers), hold misses by 23.8 ps at FF on 79 endpoints and 53 pins miss
+  the slew limit. It now routes to 20 rounds; that run was not made. Its clock tree is
+  382.5 ps deep (the mean that the port-skew check reads) against the planned 250 ps.
 - Top: the request station's nets into the tiles' request pins run 100 to 300 um along
   the south channel, whose horizontal tracks are full. The partition views' 150 ps input
   slew limit, the unpadded clock gates and a resistance-aware global route took the
