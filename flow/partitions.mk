@@ -139,11 +139,12 @@ GRT_TCL := $(addprefix flow/common/,grt.tcl libraries.tcl timing.tcl cell_counts
 ROUTE_TCL := $(addprefix flow/common/,route.tcl post_route.tcl route_repair.tcl extract.tcl ports.tcl port_skew.tcl regions.tcl libraries.tcl timing.tcl)
 FINAL_TCL := $(addprefix flow/common/,final.tcl extract.tcl libraries.tcl timing.tcl cell_counts.tcl reports.tcl)
 
-.PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=final-%) \
+.PHONY: $(PARTITIONS:%=cts-%) $(PARTITIONS:%=grt-%) $(PARTITIONS:%=route-%) $(PARTITIONS:%=fix-%) $(PARTITIONS:%=final-%) \
 	$(PARTITIONS:%=gds-%)
 $(PARTITIONS:%=cts-%): cts-%: build/%/cts.odb
 $(PARTITIONS:%=grt-%): grt-%: build/%/grt.odb
 $(PARTITIONS:%=route-%): route-%: build/%/route.odb
+$(PARTITIONS:%=fix-%): fix-%: build/%/fix.odb
 $(PARTITIONS:%=final-%): final-%: build/%/final.odb
 $(PARTITIONS:%=gds-%): gds-%: build/%/final.gds
 
@@ -167,11 +168,26 @@ $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
 
-$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/route.odb FORCE
+# Fix stage: the route stage's repair once more on the routed wires, and a route of only
+# the nets that it changed and of those at the route stage's last markers, with every
+# other net's wires held (flow/common/held_route.tcl).
+FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl) $(ROUTE_TCL)
+
+$(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
+	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
+		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
+
+$(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
+	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
+		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
+		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
+	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/fix_route.log flow/common/fix_route.tcl
+
+$(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
 
 $(PARTITIONS:%=build/%/final.odb): build/%/final.odb: build/%/final.stamp
-	$(BACKEND_ENV) $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
+	$(BACKEND_ENV) ROUTED_DB=fix.odb $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
 	mkdir -p runs
 	magick build/$*/final.png -resize 1000x1000 PNG8:runs/final_$*.png
 

@@ -1,0 +1,17 @@
+# Fix stage, first session: the route stage's repair once more, on the routed database
+# and its extracted wires, then the design written as DEF for the routing session
+# (fix_route.tcl), with the wires of the changed nets and of the nets at the route
+# stage's last markers removed.
+source flow/common/libraries.tcl
+read_db $::env(BUILD_DIR)/$::env(FIX_INPUT).odb
+set ::clock_tree_built 1
+
+# The repair is the route stage's own (post_route.tcl): the same procedures, margins and
+# legalization of the new and resized cells with the others locked. It extracts into
+# route_first.spef of the level's folder, which the route stage left there and nothing
+# reads afterwards; its incremental global route only marks the changed nets, since the
+# routing session routes them from a global route of its own.
+source flow/common/post_route.tcl
+source flow/common/held_route.tcl
+unroute_marker_nets $::env(BUILD_DIR)/$::env(FIX_MARKERS)
+write_def $::env(BUILD_DIR)/fix_in.def

@@ -1,0 +1,24 @@
+# Fix stage, second session: the nets without wires are routed, with every routed net
+# held (held_route.tcl).
+source flow/common/libraries.tcl
+read_physical_libraries
+read_def $::env(BUILD_DIR)/fix_in.def
+source flow/common/held_route.tcl
+puts "held route: [count_unrouted_nets] nets to route"
+set held [hold_routed_nets]
+
+# The held wires take their tracks out of the global route's capacity, so the layer
+# adjustments of the global-route stage are not applied again.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR)/fix_congestion.rpt
+detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+
+release_held_nets $held
+set unrouted [count_unrouted_nets]
+puts "held route: $unrouted nets left without wires"
+if {$unrouted > 0} {
+  error "$unrouted nets left without wires after the fix stage's route"
+}
+check_antennas
+write_db $::env(BUILD_DIR)/fix.odb
