@@ -172,16 +172,18 @@ $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 # the nets that it changed and of those at the route stage's last markers, with every
 # other net's wires held (flow/common/held_route.tcl).
 FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl) $(ROUTE_TCL)
+# routes of the fix stage, each over the nets at the last one's markers
+FIX_ROUTE_ROUNDS := 3
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
-		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
+		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS)
 
 $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
 		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
-	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/fix_route.log flow/common/fix_route.tcl
+	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) FIX_ROUTE_ROUNDS=$(FIX_ROUTE_ROUNDS) $(OPENROAD) -log build/$*/fix_route.log flow/common/fix_route.tcl
 
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)

@@ -4,17 +4,28 @@ source flow/common/libraries.tcl
 read_physical_libraries
 read_def $::env(BUILD_DIR)/fix_in.def
 source flow/common/held_route.tcl
-puts "held route: [count_unrouted_nets] nets to route"
-set held [hold_routed_nets]
-
 # The held wires take their tracks out of the global route's capacity, so the layer
 # adjustments of the global-route stage are not applied again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR)/fix_congestion.rpt
-detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 
-release_held_nets $held
+# Where the router ends with markers, the nets that they name, held ones among them, are
+# routed again round the others, up to FIX_ROUTE_ROUNDS times.
+for {set round 1} {1} {incr round} {
+  puts "held route: round $round, [count_unrouted_nets] nets to route"
+  set held [hold_routed_nets]
+  global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR)/fix_congestion.rpt
+  detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
+  release_held_nets $held
+  set file [open $::env(BUILD_DIR)/fix_drc.rpt]
+  set markers [regexp -all {violation type:} [read $file]]
+  close $file
+  puts "held route: round $round ends with $markers markers"
+  if {$markers == 0 || $round >= $::env(FIX_ROUTE_ROUNDS)} {
+    break
+  }
+  unroute_marker_nets $::env(BUILD_DIR)/fix_drc.rpt
+}
 set unrouted [count_unrouted_nets]
 puts "held route: $unrouted nets left without wires"
 if {$unrouted > 0} {
