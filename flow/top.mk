@@ -142,11 +142,12 @@ TOP_BACKEND_ENV = $(TOP_ENV) CTS_BUFFERS='$(CTS_BUFFERS)' HOLD_MARGIN=$(HOLD_MAR
 	PORT_REGISTER_DEPTH=$(PORT_REGISTER_DEPTH)
 PARTITION_LATENCIES := $(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,build/$(partition)/views/$(partition)_$(corner).latency))
 
-.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) reroute-$(TOP) final-$(TOP) gds-$(TOP)
+.PHONY: cts-$(TOP) grt-$(TOP) route-$(TOP) reroute-$(TOP) fix-$(TOP) final-$(TOP) gds-$(TOP)
 cts-$(TOP): $(TOP_DIR)/cts.odb
 grt-$(TOP): $(TOP_DIR)/grt.odb
 route-$(TOP): $(TOP_DIR)/route.odb
 reroute-$(TOP): $(TOP_DIR)/reroute.odb
+fix-$(TOP): $(TOP_DIR)/fix.odb
 final-$(TOP): $(TOP_DIR)/final.odb
 gds-$(TOP): $(TOP_DIR)/final.gds
 
@@ -187,11 +188,25 @@ $(TOP_DIR)/reroute.stamp: $(TOP_DIR)/route.odb FORCE
 $(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/reroute.log flow/$(TOP)/reroute.tcl
 
-$(TOP_DIR)/final.stamp: $(TOP_DIR)/reroute.odb FORCE
+# fix stage, as the partitions' (partitions.mk), on the rerouted database and the
+# partitions' current views
+$(TOP_DIR)/fix.stamp: $(TOP_DIR)/reroute.odb $(PARTITION_LIBS) $(PARTITION_LEFS) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_DIR)/reroute_drc.rpt $(FIX_TCL) flow/$(TOP)/views.tcl \
+		flow/$(TOP)/repair.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) $(PORT_REGISTER_DEPTH) \
+		$(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS)
+
+$(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.stamp
+	$(TOP_BACKEND_ENV) ROUTE_HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$(TOP)) \
+		ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) FIX_INPUT=reroute FIX_MARKERS=reroute_drc.rpt \
+		$(OPENROAD) -log $(TOP_DIR)/fix.log flow/common/fix.tcl
+	$(TOP_BACKEND_ENV) FIX_ROUTE_ROUNDS=$(FIX_ROUTE_ROUNDS) PARTITION_LEFS='$(PARTITION_LEFS)' \
+		$(OPENROAD) -log $(TOP_DIR)/fix_route.log flow/common/fix_route.tcl
+
+$(TOP_DIR)/final.stamp: $(TOP_DIR)/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(FINAL_TCL) flow/$(TOP)/views.tcl
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.stamp
-	$(TOP_BACKEND_ENV) ROUTED_DB=reroute.odb $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
+	$(TOP_BACKEND_ENV) ROUTED_DB=fix.odb $(OPENROAD) -log $(TOP_DIR)/final.log flow/common/final.tcl
 	magick $(TOP_DIR)/final.png -resize 1400x PNG8:runs/final_$(TOP).png
 
 # the partitions' layouts go in under their abstracts

@@ -3,6 +3,9 @@
 # (fix_route.tcl), with the wires of the changed nets and of the nets at the route
 # stage's last markers removed.
 source flow/common/libraries.tcl
+if {[info exists ::env(TILE_VIEWS)]} {
+  source flow/duisburg_taa/views.tcl
+}
 read_db $::env(BUILD_DIR)/$::env(FIX_INPUT).odb
 set ::clock_tree_built 1
 

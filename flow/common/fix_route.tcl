@@ -2,6 +2,12 @@
 # held (held_route.tcl).
 source flow/common/libraries.tcl
 read_physical_libraries
+# the top's partitions, by their abstracts
+if {[info exists ::env(PARTITION_LEFS)]} {
+  foreach lef $::env(PARTITION_LEFS) {
+    read_lef $lef
+  }
+}
 read_def $::env(BUILD_DIR)/fix_in.def
 source flow/common/held_route.tcl
 # The held wires take their tracks out of the global route's capacity, so the layer
