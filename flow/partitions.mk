@@ -172,18 +172,21 @@ $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 # the nets that it changed and of those at the route stage's last markers, with every
 # other net's wires held (flow/common/held_route.tcl).
 FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl) $(ROUTE_TCL)
-# routes of the fix stage, each over the nets at the last one's markers
+# routes of the fix stage, each over the nets at the last one's markers, and the router's
+# rounds in each: with the other nets held, the tile's first route went 565, 135, 80, 53,
+# 53 markers, the last ones against held wires, which only the next route frees.
 FIX_ROUTE_ROUNDS := 3
+FIX_DRT_END_ITERATION := 6
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
-		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS)
+		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION)
 
 $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
 		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
-	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) FIX_ROUTE_ROUNDS=$(FIX_ROUTE_ROUNDS) $(OPENROAD) -log build/$*/fix_route.log flow/common/fix_route.tcl
+	$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_ROUTE_ROUNDS=$(FIX_ROUTE_ROUNDS) $(OPENROAD) -log build/$*/fix_route.log flow/common/fix_route.tcl
 
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
