@@ -21,6 +21,11 @@ for {set round 1} {1} {incr round} {
   puts "held route: round $round, [count_unrouted_nets] nets to route"
   set held [hold_routed_nets]
   global_route -allow_congestion -verbose -congestion_report_file $::env(BUILD_DIR)/fix_congestion.rpt
+  # The global router keeps the routes of its earlier calls in the session and writes
+  # their guides again: a held net with a guide stops the detailed router (DRT-0218).
+  foreach entry $held {
+    [lindex $entry 0] clearGuides
+  }
   detailed_route -output_drc $::env(BUILD_DIR)/fix_drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
   release_held_nets $held
   set file [open $::env(BUILD_DIR)/fix_drc.rpt]
