@@ -186,7 +186,12 @@ $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
 		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
-	$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_ROUTE_ROUNDS=$(FIX_ROUTE_ROUNDS) $(OPENROAD) -log build/$*/fix_route.log flow/common/fix_route.tcl
+	rm -f build/$*/fix_drc_*.rpt build/$*/fix_route_*.def
+	for round in $$(seq 1 $(FIX_ROUTE_ROUNDS)); do \
+		$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_ROUND=$$round \
+			$(OPENROAD) -log build/$*/fix_route_$$round.log flow/common/fix_route.tcl || exit 1; \
+		[ -s build/$*/fix_drc_$$round.rpt ] || break; \
+	done
 
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
