@@ -22,6 +22,11 @@ proc delay_reset_port {port stages} {
   set driver_box [[lindex [lmap iterm [$reset_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getBBox]
   set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
   set prefix [expr {$port eq "reg_rst_n" ? "reset_delay" : "${port}_delay"}]
+  # the fix stage runs this repair again on the routed database, which has them
+  if {[$block findInst ${prefix}_0] ne "NULL"} {
+    puts "$port: hold buffers ${prefix}_* already in place"
+    return
+  }
   set source $reset_net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set delay [odb::dbInst_create $block $delay_master ${prefix}_$stage]
