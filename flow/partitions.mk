@@ -171,27 +171,27 @@ $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 # Fix stage: the route stage's repair once more on the routed wires, and a route of only
 # the nets that it changed and of those at the route stage's last markers, with every
 # other net's wires held (flow/common/held_route.tcl).
-FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl) $(ROUTE_TCL)
+FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl fix_rounds.sh) $(ROUTE_TCL)
 # routes of the fix stage, each over the nets at the last one's markers, and the router's
 # rounds in each: with the other nets held, the tile's first route went 565, 135, 80, 53,
 # 53 markers, the last ones against held wires, which only the next route frees.
 FIX_ROUTE_ROUNDS := 3
 FIX_DRT_END_ITERATION := 6
+# Rounds after the first route again, besides the nets that the last round's markers name,
+# every net with a wire within this many um of a marker: 342 more nets round the tile's
+# 22 markers of its first round at 0.5 um, 943 at 2 um.
+FIX_MARKER_WINDOW := 0.5
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
-		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION)
+		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW)
 
 $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
 		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
-	rm -f build/$*/fix_drc_*.rpt build/$*/fix_route_*.def
-	for round in $$(seq 1 $(FIX_ROUTE_ROUNDS)); do \
-		$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_ROUND=$$round \
-			$(OPENROAD) -log build/$*/fix_route_$$round.log flow/common/fix_route.tcl || exit 1; \
-		[ -s build/$*/fix_drc_$$round.rpt ] || break; \
-	done
+	$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
+		flow/common/fix_rounds.sh build/$* $(FIX_ROUTE_ROUNDS) $(OPENROAD)
 
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)

@@ -193,18 +193,14 @@ $(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
 $(TOP_DIR)/fix.stamp: $(TOP_DIR)/reroute.odb $(PARTITION_LIBS) $(PARTITION_LEFS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_DIR)/reroute_drc.rpt $(FIX_TCL) flow/$(TOP)/views.tcl \
 		flow/$(TOP)/repair.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) $(PORT_REGISTER_DEPTH) \
-		$(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION)
+		$(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW)
 
 $(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.stamp
 	$(TOP_BACKEND_ENV) ROUTE_HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$(TOP)) \
 		ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) FIX_INPUT=reroute FIX_MARKERS=reroute_drc.rpt FIX_WITHOUT_GRT=1 \
 		$(OPENROAD) -log $(TOP_DIR)/fix.log flow/common/fix.tcl
-	rm -f $(TOP_DIR)/fix_drc_*.rpt $(TOP_DIR)/fix_route_*.def
-	for round in $$(seq 1 $(FIX_ROUTE_ROUNDS)); do \
-		$(TOP_BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_ROUND=$$round PARTITION_LEFS='$(PARTITION_LEFS)' \
-			$(OPENROAD) -log $(TOP_DIR)/fix_route_$$round.log flow/common/fix_route.tcl || exit 1; \
-		[ -s $(TOP_DIR)/fix_drc_$$round.rpt ] || break; \
-	done
+	$(TOP_BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
+		PARTITION_LEFS='$(PARTITION_LEFS)' flow/common/fix_rounds.sh $(TOP_DIR) $(FIX_ROUTE_ROUNDS) $(OPENROAD)
 
 $(TOP_DIR)/final.stamp: $(TOP_DIR)/fix.odb FORCE
 	@$(STAMP) $@ $< $(SDC_DIR)/$(TOP).func.sdc $(FINAL_TCL) flow/$(TOP)/views.tcl

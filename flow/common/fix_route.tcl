@@ -1,10 +1,10 @@
 # Fix stage, routing session: one round of routing the nets without wires, with every
 # routed net held (held_route.tcl). The stage runs up to FIX_ROUTE_ROUNDS rounds, each in
 # a session of its own: round 1 reads the repaired design (fix_in.def), each later round
-# the last round's output, with the nets that the last round's markers name unrouted, held
-# ones among them. In one session the global router kept its first call's nets and wrote
-# guides for a second round that did not reach the pins of the nets that it had not routed
-# before (DRT-0218).
+# the last round's output, with the nets at the last round's markers unrouted, held ones
+# among them (held_route.tcl). The stage keeps the round with the fewest markers. In one
+# session the global router kept its first call's nets and wrote guides for a second round
+# that did not reach the pins of the nets that it had not routed before (DRT-0218).
 source flow/common/libraries.tcl
 read_physical_libraries
 # the top's partitions, by their abstracts
@@ -20,7 +20,7 @@ if {$round == 1} {
   read_def $build/fix_in.def
 } else {
   read_def $build/fix_route_[expr {$round - 1}].def
-  unroute_marker_nets $build/fix_drc_[expr {$round - 1}].rpt
+  unroute_marker_nets $build/fix_drc_[expr {$round - 1}].rpt $::env(FIX_MARKER_WINDOW)
 }
 puts "held route: round $round, [count_unrouted_nets] nets to route"
 set held [hold_routed_nets]
@@ -43,4 +43,4 @@ if {$unrouted > 0} {
 }
 check_antennas
 write_def $build/fix_route_$round.def
-write_db $build/fix.odb
+write_db $build/fix_route_$round.odb

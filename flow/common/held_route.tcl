@@ -73,24 +73,32 @@ proc release_held_nets {held} {
   puts "held route: [llength $held] nets released"
 }
 
-# Nets that the router's markers name (its -output_drc report): their wires go, so that
-# they are routed again round the held ones. An empty report names none; a missing
-# report, or a net that the database does not hold, is an error.
-proc unroute_marker_nets {report} {
+# Nets at the router's markers (its -output_drc report): the nets that a marker names and
+# every net with a wire within WINDOW um of a marker lose their wires, so that the next
+# round lays that neighbourhood again. Routing only the named nets again took the tile's
+# markers from 22 to 84 (second round of 2026-12-29 02:47), since the named nets had to
+# fit between the same held wires. An empty report names none; a missing report, or a
+# net that the database does not hold, is an error.
+proc unroute_marker_nets {report {window 0}} {
   set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set margin [expr {round($window * $dbu)}]
   set file [open $report]
   set text [read $file]
   close $file
   set names {}
+  set boxes {}
   foreach line [split $text "\n"] {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    foreach source [regexp -all -inline {net:\S+} $sources] {
-      set name [string range $source 4 end]
-      if {$name ni {VDD VSS}} {
-        lappend names $name
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {net:\S+} $sources] {
+        set name [string range $source 4 end]
+        if {$name ni {VDD VSS}} {
+          lappend names $name
+        }
       }
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list [expr {round($x1 * $dbu) - $margin}] [expr {round($y1 * $dbu) - $margin}] \
+        [expr {round($x2 * $dbu) + $margin}] [expr {round($y2 * $dbu) + $margin}]]
     }
   }
   set names [lsort -unique $names]
@@ -108,7 +116,39 @@ proc unroute_marker_nets {report} {
       incr count
     }
   }
-  puts "held route: [llength $names] nets named by the router's markers in $report, $count unrouted"
+  # nets with a wire shape in a window round a marker
+  set near 0
+  if {$margin > 0 && $boxes ne {}} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set hit 0
+      set paths [odb::dbWirePathItr]
+      $paths begin [$net getWire]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      while {!$hit && [$paths getNextPath $path]} {
+        while {!$hit && [$paths getNextShape $path_shape]} {
+          set shape_box [[$path_shape cget -shape] getBox]
+          foreach box $boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {[$shape_box xMin] <= $bx2 && [$shape_box xMax] >= $bx1 && [$shape_box yMin] <= $by2 \
+                && [$shape_box yMax] >= $by1} {
+              set hit 1
+              break
+            }
+          }
+        }
+      }
+      if {$hit} {
+        odb::dbWire_destroy [$net getWire]
+        incr near
+      }
+    }
+  }
+  puts "held route: [llength $names] nets named by the [llength $boxes] markers in $report, $count unrouted,\
+    and $near more within $window um of them"
 }
 
 # Signal nets with two or more pins that have no wire after routing
