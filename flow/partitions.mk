@@ -172,15 +172,16 @@ $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 # the nets that it changed and of those at the route stage's last markers, with every
 # other net's wires held (flow/common/held_route.tcl).
 FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl fix_rounds.sh) $(ROUTE_TCL)
-# routes of the fix stage, each over the nets at the last one's markers, and the router's
-# rounds in each: with the other nets held, the tile's first route went 565, 135, 80, 53,
-# 53 markers, the last ones against held wires, which only the next route frees.
+# Routes of the fix stage, each over the nets at the last one's markers, and the router's
+# rounds in each. With the other nets held, the tile's first route of 80 nets went 570,
+# 135, 80, 53, 53 and 22 markers in 6 rounds, still falling (2026-12-29 02:18 to 02:44);
+# a second route of the 21 nets that the 22 markers named went 485 to 84 in its 6 rounds,
+# and one that also took the 342 nets within 0.5 um of the markers went 4,528, 1,884 and
+# 1,269 in its first three. The routes run to 20 rounds, as the route stage's do, and the
+# later ones take the named nets only (FIX_MARKER_WINDOW 0).
 FIX_ROUTE_ROUNDS := 3
-FIX_DRT_END_ITERATION := 6
-# Rounds after the first route again, besides the nets that the last round's markers name,
-# every net with a wire within this many um of a marker: 342 more nets round the tile's
-# 22 markers of its first round at 0.5 um, 943 at 2 um.
-FIX_MARKER_WINDOW := 0.5
+FIX_DRT_END_ITERATION := 20
+FIX_MARKER_WINDOW := 0
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
