@@ -178,8 +178,11 @@ FIX_TCL := $(addprefix flow/common/,fix.tcl fix_route.tcl held_route.tcl fix_rou
 # a second route of the 21 nets that the 22 markers named went 485 to 84 in its 6 rounds,
 # and one that also took the 342 nets within 0.5 um of the markers went 4,528, 1,884 and
 # 1,269 in its first three. The routes run to 20 rounds, as the route stage's do, and the
-# later ones take the named nets only (FIX_MARKER_WINDOW 0).
-FIX_ROUTE_ROUNDS := 3
+# later ones take the named nets only (FIX_MARKER_WINDOW 0). A later route took longer
+# than the first and ended with more markers each time it was tried, so the stage runs
+# the first route only; the rounds stay for a level whose first route leaves markers
+# that its named nets alone can clear.
+FIX_ROUTE_ROUNDS := 1
 FIX_DRT_END_ITERATION := 20
 FIX_MARKER_WINDOW := 0
 
