@@ -22,6 +22,12 @@ if {$round == 1} {
   read_def $build/fix_route_[expr {$round - 1}].def
   unroute_marker_nets $build/fix_drc_[expr {$round - 1}].rpt $::env(FIX_MARKER_WINDOW)
 }
+# DEF carries no global connection rules. Each level's grid (pdn.tcl) sets these two,
+# and the final stage ties its fill cells by them: without them sign-off's grid check read
+# 42,382 filler supply pins on no net (tile, 2026-12-29 04:05).
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 puts "held route: round $round, [count_unrouted_nets] nets to route"
 set held [hold_routed_nets]
 
