@@ -63,14 +63,24 @@ proc hold_routed_nets {} {
   return $held
 }
 
+# The detailed router writes a wire of its own for a special net from its special boxes
+# (the boxes of each via as separate rectangles): on the tile's fix stage of 2026-12-29
+# 02:18 such wires stood in place of the held ones, and sign-off read 9,581 minimum-area
+# and 4,491 corner-spacing markers on nets that had not been routed again. Such a wire
+# goes before the held one is attached again.
 proc release_held_nets {held} {
+  set replaced 0
   foreach entry $held {
     lassign $entry net wire swire
     odb::dbSWire_destroy $swire
     $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr replaced
+    }
     $wire attach $net
   }
-  puts "held route: [llength $held] nets released"
+  puts "held route: [llength $held] nets released, $replaced wires that the router wrote for them removed"
 }
 
 # Nets at the router's markers (its -output_drc report): the nets that a marker names and
