@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made between 2026-12-25 and 2026-12-28 (UTC) at 943 ps with 28 ps setup
+Every run below was made between 2026-12-25 and 2026-12-29 (UTC) at 943 ps with 28 ps setup
 uncertainty and 5% derates (10% on the SRAM). Setup is read at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF). Placement timing uses ideal clocks and the
 platform's wire parasitics. After the clock tree the clocks are propagated, with placement
@@ -972,3 +972,63 @@ is the standard-cell area without macros, taps or fill.
      - 2 judged, 2 shorts
      -
      - ``closure.rst``
+   * - fix stage, tile: ``make NUM_CORES=7 build/taa_bank_tile/fix.odb`` (route stage held), first session 2026-12-29 01:16, route 03:27 to 04:05 at 20 router rounds, rules set again, final stage of commit f3b8fc5
+     - tile
+     - repair on the routed wires to +6.6 / +10.0 ps (flow), 80 nets routed with the others held, 43 markers
+     - +6.6 (flow, after the repair)
+     -
+     - +10.0 (flow, after the repair)
+     -
+     - 43 markers
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 7 --record``, 2026-12-29 04:39 to 04:59
+     - tile
+     - whole sign-off, SIGNOFF FAIL (routing, drc, lvs; slack and clocks for rows with nothing under them); setup, hold and port skew pass
+     - +8.8
+     - 0
+     - +8.2
+     -
+     - 14,134 judged, 3 shorts
+     - 4,494.3
+     - ``closure.rst``
+   * - ``signoff run build/rt_tile.toml --only routing``, 2026-12-29 04:41 to 04:47, the tile's route stage's database written as DEF and read again
+     - tile
+     - routing check only: passes (6 of 6)
+     -
+     -
+     -
+     -
+     - 0 judged
+     -
+     - ``closure.rst``
+   * - fix stage, extract (route stage held), first session 2026-12-29 00:45, route 02:18 to 03:17 at 6 router rounds
+     - extract
+     - repair on the routed wires to +11.1 / +8.0 ps (flow), 1,227 nets routed with the others held, 739 markers; not taken further
+     - +11.1 (flow, after the repair)
+     -
+     - +8.0 (flow, after the repair)
+     -
+     - 739 markers
+     -
+     - ``closure.rst``
+   * - fix stage, top (reroute stage and partition views held), first session 2026-12-29 02:25, route 03:27 to 04:45 at 8 threads
+     - top
+     - repair on the routed wires to -3.1 / +6.0 ps (flow), 656 nets routed with the others held; stopped at 94 markers in the eighth router round
+     - -3.1 (flow, after the repair)
+     -
+     - +6.0 (flow, after the repair)
+     -
+     - 94 markers (stopped)
+     -
+     - ``closure.rst``
+   * - CI on a clean clone of commit f3b8fc5 (``.ci/run``, empty HOME), 2026-12-29 04:45 to 05:01
+     - all
+     - passed in 15 min 38 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - 

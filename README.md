@@ -21,19 +21,25 @@ itself is in `runs/final_taa_bank_tile_eco.png`.
 Release 1.0 is **not signed off**. No level reaches SIGNOFF PASS, and each miss is listed
 with its figure and cause in `signoff/pending`:
 
-- `taa_bank_tile`: SIGNOFF OPEN (2026-12-28 21:20 to 21:43), 25 checks passing, with
-  slack, clocks and electrical open. It was routed again on 2026-12-28 (18:44 to 21:15,
-  7 threads, flow of commit c05438c) with the route stage's repair working setup to a
-  6 ps margin, 20 router rounds (both routes ended with no marker: the first after 14
-  rounds, the second after 18) and the setup repair keeping buffers. Clock-pin slew now
-  passes (55.8 ps at TT, from 394.6 ps on 56 pins), hold is -10.6 ps at FF on one
-  endpoint (from -20.1 ps), 31 pins miss the slew limit at SS (from 159), and one port
-  register is 52.8 ps from the mean (from 53.8 ps on two). Setup is -36.8 ps at SS on 16
-  endpoints (from +3.8 ps): the router's second run lays every net again, and it laid
-  reader 5's return-queue read-data nets long after the repair had judged them (563 ps
-  of slew at their registers). The earlier database and its sign-off of 06:30 to 06:58
-  are kept outside the repository; the views in `build/` are the new route's, and the
-  top has not been signed off over them.
+- `taa_bank_tile`: SIGNOFF FAIL (2026-12-29 04:39 to 04:59, `-j 7`), 22 checks passing.
+  It went through the new fix stage (2026-12-29 02:18 to 04:05, 7 threads, flow of
+  commit f3b8fc5 with its routing session's rules set again on its output): the route
+  stage's repair once more on the routed wires, then a route of only the 80 nets that it
+  changed, with every other routed net held. Setup now passes (+8.8 ps at SS, from
+  -36.8 ps), hold passes (+8.2 ps at FF, +15.1 ps at TT, +24.6 ps at SS, from -10.6 ps),
+  and so do the port register skew (43.2 ps, from 52.8 ps; the one late register moved up
+  the tree) and clock-pin slew (44.9 ps). 18 pins miss the slew limit (from 31). It
+  fails on routing: the held nets' wires came back in another form than they were held
+  (9,581 minimum-area and 4,491 corner-spacing markers on them, 8,053 deck markers),
+  most likely wires that the router writes of its own from the special boxes, and its route of the 80 nets ended
+  20 rounds at 43 markers (3 LVS shorts). The stage now removes such wires before the
+  held ones are attached again (commit 72eab13); the stage was started again with
+  that at 04:58, and its outcome is not in this record.
+- `taa_extract`: its fix stage was run to its first route (2026-12-29 02:18 to 03:17, 8
+  threads): the repair took it to +11.1 ps of setup and +8.0 ps of hold in the flow with
+  1,227 nets to route, but that route ended its 6 router rounds at 739 markers, and a
+  second route over the 4,892 nets at them was stopped. Its figures below stand for its
+  route stage's database, and its final stage was not run on the fix stage's.
 - `taa_extract`: SIGNOFF FAIL (2026-12-28 22:31 to 22:58), 21 checks passing. It was
   routed again on 2026-12-28 (18:45 to 22:24, 8 threads, flow of commit c05438c) with
   the route stage's repair working setup to a 10 ps margin and moving the landing
@@ -45,7 +51,12 @@ with its figure and cause in `signoff/pending`:
   miss the slew limit at SS. The checks that fail had no pending row when it ran; they
   now have one, and the extract's route runs to 20 rounds (commit after this run). Its
   route of 10:16 and sign-off of 14:35 (SIGNOFF OPEN) are kept outside the repository.
-- `duisburg_taa`: SIGNOFF OPEN again over the tile's new views (2026-12-28 21:46 to
+- `duisburg_taa`: its fix stage repaired the top's database of 2026-12-28 00:46 on its
+  routed wires and the partitions' views of 2026-12-28 (from -38.2 / -32.4 ps to -3.1 /
+  +6.0 ps in the flow, 656 nets to route), but its route took 19.5 minutes for its eighth
+  router round, at 94 markers, and was stopped (2026-12-29 03:27 to 04:45, 8 threads).
+  The top keeps its database of 00:46 and its sign-off of 21:46 to 22:56:
+  SIGNOFF OPEN again over the tile's new views (2026-12-28 21:46 to
   22:56, `-j 7`, the top's database of 00:46 with its GDS merged again from the tile's
   new GDS; the extract's views of its route of 10:16): 24 checks passing; setup -38.2 ps
   at SS on 13 endpoints (`u_ingest.wr_data[1]` into `u_tile3/wr_data[1]`), hold -23.7 ps
@@ -104,7 +115,8 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
-estimates as well. The sign-off runs are: tile 2026-12-28 21:20 to 21:43, on its
+estimates as well. The sign-off runs are: tile 2026-12-29 04:39 to 04:59, on its
+fix stage of 2026-12-29 02:18 to 04:05 (flow of commit f3b8fc5), and before it 2026-12-28 21:20 to 21:43, on its
 route of 2026-12-28 18:44 to 21:15 (flow of commit c05438c); extract 2026-12-28 22:31 to 22:58 (its route of 2026-12-28 18:45 to 22:24,
 flow of commit c05438c); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
 flow, over the tile's views of 2026-12-28 06:27, which the tile's new route replaced
@@ -119,8 +131,8 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Peak on one link | 2 samples per cycle | 1.9971 | 1.9971 | same runs, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | 8 cycles | `make check-latency` and `make check-latency-eco`, 2026-12-26 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 | 8; a reader starved behind the writer waits 31 cycles with the original arbiter and 17 with the change (`+test=aging`) | same runs |
-| Setup at 943 ps, tile | WNS at least 0 | -36.8 ps routed (SS, 16 of 15,208 endpoints, `u_macro_array.read_macro_q[6]` into reader 5's return queue; +3.8 ps on the route of 2026-12-26, sign-off of 2026-12-28 06:30) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
-| Hold, tile | WNS at least 0 | -10.6 ps at FF (1 endpoint, reader 5's return queue into the scan input of `u_bank_arbiter.write_done`), +5.0 ps at SS (-20.1 ps at FF on the route of 2026-12-26) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
+| Setup at 943 ps, tile | WNS at least 0 | +8.8 ps routed (SS; the fix stage's database, sign-off of 2026-12-29 04:39 to 04:59); before: -36.8 ps routed (SS, 16 of 15,208 endpoints, `u_macro_array.read_macro_q[6]` into reader 5's return queue; +3.8 ps on the route of 2026-12-26, sign-off of 2026-12-28 06:30) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
+| Hold, tile | WNS at least 0 | +8.2 ps at FF, +15.1 ps at TT, +24.6 ps at SS (the fix stage's database, 2026-12-29 04:39 to 04:59); before: -10.6 ps at FF (1 endpoint, reader 5's return queue into the scan input of `u_bank_arbiter.write_done`), +5.0 ps at SS (-20.1 ps at FF on the route of 2026-12-26) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.5 ps to the addresses, +86.4 ps to the enables, +340.3 ps to the write enables, +119.0 ps to the write data (`scripts/report_sram_inputs.tcl` on the route of 2026-12-28 18:44, read at 21:50) | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
 | Setup at 943 ps, extract | WNS at least 0 | +2.2 ps routed (SS; -7.6 ps on the route of 10:16, sign-off of 14:35) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
 | Hold, extract | WNS at least 0 | -23.8 ps at FF (79 endpoints, reader 5's issue valid into its command entries' scan inputs), -12.7 ps at TT (+0.2 ps at FF on the route of 10:16) | unchanged | same run |
@@ -128,9 +140,9 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Hold, top | WNS at least 0 | -32.4 ps at FF (72 endpoints, `u_tile2/mon_wait_max[9]` into the config station), -19.1 ps at TT, -23.7 ps at SS (over the tile's new views, 21:46 to 22:56); before: -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -47.9 ps at SS (145 endpoints: the request station into tile 0), +147.4 ps at FF; hold -53.1 ps at SS (the extract's reader 7 request index into the request station), -37.9 ps at FF (the extract's credits into the credit station); shift: hold -53.1 ps at SS, -37.9 ps at FF; on the sign-off outputs of 2026-12-28 06:58 (tile), 14:48 (extract) and 16:12 (top), `make -j4 flat-timing`, 2026-12-28 16:17 to 16:20 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (37.5 ps; 2026-12-28 22:31 to 22:58) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-off of 2026-12-28 21:20), extract 0.34% (its sign-off, 2026-12-28 14:35 to 14:48), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract: no overflow, 87 router markers after the second route's 8 rounds, judged by sign-off, 6 DRC deck markers and 12 LVS shorts (route of 2026-12-28 18:45 to 22:24); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
+| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 43.2 ps, clock-pin slew 44.9 ps (the fix stage's database, 2026-12-29 04:39 to 04:59); before: tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (37.5 ps; 2026-12-28 22:31 to 22:58) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-offs of 2026-12-28 21:20 and 2026-12-29 04:39), extract 0.34% (its sign-off, 2026-12-28 14:35 to 14:48), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile on the fix stage's database: 14,134 markers judged (9,581 minimum-area and 4,491 corner-spacing on held nets, from the router's own wires for them), 43 router markers, 3 LVS shorts, 8,053 deck markers (2026-12-29 04:39 to 04:59); before, tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract: no overflow, 87 router markers after the second route's 8 rounds, judged by sign-off, 6 DRC deck markers and 12 LVS shorts (route of 2026-12-28 18:45 to 22:24); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
@@ -139,7 +151,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL (failed: routing, drc, lvs, and slack and clocks for pending rows with nothing under them, now taken out; open: electrical; 2026-12-29 04:39 to 04:59); before: tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -154,27 +166,20 @@ ports.
 Each failing sign-off item is listed with its figure and cause in `signoff/pending`, and the
 closure work by class is recorded in `runs/closure.rst`. In short:
 
-- Tile: the route stage's repair now clears the write-queue leaves' clock-pin slew
-  (cluster buffers at the registers) and most slew misses, and both routes end with no
-  marker after up to 20 rounds, but the router's second run lays every net again after
-  the repair has judged the first route's wires: reader 5's return-queue read-data nets
-  came out long (563 ps of slew), and setup is -36.8 ps at SS on 16 endpoints. Hold
-  misses by 10.6 ps at FF on one endpoint, and one return-queue register is 52.8 ps
-  after the mean, which the repair does not move since it only delays early ones. The
-  address inputs of the SRAMs have +41.5 ps at SS against the 60 ps that the late change
-  needs.
-- Repair inside the route stage reads the first route's own extraction with via
-  resistance, with the SDC read after the parasitics, and repairs clock-pin slew, slew
-  on the routed nets, port registers, hold and setup to margins of its own (commits
-  b1849e0 and 273d49f; runs/closure.rst, sections Repair inside the route stage, on its
-  own extraction, and Setup margin, router rounds and the landing gates). The router's
-  second run lays every net again, so what the repair judged moves: on the extract of
-  10:16, setup fell from +1.0 ps in the flow to -7.6 ps at sign-off, and on the tile of
-  18:44 from +7.0 ps to -36.8 ps. Reading the first route in a session of its own, to
-  repair and route there, gave the router degenerate guides and was taken out again
-  (commit c05438c), as was a repair stage on the finished route before (sections Repair
-  on the finished route and Fix stage). The next step is a route that keeps the wires
-  of the nets that the repair did not change.
+- Fix stage (runs/closure.rst, section Fix stage with the routed wires held): the route
+  stage's repair runs once more on the routed wires, and only the nets that it changed
+  are routed, with every other routed net held as special wires. On the tile it kept the
+  repair's judgement: setup, hold and port skew pass at sign-off. Its routing does not
+  pass yet. The held nets' wires came back changed, most likely as wires that the router
+  wrote of its own from their special boxes (removed since, not yet run again to its
+  end), and
+  its route of the changed nets ended 20 rounds at 43 markers, after 9 at its tenth.
+  Further routes over the markers' nets ended with more markers each time they were
+  tried (runs/closure.rst), so the stage runs one route. The extract's and the top's
+  routes with the other nets held converged too slowly to finish in the session: the
+  extract's at 739 markers after 6 rounds, the top's at 94 after 8, whose eighth took
+  19.5 minutes. The address inputs of the tile's SRAMs were not read again on the fix
+  stage's database.
 - The top's route stage was run again with the new repair on 2026-12-28 (16:38, from its
   global route of 2026-12-27): its first route read setup -308.3 ps on the request
   station's nets into the tiles, which the stage that lays them again along the channel
