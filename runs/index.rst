@@ -1032,3 +1032,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - 
+   * - fix stage's route of the tile again with the guard on released wires (commit 72eab13), 2026-12-29 04:58 to 05:39, 7 threads
+     - tile
+     - the same 570 to 43 markers; no wire of the router's own found on a held net; not taken to the final stage
+     -
+     -
+     -
+     -
+     - 43 markers
+     -
+     - ``closure.rst``

@@ -63,11 +63,11 @@ proc hold_routed_nets {} {
   return $held
 }
 
-# The detailed router writes a wire of its own for a special net from its special boxes
-# (the boxes of each via as separate rectangles): on the tile's fix stage of 2026-12-29
-# 02:18 such wires stood in place of the held ones, and sign-off read 9,581 minimum-area
-# and 4,491 corner-spacing markers on nets that had not been routed again. Such a wire
-# goes before the held one is attached again.
+# A net that has a wire again when it is released (one that the router might have written
+# for it) loses that wire before the held one is attached, and the count is printed. The
+# tile's fix stage of 2026-12-29 04:58 counted none: the changed form of held wires that
+# sign-off read after the run of 02:18 (an M4 run of _02439_ split in two at a via, with
+# minimum-area and corner-spacing markers on such nets) has another cause, not yet found.
 proc release_held_nets {held} {
   set replaced 0
   foreach entry $held {

@@ -29,12 +29,12 @@ with its figure and cause in `signoff/pending`:
   -36.8 ps), hold passes (+8.2 ps at FF, +15.1 ps at TT, +24.6 ps at SS, from -10.6 ps),
   and so do the port register skew (43.2 ps, from 52.8 ps; the one late register moved up
   the tree) and clock-pin slew (44.9 ps). 18 pins miss the slew limit (from 31). It
-  fails on routing: the held nets' wires came back in another form than they were held
-  (9,581 minimum-area and 4,491 corner-spacing markers on them, 8,053 deck markers),
-  most likely wires that the router writes of its own from the special boxes, and its route of the 80 nets ended
-  20 rounds at 43 markers (3 LVS shorts). The stage now removes such wires before the
-  held ones are attached again (commit 72eab13); the stage was started again with
-  that at 04:58, and its outcome is not in this record.
+  fails on routing: the held nets' wires came back in another form than they were read
+  from the route stage (9,581 minimum-area and 4,491 corner-spacing markers on them,
+  8,053 deck markers), for a cause not yet found, and its route of the 80 nets ended
+  20 rounds at 43 markers (3 LVS shorts). A guard that removes any wire that the router
+  might write for a held net (commit 72eab13) found none when the stage's route ran
+  again (04:58 to 05:39, the same 43 markers), so that was not the cause.
 - `taa_extract`: its fix stage was run to its first route (2026-12-29 02:18 to 03:17, 8
   threads): the repair took it to +11.1 ps of setup and +8.0 ps of hold in the flow with
   1,227 nets to route, but that route ended its 6 router rounds at 739 markers, and a
@@ -170,9 +170,8 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   stage's repair runs once more on the routed wires, and only the nets that it changed
   are routed, with every other routed net held as special wires. On the tile it kept the
   repair's judgement: setup, hold and port skew pass at sign-off. Its routing does not
-  pass yet. The held nets' wires came back changed, most likely as wires that the router
-  wrote of its own from their special boxes (removed since, not yet run again to its
-  end), and
+  pass yet. The held nets' wires came back changed, for a cause not yet found (the
+  router wrote no wire of its own for them), and
   its route of the changed nets ended 20 rounds at 43 markers, after 9 at its tenth.
   Further routes over the markers' nets ended with more markers each time they were
   tried (runs/closure.rst), so the stage runs one route. The extract's and the top's
