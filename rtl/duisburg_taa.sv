@@ -181,12 +181,14 @@ module duisburg_taa
   );
 
   // register block
+  // the figures' read gate is a clk register of the reset station, so it is
+  // timed like the figures themselves
   taa_reg_block u_reg_block (
     .reg_clk       (reg_clk),
     .rst_n         (register_rst_n),
     .scan_en       (scan_en),
     .port_enable   (register_sync_n),
-    .core_active   (core_sync_n),
+    .core_active   (top_rst_n),
     .s_axil_awaddr (s_axil_awaddr),
     .s_axil_awvalid(s_axil_awvalid),
     .s_axil_awready(s_axil_awready),

@@ -47,6 +47,9 @@ module taa_desc_queue
   logic [SIZE_W-1:0]    size_q;
   logic [COUNT_W-1:0]   earliest_q;
   logic [COUNT_W-1:0]   earliest_gap;
+  logic [COUNT_W-1:0]   beat_distance;
+  logic [COUNT_W-1:0]   earliest_distance;
+  logic                 beat_earlier;
   logic                 close_q;
 
   logic [PART_W-1:0]    part_entry [DESC_PARTS];
@@ -55,7 +58,7 @@ module taa_desc_queue
   logic [PART_W-1:0]    head_part;
   logic [DESC_PARTS-1:0] part_load;
 
-  logic [COUNT_W-1:0]   slot_threshold [DESC_SLOTS];
+  logic [COUNT_W-1:0]   slot_earliest [DESC_SLOTS];
   logic [SIZE_W-1:0]    slot_size [DESC_SLOTS];
   logic [SLOT_AW-1:0]   slot_write_q;
   logic [SLOT_AW-1:0]   slot_read_q;
@@ -63,7 +66,7 @@ module taa_desc_queue
   logic [DESC_SLOTS-1:0] slot_load;
 
   logic [COUNT_W-1:0]   written_samples;
-  logic [COUNT_W-1:0]   release_gap;
+  logic [COUNT_W-1:0]   release_distance;
   logic                 release_ok_q;
   logic                 release_now;
   logic                 issuing_q;
@@ -79,8 +82,11 @@ module taa_desc_queue
   logic                 head_clk;
 
   // input register
+  // port_enable falls with the reset pin and without a clock, so it gates the
+  // port alone. Inside, a part offered at the edge at which the pin falls may
+  // still be taken; the reset clears it at the next edge
   assign s_desc_tready = ready_q & port_enable;
-  assign take = s_desc_tvalid & s_desc_tready;
+  assign take = s_desc_tvalid & ready_q;
 
   taa_clock_gate u_beat_gate (
     .clk        (clk),
@@ -188,7 +194,16 @@ module taa_desc_queue
   end
 
   // earliest start of the descriptor being received
+  // Every legal start lies within 2^31 samples of the write pointer, so each
+  // start is taken as its signed 32-bit distance from the pointer and the
+  // earliest is the one with the smaller distance. Two parts may lie 2^32 - 1
+  // samples apart, so the difference of the starts alone decides only where
+  // the two distances have the same sign.
+  assign beat_distance = beat_start - written_samples;
+  assign earliest_distance = earliest_q - written_samples;
   assign earliest_gap = beat_start - earliest_q;
+  assign beat_earlier = (beat_distance[COUNT_W-1] != earliest_distance[COUNT_W-1])
+                      ? beat_distance[COUNT_W-1] : earliest_gap[COUNT_W-1];
 
   taa_clock_gate u_earliest_gate (
     .clk        (clk),
@@ -198,7 +213,7 @@ module taa_desc_queue
   );
 
   always_ff @(posedge earliest_clk) begin
-    if (first_q || earliest_gap[COUNT_W-1]) begin
+    if (first_q || beat_earlier) begin
       earliest_q <= beat_start;
     end
   end
@@ -219,11 +234,10 @@ module taa_desc_queue
 
   // descriptor fifo
   // the slot is written a cycle after the last part, from the finished earliest
-  // start, and holds the release threshold so that the release compare is a
-  // single subtraction
+  // start
   for (genvar entry = 0; entry < DESC_SLOTS; entry++) begin : g_slot
     logic slot_clk;
-    logic [COUNT_W-1:0] threshold_q;
+    logic [COUNT_W-1:0] earliest_held_q;
     logic [SIZE_W-1:0] size_held_q;
 
     assign slot_load[entry] = close_q & (slot_write_q == SLOT_AW'(entry));
@@ -236,11 +250,11 @@ module taa_desc_queue
     );
 
     always_ff @(posedge slot_clk) begin
-      threshold_q <= earliest_q - COUNT_W'(RELEASE_LEAD);
+      earliest_held_q <= earliest_q;
       size_held_q <= size_q;
     end
 
-    assign slot_threshold[entry] = threshold_q;
+    assign slot_earliest[entry] = earliest_held_q;
     assign slot_size[entry] = size_held_q;
   end
 
@@ -261,10 +275,14 @@ module taa_desc_queue
   end
 
   // release
-  // the compare result is registered and dropped for one cycle whenever the
-  // head slot changes
+  // The head is released once its earliest start lies at most RELEASE_LEAD
+  // samples ahead of the write pointer. The signed 32-bit distance of the
+  // start from the pointer is compared with the constant, so no sum can
+  // overflow: a start up to 2^31 samples behind the pointer is released at
+  // once. The compare result is registered and dropped for one cycle whenever
+  // the head slot changes.
   assign written_samples = {wptr_count, 1'b0};
-  assign release_gap = written_samples - slot_threshold[slot_read_q];
+  assign release_distance = slot_earliest[slot_read_q] - written_samples;
   assign release_now = release_ok_q & !issuing_q;
   assign part_pop = release_now | issuing_q;
 
@@ -274,7 +292,9 @@ module taa_desc_queue
       issuing_q <= 1'b0;
       remaining_q <= '0;
     end else begin
-      release_ok_q <= (slot_fill_q != '0) & !release_gap[COUNT_W-1] & !release_now;
+      release_ok_q <= (slot_fill_q != '0) & !release_now
+                    & (release_distance[COUNT_W-1]
+                       | (release_distance[COUNT_W-2:0] <= (COUNT_W - 1)'(RELEASE_LEAD)));
       if (release_now) begin
         issuing_q <= slot_size[slot_read_q] != '0;
         remaining_q <= slot_size[slot_read_q];

@@ -59,8 +59,12 @@ module taa_ingest
   logic                 accepted_clk;
 
   // input handshake
+  // port_enable falls with the reset pin and without a clock, so it gates the
+  // port alone. Inside, a word offered at the edge at which the pin falls may
+  // still be taken; the reset clears it at the next edge, and the reader
+  // never reads a word that no write since the reset has reached
   assign s_sample_tready = ready_q & port_enable;
-  assign take = s_sample_tvalid & s_sample_tready;
+  assign take = s_sample_tvalid & ready_q;
 
   // input buffer
   for (genvar slot = 0; slot < INGEST_DEPTH; slot++) begin : g_slot

@@ -84,7 +84,11 @@ module taa_reg_block
   // taken together and no port sees a combinational path from valid to ready
   assign s_axil_awready = write_ready_q & port_enable;
   assign s_axil_wready = write_ready_q & port_enable;
-  assign write_take = s_axil_awvalid & s_axil_wvalid & s_axil_awready;
+  // port_enable falls with the reset pin and without a clock, so it gates the
+  // ports alone and no register reads it. A handshake inside at the edge at
+  // which the pin falls is cleared by the reset at the next edge, and the
+  // outputs to the core are held at their reset values meanwhile
+  assign write_take = s_axil_awvalid & s_axil_wvalid & write_ready_q;
   assign write_word = s_axil_awaddr[11:2];
   assign write_wait_max = write_word[9:2] == ADDR_BANK_WAIT_MAX;
   assign write_overrun_count = write_word[9:3] == ADDR_OVERRUN_COUNT;
@@ -110,7 +114,7 @@ module taa_reg_block
       if (write_take) begin
         bvalid_q <= 1'b1;
         bresp_q <= write_mapped ? RESP_OKAY : RESP_SLVERR;
-      end else if (s_axil_bready && s_axil_bvalid) begin
+      end else if (s_axil_bready && bvalid_q) begin
         bvalid_q <= 1'b0;
       end
     end
@@ -137,7 +141,7 @@ module taa_reg_block
     end
   end
 
-  assign group_enable = group_enable_q;
+  assign group_enable = group_enable_q | {NUM_READERS{!rst_n}};
 
   // wait monitor clear, one reg_clk cycle
   always_ff @(posedge reg_clk) begin
@@ -150,7 +154,7 @@ module taa_reg_block
     end
   end
 
-  assign wait_clear = wait_clear_q;
+  assign wait_clear = wait_clear_q & {NUM_TILES{rst_n}};
 
   // core figures
   always_ff @(posedge reg_clk) begin
@@ -180,10 +184,10 @@ module taa_reg_block
 
   // read channel
   // the register is sampled at the address handshake, so a write taken in the
-  // same cycle is not yet visible. Core figures read zero while the core
-  // synchronizer holds its reset
+  // same cycle is not yet visible. Core figures read zero while core_active,
+  // a clk register of the reset station, is low
   assign s_axil_arready = arready_q & port_enable;
-  assign read_take = s_axil_arvalid & s_axil_arready;
+  assign read_take = s_axil_arvalid & arready_q;
   assign read_word = s_axil_araddr[11:2];
   assign read_wait_max = read_word[9:2] == ADDR_BANK_WAIT_MAX;
   assign read_overrun_count = read_word[9:3] == ADDR_OVERRUN_COUNT;
@@ -219,7 +223,7 @@ module taa_reg_block
     end else if (read_take) begin
       arready_q <= 1'b0;
       rvalid_q <= 1'b1;
-    end else if (s_axil_rvalid && s_axil_rready) begin
+    end else if (rvalid_q && s_axil_rready) begin
       arready_q <= 1'b1;
       rvalid_q <= 1'b0;
     end else if (!rvalid_q) begin

@@ -30,7 +30,10 @@ module taa_request_issue
   logic [WCOUNT_W-1:0] word_q;
   logic [WCOUNT_W-1:0] word_plus;
   logic [WCOUNT_W-1:0] word_next;
+  logic [WCOUNT_W:0]   distance_wide;
   logic [WCOUNT_W-1:0] distance;
+  logic                before_zero;
+  logic                pointer_far_q;
   logic                ahead;
   logic                beyond_window;
   logic                in_margin;
@@ -70,16 +73,33 @@ module taa_request_issue
   // The window and the margin are powers of two, so the overrun limit
   // (WINDOW_WORDS - OVERRUN_MARGIN) is tested on bit fields of the distance
   // to keep the path behind the subtraction short.
-  assign distance = wptr - word_q;
+  // A word before count 0 has not been written since the reset until the
+  // pointer has passed the overrun limit, and counts as past the limit: the
+  // word lies behind the pointer and its count, taken without sign, is above
+  // the pointer's, which the borrow of the wide subtraction shows. Word + 1 is
+  // before count 0 in the same way unless the word is the last before count 0.
+  // Once the pointer has passed the limit, the distance check covers it.
+  assign distance_wide = {1'b0, wptr} - {1'b0, word_q};
+  assign distance = distance_wide[WCOUNT_W-1:0];
   assign ahead = !distance[WCOUNT_W-1];
   assign beyond_window = |distance[WCOUNT_W-2:WINDOW_BITS];
   assign in_margin = &distance[WINDOW_BITS-1:MARGIN_BITS];
+  assign before_zero = !pointer_far_q && distance_wide[WCOUNT_W];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_far_q <= 1'b0;
+    end else if (|wptr[WCOUNT_W-1:WINDOW_BITS] || &wptr[WINDOW_BITS-1:MARGIN_BITS]) begin
+      pointer_far_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     written_q[0] <= ahead && |distance[WCOUNT_W-2:0];
     written_q[1] <= ahead && |distance[WCOUNT_W-2:1];
-    late_q[0] <= ahead && (beyond_window || in_margin);
-    late_q[1] <= ahead && (beyond_window || (in_margin && |distance[MARGIN_BITS-1:0]));
+    late_q[0] <= ahead && (beyond_window || in_margin || before_zero);
+    late_q[1] <= ahead && (beyond_window || (in_margin && |distance[MARGIN_BITS-1:0])
+                           || (before_zero && !(&word_q)));
   end
 
   always_ff @(posedge clk) begin
