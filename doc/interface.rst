@@ -456,10 +456,12 @@ and ready are both 1.
   ``s_axil_awready`` and ``s_axil_wready`` are registered. They rise together
   for one cycle, one ``reg_clk`` cycle after ``s_axil_awvalid`` and
   ``s_axil_wvalid`` have both been seen at 1 with no write response pending.
-  An address or data beat alone waits.
+  A response is still pending at the edge at which it is accepted. An
+  address or data beat alone waits.
 - One write and one read may be outstanding at once. A new write is taken
   after ``s_axil_bvalid`` has been accepted, and a new read after
-  ``s_axil_rvalid`` has been accepted.
+  ``s_axil_rvalid`` has been accepted. ``s_axil_arready`` is 1 whenever no
+  read is outstanding.
 - Addresses are byte addresses of 32-bit registers. Bits 1:0 are ignored.
 - A byte lane whose ``s_axil_wstrb`` bit is 0 is not written. Every writable
   field lies in byte lane 0, so only ``s_axil_wstrb[0]`` has an effect.
@@ -472,7 +474,8 @@ and ready are both 1.
 A read of a core figure (``SAMPLE_COUNT``, ``WRITE_POINTER``,
 ``BANK_WAIT_MAX``, ``OVERRUN_COUNT``) returns the value that the figure had in
 some cycle between eight ``clk`` cycles before the read address was taken and
-the cycle in which ``s_axil_rvalid`` rises.
+the cycle in which ``s_axil_rvalid`` rises. For this rule a core figure is 0
+from the cycle in which ``rst_n`` falls.
 
 
 Register map
@@ -596,13 +599,14 @@ Where requests meet
        next window after the reset starts at beat 0.
    * - AXI4-Lite access during a core reset alone
      - Accepted as usual. ``GROUP_ENABLE`` can be written and keeps its value.
-       The core figures read 0. A write to ``WAIT_CLEAR`` is answered OKAY
+       The core figures read as section Register interface gives. A write to ``WAIT_CLEAR`` is answered OKAY
        and changes nothing, since the monitors are held at 0.
    * - AXI4-Lite access during a register reset
      - Nothing is accepted, and an access in progress is lost.
    * - A read and a write of one register in one cycle
      - A read whose address is taken in the cycle in which a write to the
-       same register is taken returns the old value. A read and a write of
+       same register is taken returns the old value. A read whose address is
+       taken in a later cycle returns the new value. A read and a write of
        different registers are independent.
    * - ``WAIT_CLEAR`` and a grant at the tile in one cycle
      - Order free. That grant's wait may or may not be kept.

@@ -239,16 +239,21 @@ A descriptor is an ``s_desc`` packet of one to eight parts, one beat each, with
 ``tlast`` on the last part. A part names a group and a start. The top keeps a
 part FIFO of ``DESC_PARTS`` = 32 entries and a descriptor FIFO of
 ``DESC_SLOTS`` = 4 entries. A descriptor entry holds the earliest start among
-its parts, compared by signed difference, and its part count. ``s_desc_tready``
+its parts and its part count. Every start is compared by its distance from the
+write pointer, ``signed(s - 2 wptr)`` on 32 bits, which is exact because a
+legal start lies within 2^31 samples of the pointer. The earliest start is the
+one with the smallest distance, and of two equal ones the first. ``s_desc_tready``
 is 1 while neither FIFO is full and the core is out of reset. Four descriptors
 of eight parts fill both FIFOs at once.
 
 The head descriptor is released when
 
-    ``signed(2 wptr + RELEASE_LEAD - earliest) >= 0``
+    ``signed(earliest - 2 wptr) <= RELEASE_LEAD``
 
 that is, once the samples written come within ``RELEASE_LEAD`` = 512 samples
-of its earliest window. Its parts then go out on ``desc_`` (``desc_valid``,
+of its earliest window. The distance is formed before the constant is
+compared, so a start up to 2^31 samples behind the pointer is released at
+once. Its parts then go out on ``desc_`` (``desc_valid``,
 ``desc_group``, ``desc_start``) one per cycle, and the next descriptor may
 follow in the next cycle.
 
@@ -267,7 +272,8 @@ Reading
 
 Each reader takes a part for its group into its command FIFO
 (``CMD_DEPTH`` entries of start and pending-drop count) and carries out the
-commands in order. A part for a disabled group (``cfg_group_enable[g]`` = 0)
+commands in order. A command leaves the FIFO when the reader starts it, so
+four more commands can wait behind the one being carried out. A part for a disabled group (``cfg_group_enable[g]`` = 0)
 is discarded. For start ``s`` the reader fetches the words ``s >> 1`` to
 ``(s + 4095) >> 1``, which is 2,048 words for an even start and 2,049 for an
 odd one, and realigns them so that beat ``j`` carries the samples ``s + 2j``
@@ -477,7 +483,8 @@ cycle. The readers then offer 2 requests per cycle to each tile, each reader
 holds all its credits, and a request waits far longer than in the workload.
 This capacity is measured in a separate run.
 
-One link carries one beat, 2 samples, per cycle. With three groups at that peak
+One link carries one beat, 2 samples, per cycle. The peak figure is measured
+over one window, from its first beat to its last. With three groups at that peak
 the tiles serve 0.75 reads and 0.058 writes per cycle. Four groups at peak
 would need more than one access per cycle at each tile. The peak run therefore
 keeps at most three groups active.
@@ -489,11 +496,13 @@ Special cases
 Dropped parts
 -------------
 
-A part that reaches its reader while the command FIFO is full is dropped. The
-reader adds one to the group's overrun count and one to its pending-drop count
+A part that reaches its reader while the command FIFO is full is dropped. A
+part that arrives in the cycle in which a command leaves a full FIFO may be
+dropped or taken. The reader adds one to the group's overrun count and one to its pending-drop count
 (8 bits, saturating at 255). The next part that is accepted stores the
 pending-drop count with its command, and the count is cleared. When the reader
-starts that command it first emits that many zero windows, each 2,048 beats of
+starts that command, as soon as the previous window has ended and without
+waiting for the command's own words, it first emits that many zero windows, each 2,048 beats of
 zero with ``tlast`` on the last beat, and then the window itself. The FFT thus
 receives one window per symbol in symbol order, with zeros for the symbols
 that were lost.
@@ -506,6 +515,12 @@ While a window is active its reader checks
     ``signed(wptr - w_next) >= WINDOW_WORDS - OVERRUN_MARGIN = 7680``
 
 where ``w_next`` is the next word of the window that has not been requested.
+Until the pointer has first reached 7,680 words after a core reset, the check
+also holds for a word before count 0, which is a word ``w`` with
+``signed(wptr - w) >= 1`` whose count, taken without sign, is above the
+pointer's. No write since the reset has reached such a word. Once the pointer
+has passed 7,680 words, the distance alone covers it.
+
 When the check holds, the reader stops requesting for this window and adds one
 to the group's overrun count, once for the window. The words it requested
 before are still delivered as data, because they were requested inside the
@@ -513,7 +528,8 @@ margin. Every beat that needs a word that was not requested is zero, up to
 beat 2,047, which carries ``tlast``. An overrun window is therefore a prefix
 of correct beats followed by zero beats, and where the prefix ends depends on
 timing. A window whose start has already fallen behind the limit when it
-becomes active has no requested word and is all zeros. The window ends only
+becomes active has no requested word and is all zeros, as is a window that
+starts before count 0 while the pointer is below 7,680 words. The window ends only
 after every word it requested has been taken out of the landing FIFOs, so the
 next window receives no word of it.
 
@@ -632,10 +648,12 @@ gated register cannot keep its old value through a reset.
        All FIFOs, credits, descriptors, commands, pending drops, overrun
        counts and wait monitors are cleared. A window in progress on a link
        ends without ``tlast``. The registers of the register domain keep their
-       values, and the core figures read 0 while the core is in reset.
+       values. The core figures read as the Duisburg-TAA interface document,
+       section Register interface, gives for a core reset.
    * - ``reg_rst_n`` alone
      - The registers return to their reset values, and ``GROUP_ENABLE``
-       becomes 0xFF, which enables all groups. A register access in progress
+       becomes 0xFF, which enables all groups, and the core sees it within
+       eight ``clk`` cycles after the pin falls. A register access in progress
        is lost. Core traffic goes on, and the core figures read correctly once
        the register block is out of reset.
    * - both

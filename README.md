@@ -128,7 +128,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Target (the specification's) | Limit | Original | Late change | Run |
 |---|---|---|---|---|
 | Sustained output, paced workload | at least 3.46 samples per cycle | 3.4764 | 3.4764 | the tile's and top's sign-off runs (`bench`), and `signoff run signoff/LEVEL_eco.toml --only lock,design,bench,coverage,mutants` |
-| Peak on one link | 2 samples per cycle | 1.9971 | 1.9971 | same runs, `+test=peak` |
+| Peak on one link, over one window from its first beat to its last | 2 samples per cycle | 1.9971 | 1.9971 | same runs, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | 8 cycles | `make check-latency` and `make check-latency-eco`, 2026-12-26 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 | 8; a reader starved behind the writer waits 31 cycles with the original arbiter and 17 with the change (`+test=aging`) | same runs |
 | Setup at 943 ps, tile | WNS at least 0 | +8.8 ps routed (SS; the fix stage's database, sign-off of 2026-12-29 04:39 to 04:59); before: -36.8 ps routed (SS, 16 of 15,208 endpoints, `u_macro_array.read_macro_q[6]` into reader 5's return queue; +3.8 ps on the route of 2026-12-26, sign-off of 2026-12-28 06:30) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
