@@ -104,8 +104,14 @@ def word_written(wptr, w):
     return signed_difference(wptr, w, WCOUNT_W) >= 1
 
 
-def overrun(wptr, next_word):
-    return signed_difference(wptr, next_word, WCOUNT_W) >= WINDOW_WORDS - OVERRUN_MARGIN
+def overrun(wptr, next_word, pointer_far=True):
+    distance = signed_difference(wptr, next_word, WCOUNT_W)
+    if distance >= WINDOW_WORDS - OVERRUN_MARGIN:
+        return True
+
+    # until the pointer first reaches the limit after a core reset, a word
+    # before count 0 has not been written since the reset
+    return not pointer_far and distance >= 1 and next_word > wptr
 
 
 # bank arbitration
@@ -188,12 +194,23 @@ def unpack_part(beat):
     return DescriptorPart((beat >> 32) & 7, beat & COUNT_MASK)
 
 
-def earliest_start(starts):
-    return modular_min(starts, COUNT_W)
+def start_distance(start, wptr):
+    return signed_difference(start, 2 * wptr, COUNT_W)
+
+
+def earliest_start(starts, wptr=0):
+    starts = list(starts)
+    if not starts:
+        raise ValueError("no starts")
+    earliest = starts[0]
+    for start in starts[1:]:
+        if start_distance(start, wptr) < start_distance(earliest, wptr):
+            earliest = start
+    return earliest
 
 
 def descriptor_released(wptr, earliest):
-    return signed_difference(2 * wptr + RELEASE_LEAD, earliest, COUNT_W) >= 0
+    return start_distance(earliest, wptr) <= RELEASE_LEAD
 
 
 class DescriptorQueue:
@@ -205,7 +222,7 @@ class DescriptorQueue:
     def ready(self):
         return len(self.parts) < DESC_PARTS and len(self.descriptors) < DESC_SLOTS
 
-    def push(self, beat, last):
+    def push(self, beat, last, wptr=0):
         if not self.ready():
             return False
         if self.open_parts == MAX_DESCRIPTOR_PARTS:
@@ -214,7 +231,7 @@ class DescriptorQueue:
         self.open_parts += 1
         if last:
             packet = list(self.parts)[-self.open_parts:]
-            earliest = earliest_start(part.start for part in packet)
+            earliest = earliest_start((part.start for part in packet), wptr)
             self.descriptors.append((earliest, self.open_parts))
             self.open_parts = 0
         return True

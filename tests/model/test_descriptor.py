@@ -38,7 +38,23 @@ def test_release_across_wrap():
     assert model.descriptor_released(0, 500)
     assert not model.descriptor_released(((1 << 32) - 600) >> 1, 100)
     assert model.descriptor_released(((1 << 32) - 400) >> 1, 100)
-    assert not model.descriptor_released(0x7FFFFFFF, 0x7FFFFFFF)
+    assert model.descriptor_released(0x7FFFFFFF, 0x7FFFFFFF)
+    assert not model.descriptor_released(0x7FFFFFFF, 0x7FFFFFFF - (1 << 31) + 600)
+
+
+def test_release_far_behind_pointer():
+    p = 18_000
+    assert model.descriptor_released(p // 2, (p - (1 << 31) + 64) & model.COUNT_MASK)
+    assert model.descriptor_released(p // 2, (p - (1 << 31)) & model.COUNT_MASK)
+    assert not model.descriptor_released(p // 2, p + 513)
+
+
+def test_earliest_start_far_apart():
+    p = 18_000
+    behind = (p - (1 << 31) + 1000) & model.COUNT_MASK
+    ahead = (p + (1 << 31) - 1000) & model.COUNT_MASK
+    assert model.earliest_start([behind, ahead], p // 2) == behind
+    assert model.earliest_start([ahead, behind], p // 2) == behind
 
 
 def push_packet(queue, parts):

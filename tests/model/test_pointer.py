@@ -62,3 +62,11 @@ def test_overrun_threshold():
 def test_overrun_across_wrap():
     assert model.overrun(7680 - 10, (1 << 31) - 10)
     assert not model.overrun(7679 - 10, (1 << 31) - 10)
+
+
+def test_overrun_before_count_zero():
+    assert model.overrun(3607, (1 << 31) - 165, pointer_far=False)
+    assert model.overrun(7679 - 10, (1 << 31) - 10, pointer_far=False)
+    assert not model.overrun(3607, 3606, pointer_far=False)
+    assert not model.overrun(3607, 3607, pointer_far=False)
+    assert not model.overrun(3607, (1 << 31) - 165)
