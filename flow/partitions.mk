@@ -186,14 +186,22 @@ FIX_ROUTE_ROUNDS := 1
 FIX_DRT_END_ITERATION := 20
 FIX_MARKER_WINDOW := 0
 
+# The extract takes its route stage's database. Its repair in the fix stage changed 1,227
+# nets, and their route with the rest held went 6 rounds of 5 to 20 minutes to 739
+# markers against the route stage's 87 (2026-12-29 00:45 to 03:17).
+FIX_STAGE_taa_bank_tile := repair
+FIX_STAGE_taa_extract := route
+
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
-		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW)
+		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW) \
+		$(FIX_STAGE_$*)
 
 $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
+	if [ "$(FIX_STAGE_$*)" = route ]; then cp build/$*/route.odb $@; exit 0; fi; \
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
-		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl
+		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl && \
 	$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
 		flow/common/fix_rounds.sh build/$* $(FIX_ROUTE_ROUNDS) $(OPENROAD)
 
