@@ -111,7 +111,7 @@ check-vt-share-bad:
 check-scan-final: $(LEVELS:%=build/%/final.odb)
 	status=0; for level in $(LEVELS); do python3 tests/scan/check_scan.py $$level --stage final || status=1; done; exit $$status
 
-own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share \
+own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share check-reset-paths \
 	$(PARTITIONS:%=check-floorplan-%)
 
 # The late change is signed off after the original levels, on its own databases. The

@@ -631,10 +631,15 @@ in the top, two ``DFFASRHQNx1`` flops that assert the output as soon as the pin
 falls and release it two edges after the pin rises. In ``scan_mode`` the
 synchronizer is bypassed and the pin drives the reset directly. From the
 synchronizer on, the reset is a synchronous signal that reaches each partition
-through one register per station. All other flops have a synchronous reset or
-none, since the ASAP7 scan flops have no asynchronous reset. A clock gate
-whose registers have a reset is enabled while that reset is asserted, and a
-gated register cannot keep its old value through a reset.
+through one register per station. The synchronizer output falls without a clock
+edge, so no register other than the station's and the synchronizer's own may
+take it, even through logic. Apart from them it drives only the gates of the
+port readies and valids, and the register block's read of the core figures is
+gated by the station's ``top_rst_n`` register. ``make check-reset-paths``
+traces this on the top's synthesized netlist. All other flops have a
+synchronous reset or none, since the ASAP7 scan flops have no asynchronous
+reset. A clock gate whose registers have a reset is enabled while that reset is
+asserted, and a gated register cannot keep its old value through a reset.
 
 .. list-table::
    :header-rows: 1

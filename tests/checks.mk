@@ -1,6 +1,7 @@
 SCAN_LEVELS := taa_bank_tile taa_extract duisburg_taa
 
-.PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad $(SCAN_LEVELS:%=check-scan-%)
+.PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad $(SCAN_LEVELS:%=check-scan-%) \
+	check-reset-paths check-reset-paths-bad
 
 # four-state simulation of the RTL
 check-fourstate:
@@ -8,6 +9,13 @@ check-fourstate:
 
 check-fourstate-bad:
 	tests/fourstate/run_bad_case.sh
+
+# registers behind the reset synchronizers' outputs, on the top's netlist
+check-reset-paths: $(TOP_DIR)/synth.v
+	FLOW_HOME=$(FLOW_HOME) python3 tests/resets/check_reset_paths.py --netlist $<
+
+check-reset-paths-bad:
+	FLOW_HOME=$(FLOW_HOME) tests/resets/run_bad_case.sh
 
 # scan shift simulation of each placed level, the top with its partitions' netlists
 $(SCAN_LEVELS:%=check-scan-%): check-scan-%: build/%/place.odb

@@ -258,6 +258,7 @@ Other targets:
 | `make flat-timing` | setup and hold of the whole design read flat, both modes, slow and fast corners |
 | `make check-vt-share` | SLVT share of each partition and of the flat design |
 | `make check-scan` | scan shift simulation through every chain of every level |
+| `make check-reset-paths` | registers that a reset synchronizer's output reaches, traced on the top's synthesized netlist |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make check-floorplan-LEVEL` | floorplan and scan targets on a placed database |
 
