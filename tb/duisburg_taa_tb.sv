@@ -27,6 +27,10 @@ module duisburg_taa_tb;
   localparam int EDGE_RESUME = 1;
   localparam int EDGE_BURST = 8;
   localparam int PAUSE_CYCLES = 500;
+  // a start may lie up to 2^31 samples from the write pointer
+  localparam longint FAR_SAMPLES = 64'h8000_0000;
+  localparam int RELEASE_CYCLES = 64;
+  localparam int FAR_WAIT_CYCLES = 20000;
   localparam int PASS_BITS = 528;
   localparam logic [31:0] SAMPLE_STEP = 32'h9E37_79B1;
 
@@ -571,13 +575,17 @@ module duisburg_taa_tb;
   function automatic void check_limit(int g, logic [31:0] start, int beat, longint pointer);
     logic [30:0] word;
     logic [30:0] distance;
+    bit before_origin;
     if (beat == 0) begin
       word = start[31:1];
     end else begin
       word = 31'((start + 32'(2 * beat + 1)) >> 1);
     end
     distance = 31'(pointer) - word;
-    if (distance[30] || distance < 31'(OVERRUN_WORDS)) begin
+
+    // until the pointer first reaches the limit after a core reset, a word before count 0 is past it too
+    before_origin = pointer < OVERRUN_WORDS && !distance[30] && word > 31'(pointer);
+    if (!before_origin && (distance[30] || distance < 31'(OVERRUN_WORDS))) begin
       fail($sformatf("link %0d window start=%0d zero from beat %0d, whose word %0d is %0d words behind the writer, %0d needed",
                      g, start, beat, word, $signed(distance), OVERRUN_WORDS));
     end
@@ -1605,7 +1613,80 @@ module duisburg_taa_tb;
       push_part(g, 32'(2 * (word - 1500) + 3 * g), EXPECT_DATA, g == GROUPS - 1);
     end
     wait_windows();
+
+    // starts far behind and far ahead of the pointer, each from a core reset
+    far_starts(1'b0);
+    far_starts(1'b1);
+    source_mode = SOURCE_OFF;
+    core_reset();
     finish_test();
+  endtask
+
+  // A descriptor whose earliest start lies almost 2^31 samples behind the pointer is released at once and gives
+  // its group a zero window. In the second form the same descriptor also carries a start almost 2^31 samples
+  // ahead, whose window waits in its reader while the next descriptor's group is served.
+  task automatic far_starts(bit ahead);
+    longint base;
+    longint offered;
+    longint stop;
+    logic [31:0] behind;
+    logic [31:0] count [GROUPS];
+
+    source_mode = SOURCE_OFF;
+    core_reset();
+    fill_words(9000);
+    wait_cycles(40);
+    for (int g = 1; g <= 3; g++) begin
+      read_reg(REG_OVERRUN_COUNT + 12'(4 * g), count[g]);
+    end
+    base = current_sample();
+    behind = 32'(FAR_SAMPLES - (ahead ? 1000 : 64));
+    push_part(1, 32'(base) - behind, EXPECT_ZERO, !ahead);
+    if (ahead) begin
+      push_part(3, 32'(base + FAR_SAMPLES - 1000), EXPECT_DATA, 1'b1);
+    end
+    push_window(2, 32'(base + 600), EXPECT_DATA);
+    source_mode = SOURCE_PACED;
+
+    // released without waiting for the pointer
+    offered = cycle;
+    while (beat_index[1] == 0 && windows_done[1] == 0 && cycle - offered <= RELEASE_CYCLES) begin
+      @(clk_sample);
+    end
+    if (beat_index[1] == 0 && windows_done[1] == 0) begin
+      fail($sformatf("start=%0d, %0d samples behind the pointer: no beat on link 1 within %0d cycles",
+                     32'(base) - behind, behind, RELEASE_CYCLES));
+    end else begin
+      note($sformatf("first beat on link 1 %0d cycles after its descriptor was offered", cycle - offered));
+    end
+
+    stop = cycle + FAR_WAIT_CYCLES;
+    while ((expect_q[1].size() > 0 || expect_q[2].size() > 0) && cycle < stop) begin
+      @(clk_sample);
+    end
+    for (int g = 1; g <= 2; g++) begin
+      if (expect_q[g].size() > 0) begin
+        fail($sformatf("link %0d: window start=%0d not delivered within %0d cycles, beat %0d", g, expect_q[g][0].start,
+                       FAR_WAIT_CYCLES, beat_index[g]));
+      end
+    end
+    expect_reg(REG_OVERRUN_COUNT + 12'h4, count[1] + 32'd1, "zero window of a start far behind the pointer");
+    expect_reg(REG_OVERRUN_COUNT + 12'h8, count[2], "window after a start far behind the pointer");
+
+    // the window far ahead holds its reader, so four more parts wait and a fifth is dropped
+    if (ahead) begin
+      if (beat_index[3] != 0 || windows_done[3] != 0) begin
+        fail($sformatf("link 3 sent %0d beats of a window whose start is %0d samples ahead", beat_index[3],
+                       FAR_SAMPLES - 1000));
+      end
+      source_mode = SOURCE_OFF;
+      base = current_sample();
+      for (int i = 0; i <= CMD_DEPTH; i++) begin
+        push_part(3, 32'(base - 3000 + 64 * i), i < CMD_DEPTH ? EXPECT_DATA : EXPECT_DROP, i == CMD_DEPTH);
+      end
+      wait_parts();
+      expect_reg(REG_OVERRUN_COUNT + 12'hC, count[3] + 32'd1, "parts behind a window far ahead");
+    end
   endtask
 
   // registers
@@ -2124,6 +2205,26 @@ module duisburg_taa_tb;
       push_part(g, 32'(13 * g), EXPECT_DATA, g == GROUPS - 1);
     end
     wait_windows();
+
+    // a start before count 0 after a core reset, with every row holding a word of the earlier stream
+    set_ready_all(READY_ON);
+    fill_words(9000);
+    core_reset();
+    fill_words(3607);
+    wait_cycles(40);
+    push_window(3, 32'(-329), EXPECT_ZERO);
+    wait_windows(20000);
+    expect_reg(REG_OVERRUN_COUNT + 12'hC, 32'd1, "start before count 0 after a core reset");
+
+    // once the pointer has passed the limit, the distance alone decides
+    fill_words(OVERRUN_WORDS + 100);
+    wait_cycles(40);
+    read_reg(REG_OVERRUN_COUNT + 12'hC, data);
+    push_part(5, 32'(2 * (words_accepted - OVERRUN_WORDS + 80) + 1), EXPECT_DATA, 1'b0);
+    push_part(3, 32'(-329), EXPECT_ZERO, 1'b1);
+    wait_windows(20000);
+    expect_reg(REG_OVERRUN_COUNT + 12'hC, data + 32'd1, "start before count 0 past the limit");
+    expect_reg(REG_OVERRUN_COUNT + 12'h14, 32'd0, "start inside the limit");
     finish_test();
   endtask
 
