@@ -2212,9 +2212,14 @@ module duisburg_taa_tb;
     core_reset();
     fill_words(3607);
     wait_cycles(40);
-    push_window(3, 32'(-329), EXPECT_ZERO);
+    // every reader, since each holds its own check
+    for (int g = 0; g < GROUPS; g++) begin
+      push_part(g, 32'(-329 + 64 * (g - 3)), EXPECT_ZERO, g == GROUPS - 1);
+    end
     wait_windows(20000);
-    expect_reg(REG_OVERRUN_COUNT + 12'hC, 32'd1, "start before count 0 after a core reset");
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), 32'd1, $sformatf("start before count 0 after a core reset, group %0d", g));
+    end
 
     // once the pointer has passed the limit, the distance alone decides
     fill_words(OVERRUN_WORDS + 100);
@@ -2224,7 +2229,7 @@ module duisburg_taa_tb;
     push_part(3, 32'(-329), EXPECT_ZERO, 1'b1);
     wait_windows(20000);
     expect_reg(REG_OVERRUN_COUNT + 12'hC, data + 32'd1, "start before count 0 past the limit");
-    expect_reg(REG_OVERRUN_COUNT + 12'h14, 32'd0, "start inside the limit");
+    expect_reg(REG_OVERRUN_COUNT + 12'h14, 32'd1, "start inside the limit");
     finish_test();
   endtask
 
