@@ -19,7 +19,23 @@ itself is in `runs/final_taa_bank_tile_eco.png`.
 ## Status of release 1.0
 
 Release 1.0 is **not signed off**. No level reaches SIGNOFF PASS, and each miss is listed
-with its figure and cause in `signoff/pending`:
+with its figure and cause in `signoff/pending`.
+
+The RTL of commit 69ade32 mends three faults of the top and the extract: the descriptor
+queue now releases a start up to 2^31 samples behind the write pointer at once and picks
+the earliest part by its signed distance from the pointer; a reader counts a word before
+count 0 as past the overrun limit until the pointer first reaches the limit after a core
+reset; and the register block's read of the core figures is gated by the reset station's
+`top_rst_n` register instead of the core synchronizer's output, whose port enables now
+gate only the port readies and valids. The bench passes on it, with new cases in its
+`overrun` and `resets` runs that fail on the RTL before it, and `make check-reset-paths`
+finds no register behind a synchronizer other than the reset station's (71 pins on the
+netlist before the mend). The tile's RTL is unchanged. Every layout and sign-off figure
+below, for all levels, comes from the runs on the RTL before the mend (commit 60c2e28
+and earlier), and stands for that RTL. The extract's and the top's layouts on the
+mended RTL, and the late change's top over them, have not been completed
+(`runs/closure.rst`, section Mends of the descriptor release, starts before count 0 and
+the figures' read gate). The sign-off figures of the layout before the mend:
 
 - `taa_bank_tile`: SIGNOFF FAIL (2026-12-29 04:39 to 04:59, `-j 7`), 22 checks passing.
   It went through the new fix stage (2026-12-29 02:18 to 04:05, 7 threads, flow of
@@ -165,6 +181,24 @@ ports.
 
 Each failing sign-off item is listed with its figure and cause in `signoff/pending`, and the
 closure work by class is recorded in `runs/closure.rst`. In short:
+
+- Layout of the mended RTL (commit 69ade32): the extract and the top must be laid out
+  again, and the late change's top read again over them, then signed off. The runs that
+  were started are recorded in `runs/closure.rst`; the top needs the partitions' final
+  views first. Until then the extract's and the top's pending rows and figures stand for
+  the RTL before the mend.
+- A descriptor start that lies within 2^31 samples of the pointer when it is taken, but
+  falls further behind while older descriptors wait, is then taken as a start ahead of
+  the pointer and waits for the count to come round. The bench does not reach it, and
+  the rule of the interface (section Descriptors) does not say when a start is judged.
+- The bench's case after the pointer has passed 7,680 words cannot tell the mend of the
+  reset case from a version that gets it wrong there, since the distance alone already
+  decides it. The case of a start 2^31 - 1000 samples ahead shows only that it waits in
+  its own reader; serving it would take about 2^30 more words.
+- The bench's runs take 31.9 s in all on a quiet machine and 40 to 47 s under the load
+  of layout runs, against the 40 s that gate simulation and mutants ask for.
+- `make check-reset-paths` reads the top's synthesized netlist, not its final one, and
+  takes every input of a combinational cell as reaching every output.
 
 - Fix stage (runs/closure.rst, section Fix stage with the routed wires held): the route
   stage's repair runs once more on the routed wires, and only the nets that it changed
