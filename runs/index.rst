@@ -1042,3 +1042,33 @@ is the standard-cell area without macros, taps or fill.
      - 43 markers
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=8 views-taa_extract build/taa_extract/final.gds`` on the mended RTL (commit 69ade32, fix stage and after from 9dcbd78), 2026-12-29 21:38 to 2026-12-30 01:52
+     - extract
+     - final stage and views; second route 0 markers after 9 rounds
+     - -5.6 (flow)
+     - -36.4 (flow)
+     - +2.0 (flow)
+     -
+     - 0 markers
+     - 8,774.7
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 8 --record``, 2026-12-30 01:56 to 02:25
+     - extract
+     - SIGNOFF FAIL, 22 passing; failed only on pending rows with nothing under them; open: slack, electrical
+     - +23.9 (SS)
+     -
+     - -4.6 at SS (2 endpoints), +1.9 at FF
+     -
+     - 0 markers, DRC and LVS pass
+     - 8,774.7
+     - ``closure.rst``
+   * - ``make NUM_CORES=6 views-taa_bank_tile build/taa_bank_tile/final.gds`` (commit 69ade32), from 2026-12-29 21:38
+     - tile
+     - route stage 01:45, no router marker; fix stage still routing at the records' writing
+     -
+     -
+     -
+     -
+     - 0 markers (route stage)
+     -
+     - ``closure.rst``

@@ -30,12 +30,25 @@ reset; and the register block's read of the core figures is gated by the reset s
 gate only the port readies and valids. The bench passes on it, with new cases in its
 `overrun` and `resets` runs that fail on the RTL before it, and `make check-reset-paths`
 finds no register behind a synchronizer other than the reset station's (71 pins on the
-netlist before the mend). The tile's RTL is unchanged. Every layout and sign-off figure
-below, for all levels, comes from the runs on the RTL before the mend (commit 60c2e28
-and earlier), and stands for that RTL. The extract's and the top's layouts on the
-mended RTL, and the late change's top over them, have not been completed
-(`runs/closure.rst`, section Mends of the descriptor release, starts before count 0 and
-the figures' read gate). The sign-off figures of the layout before the mend:
+netlist before the mend). The tile's RTL is unchanged.
+
+- `taa_extract`, laid out again on the mended RTL (route 2026-12-29 22:05 to
+  2026-12-30 01:45, 8 threads; its fix stage now takes the route stage's database):
+  SIGNOFF FAIL (2026-12-30 01:56 to 02:25, `-j 8`), 22 checks passing. Routing (no
+  router marker after the second route's 9 rounds), DRC, LVS, clocks (port skew
+  31.3 ps) and IR drop (0.33%) pass, and setup passes at +23.9 ps at SS. It fails only
+  for its pending routing, LVS and DRC rows, under which nothing failed and which are
+  now taken out. Open are hold, -4.6 ps at SS on 2 of 25,564 endpoints (the input
+  `ret_data[153]` into a landing register; +1.5 ps at TT, +1.9 ps at FF), and the slew
+  limit on 27 pins at SS.
+- `duisburg_taa` and the late change's top have not been laid out on the mended RTL:
+  the top needs both partitions' final views, and the tile's, rebuilt in the same
+  session from its synthesis, were not ready in time. The top's figures below, and the
+  tile's, come from the runs on the RTL before the mend (commit 60c2e28 and earlier) and
+  stand for that RTL (`runs/closure.rst`, section Mends of the descriptor release,
+  starts before count 0 and the figures' read gate).
+
+The sign-off figures of the layouts before the mend:
 
 - `taa_bank_tile`: SIGNOFF FAIL (2026-12-29 04:39 to 04:59, `-j 7`), 22 checks passing.
   It went through the new fix stage (2026-12-29 02:18 to 04:05, 7 threads, flow of
@@ -150,24 +163,24 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Setup at 943 ps, tile | WNS at least 0 | +8.8 ps routed (SS; the fix stage's database, sign-off of 2026-12-29 04:39 to 04:59); before: -36.8 ps routed (SS, 16 of 15,208 endpoints, `u_macro_array.read_macro_q[6]` into reader 5's return queue; +3.8 ps on the route of 2026-12-26, sign-off of 2026-12-28 06:30) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
 | Hold, tile | WNS at least 0 | +8.2 ps at FF, +15.1 ps at TT, +24.6 ps at SS (the fix stage's database, 2026-12-29 04:39 to 04:59); before: -10.6 ps at FF (1 endpoint, reader 5's return queue into the scan input of `u_bank_arbiter.write_done`), +5.0 ps at SS (-20.1 ps at FF on the route of 2026-12-26) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
 | Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.5 ps to the addresses, +86.4 ps to the enables, +340.3 ps to the write enables, +119.0 ps to the write data (`scripts/report_sram_inputs.tcl` on the route of 2026-12-28 18:44, read at 21:50) | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
-| Setup at 943 ps, extract | WNS at least 0 | +2.2 ps routed (SS; -7.6 ps on the route of 10:16, sign-off of 14:35) | unchanged | the extract's sign-off run, 2026-12-28 14:35 to 14:48 |
-| Hold, extract | WNS at least 0 | -23.8 ps at FF (79 endpoints, reader 5's issue valid into its command entries' scan inputs), -12.7 ps at TT (+0.2 ps at FF on the route of 10:16) | unchanged | same run |
+| Setup at 943 ps, extract | WNS at least 0 | +23.9 ps routed (SS, the mended RTL); before: +2.2 ps routed (SS; sign-off of 2026-12-28 22:31) | not laid out again | the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25; before, 2026-12-28 22:31 to 22:58 |
+| Hold, extract | WNS at least 0 | -4.6 ps at SS (2 endpoints, `ret_data[153]` into `g_land[2].data_q[25]`), +1.5 ps at TT, +1.9 ps at FF (the mended RTL); before: -23.8 ps at FF (79 endpoints), -12.7 ps at TT | not laid out again | same runs |
 | Setup at 943 ps, top | WNS at least 0 | -38.2 ps routed (SS, `u_ingest.wr_data[1]` into `u_tile3/wr_data[1]`, 13 endpoints; over the tile's new views, 2026-12-28 21:46 to 22:56); before: -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 7 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 1 endpoint); the register block's read path passes (the top's sign-off, 2026-12-28 15:26 to 16:12) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
 | Hold, top | WNS at least 0 | -32.4 ps at FF (72 endpoints, `u_tile2/mon_wait_max[9]` into the config station), -19.1 ps at TT, -23.7 ps at SS (over the tile's new views, 21:46 to 22:56); before: -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -47.9 ps at SS (145 endpoints: the request station into tile 0), +147.4 ps at FF; hold -53.1 ps at SS (the extract's reader 7 request index into the request station), -37.9 ps at FF (the extract's credits into the credit station); shift: hold -53.1 ps at SS, -37.9 ps at FF; on the sign-off outputs of 2026-12-28 06:58 (tile), 14:48 (extract) and 16:12 (top), `make -j4 flat-timing`, 2026-12-28 16:17 to 16:20 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 43.2 ps, clock-pin slew 44.9 ps (the fix stage's database, 2026-12-29 04:39 to 04:59); before: tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (37.5 ps; 2026-12-28 22:31 to 22:58) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-offs of 2026-12-28 21:20 and 2026-12-29 04:39), extract 0.34% (its sign-off, 2026-12-28 14:35 to 14:48), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile on the fix stage's database: 14,134 markers judged (9,581 minimum-area and 4,491 corner-spacing on held nets, from the router's own wires for them), 43 router markers, 3 LVS shorts, 8,053 deck markers (2026-12-29 04:39 to 04:59); before, tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract: no overflow, 87 router markers after the second route's 8 rounds, judged by sign-off, 6 DRC deck markers and 12 LVS shorts (route of 2026-12-28 18:45 to 22:24); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
+| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 43.2 ps, clock-pin slew 44.9 ps (the fix stage's database, 2026-12-29 04:39 to 04:59); before: tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (31.3 ps, clock-pin slew 54.6 ps; the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-offs of 2026-12-28 21:20 and 2026-12-29 04:39), extract 0.33% (the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile on the fix stage's database: 14,134 markers judged (9,581 minimum-area and 4,491 corner-spacing on held nets, from the router's own wires for them), 43 router markers, 3 LVS shorts, 8,053 deck markers (2026-12-29 04:39 to 04:59); before, tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract on the mended RTL: no router marker after the second route's 9 rounds, routing, DRC deck and LVS pass (the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
-| Cells, extract | about 22,000 | 35,478 at synthesis (61% over) | unchanged | `make synth-taa_extract` |
+| Cells, extract | about 22,000 | 35,431 at synthesis of the mended RTL (61% over; 35,478 before it) | unchanged | `make synth-taa_extract`, 2026-12-29 21:40 |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | unchanged | `make synth-duisburg_taa` |
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | tile SIGNOFF FAIL (failed: routing, drc, lvs, and slack and clocks for pending rows with nothing under them, now taken out; open: electrical; 2026-12-29 04:39 to 04:59); before: tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | extract on the mended RTL SIGNOFF FAIL (failed: routing, drc, lvs, each for a pending row with nothing under it, now taken out; open: slack, electrical; the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25); tile SIGNOFF FAIL (failed: routing, drc, lvs, and slack and clocks for pending rows with nothing under them, now taken out; open: electrical; 2026-12-29 04:39 to 04:59); before: tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -182,11 +195,11 @@ ports.
 Each failing sign-off item is listed with its figure and cause in `signoff/pending`, and the
 closure work by class is recorded in `runs/closure.rst`. In short:
 
-- Layout of the mended RTL (commit 69ade32): the extract and the top must be laid out
-  again, and the late change's top read again over them, then signed off. The runs that
-  were started are recorded in `runs/closure.rst`; the top needs the partitions' final
-  views first. Until then the extract's and the top's pending rows and figures stand for
-  the RTL before the mend.
+- Layout of the mended RTL (commit 69ade32): the extract is laid out and signed off
+  with hold -4.6 ps at SS on 2 endpoints and 27 slew misses open, which an ECO on its
+  routed database is the next step for. The top must be laid out again over the
+  partitions' views, and the late change's top read again over it, then signed off.
+  Until then the top's pending rows and figures stand for the RTL before the mend.
 - A descriptor start that lies within 2^31 samples of the pointer when it is taken, but
   falls further behind while older descriptors wait, is then taken as a start ahead of
   the pointer and waits for the count to come round. The bench does not reach it, and
