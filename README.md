@@ -210,6 +210,12 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   its own reader; serving it would take about 2^30 more words.
 - The bench's runs take 31.9 s in all on a quiet machine and 40 to 47 s under the load
   of layout runs, against the 40 s that gate simulation and mutants ask for.
+- A transfer offered at the `clk` or `reg_clk` edge at which a reset pin falls can be
+  taken inside the ingest, the descriptor queue or the register block, while the port
+  shows no handshake. The reset clears it at the next edge, the register block holds
+  `group_enable` and `wait_clear` at their reset values meanwhile, and a word written to
+  a macro then is never read, since no write since the reset has reached it. This is
+  reasoned from the RTL; no test shows it.
 - `make check-reset-paths` reads the top's synthesized netlist, not its final one, and
   takes every input of a combinational cell as reaching every output.
 
