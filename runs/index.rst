@@ -1072,3 +1072,13 @@ is the standard-cell area without macros, taps or fill.
      - 0 markers (route stage)
      -
      - ``closure.rst``
+   * - CI on a clean clone of commit d542b3c (``.ci/run``, empty HOME, with layout runs loading the machine), 2026-12-30 02:28 to 02:45
+     - all
+     - passed in 17 min 5 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - 
