@@ -1082,3 +1082,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - 
+   * - ``signoff run signoff/taa_extract.toml --only routing,lvs,drc -j 3``, the pending rows taken out, 2026-12-30 02:27 to 02:52
+     - extract
+     - routing, LVS and DRC pass
+     -
+     -
+     -
+     -
+     - 0 markers
+     -
+     - ``closure.rst``

@@ -38,7 +38,8 @@ netlist before the mend). The tile's RTL is unchanged.
   router marker after the second route's 9 rounds), DRC, LVS, clocks (port skew
   31.3 ps) and IR drop (0.33%) pass, and setup passes at +23.9 ps at SS. It fails only
   for its pending routing, LVS and DRC rows, under which nothing failed and which are
-  now taken out. Open are hold, -4.6 ps at SS on 2 of 25,564 endpoints (the input
+  now taken out; those three checks alone, run again without the rows, pass
+  (`--only routing,lvs,drc`, 2026-12-30 02:27 to 02:52). Open are hold, -4.6 ps at SS on 2 of 25,564 endpoints (the input
   `ret_data[153]` into a landing register; +1.5 ps at TT, +1.9 ps at FF), and the slew
   limit on 27 pins at SS.
 - `duisburg_taa` and the late change's top have not been laid out on the mended RTL:
