@@ -189,16 +189,27 @@ $(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
 	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/reroute.log flow/$(TOP)/reroute.tcl
 
 # fix stage, as the partitions' (partitions.mk), on the rerouted database and the
-# partitions' current views
+# partitions' current views. The top takes its reroute stage's database, as the extract
+# takes its route stage's. The held route of the fix stage gives each held net back the
+# wire that it read from DEF, and DEF splits a wire's segments at its junctions: the
+# tile's held wires in build/taa_bank_tile/fix.odb cover the same metal as in its
+# route.odb but in more, overlapping rectangles (net _00012_: 98 shapes against 91,
+# read 2026-12-30 04:35), and its sign-off of 2026-12-30 03:14 judged 4,459
+# corner-spacing markers on such nets. The top's held route also took 19.5 minutes for
+# its eighth router round, at 94 markers, and was stopped (2026-12-29 03:27 to 04:45).
+FIX_STAGE_$(TOP) := reroute
+
 $(TOP_DIR)/fix.stamp: $(TOP_DIR)/reroute.odb $(PARTITION_LIBS) $(PARTITION_LEFS) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(TOP_DIR)/reroute_drc.rpt $(FIX_TCL) flow/$(TOP)/views.tcl \
 		flow/$(TOP)/repair.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) $(PORT_REGISTER_DEPTH) \
-		$(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW)
+		$(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW) \
+		$(FIX_STAGE_$(TOP))
 
 $(TOP_DIR)/fix.odb: $(TOP_DIR)/fix.stamp
+	if [ "$(FIX_STAGE_$(TOP))" = reroute ]; then cp $(TOP_DIR)/reroute.odb $@; exit 0; fi; \
 	$(TOP_BACKEND_ENV) ROUTE_HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$(TOP)) \
 		ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) FIX_INPUT=reroute FIX_MARKERS=reroute_drc.rpt FIX_WITHOUT_GRT=1 \
-		$(OPENROAD) -log $(TOP_DIR)/fix.log flow/common/fix.tcl
+		$(OPENROAD) -log $(TOP_DIR)/fix.log flow/common/fix.tcl && \
 	$(TOP_BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
 		PARTITION_LEFS='$(PARTITION_LEFS)' flow/common/fix_rounds.sh $(TOP_DIR) $(FIX_ROUTE_ROUNDS) $(OPENROAD)
 
