@@ -194,9 +194,10 @@ $(TOP_DIR)/reroute.odb: $(TOP_DIR)/reroute.stamp
 # wire that it read from DEF, and DEF splits a wire's segments at its junctions: the
 # tile's held wires in build/taa_bank_tile/fix.odb cover the same metal as in its
 # route.odb but in more, overlapping rectangles (net _00012_: 98 shapes against 91,
-# read 2026-12-30 04:35), and its sign-off of 2026-12-30 03:14 judged 4,459
-# corner-spacing markers on such nets. The top's held route also took 19.5 minutes for
-# its eighth router round, at 94 markers, and was stopped (2026-12-29 03:27 to 04:45).
+# read 2026-12-30 04:35), and its sign-off of 2026-12-30 03:15 to 04:41 judged 9,587
+# minimum-area and 4,453 corner-spacing markers on such nets. The top's held route also
+# took 19.5 minutes for its eighth router round, at 94 markers, and was stopped
+# (2026-12-29 03:27 to 04:45).
 FIX_STAGE_$(TOP) := reroute
 
 $(TOP_DIR)/fix.stamp: $(TOP_DIR)/reroute.odb $(PARTITION_LIBS) $(PARTITION_LEFS) FORCE
