@@ -30,5 +30,7 @@ if {[info exists ::env(FIX_WITHOUT_GRT)] && $::env(FIX_WITHOUT_GRT)} {
   source flow/common/post_route.tcl
 }
 source flow/common/held_route.tcl
+# the extraction of the repair wrote the wires again without the router's patches
+restore_routed_wires $::env(BUILD_DIR)/$::env(FIX_INPUT).odb
 unroute_marker_nets $::env(BUILD_DIR)/$::env(FIX_MARKERS)
 write_def $::env(BUILD_DIR)/fix_in.def

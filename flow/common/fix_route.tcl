@@ -17,9 +17,12 @@ set round $::env(FIX_ROUND)
 set build $::env(BUILD_DIR)
 source flow/common/held_route.tcl
 if {$round == 1} {
-  read_def $build/fix_in.def
+  set def $build/fix_in.def
 } else {
-  read_def $build/fix_route_[expr {$round - 1}].def
+  set def $build/fix_route_[expr {$round - 1}].def
+}
+read_def $def
+if {$round > 1} {
   unroute_marker_nets $build/fix_drc_[expr {$round - 1}].rpt $::env(FIX_MARKER_WINDOW)
 }
 # DEF carries no global connection rules. Each level's grid (pdn.tcl) sets these two,
@@ -29,7 +32,7 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 puts "held route: round $round, [count_unrouted_nets] nets to route"
-set held [hold_routed_nets]
+set held [hold_routed_nets [routed_patches $def]]
 
 # The held wires take their tracks out of the global route's capacity, so the layer
 # adjustments of the global-route stage are not applied again.
