@@ -108,8 +108,11 @@ HOLD_MARGIN := 6
 # read 96.0 ps against 104.6 ps at the slow corner in the flow) and signal nets over
 # ROUTE_SLEW ps there (Liberty's limit is 320 ps), since the second run lays the changed
 # nets again.
+# The extract's repair to 8 ps left +2.0 ps of hold in its final stage and -4.6 ps at the
+# slow corner at sign-off, on an input port path (ret_data[153], route of 2026-12-29
+# 22:05, sign-off of 2026-12-30 01:56): its margin carries that 6.6 ps gap as well.
 ROUTE_HOLD_MARGIN_taa_bank_tile := 10
-ROUTE_HOLD_MARGIN_taa_extract := 8
+ROUTE_HOLD_MARGIN_taa_extract := 14
 # Setup margin of the same repair, in ps: the extract's second route moved its worst
 # setup by 8.6 ps (+1.0 ps in the flow, -7.6 ps at sign-off, 2026-12-28).
 ROUTE_SETUP_MARGIN_taa_bank_tile := 6
