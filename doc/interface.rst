@@ -368,7 +368,9 @@ part FIFO (32 parts) or the descriptor FIFO (4 descriptors) is full.
    * - ``s_desc_tdata[63:35]``
      - reserved, ignored, write 0
 
-A start must lie within 2^31 samples of the write pointer.
+A start must lie within 2^31 samples of the write pointer when its part is
+taken. It is judged from then on, however long its descriptor or its window
+waits.
 
 Output windows
 --------------

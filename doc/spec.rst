@@ -257,6 +257,20 @@ once. Its parts then go out on ``desc_`` (``desc_valid``,
 ``desc_group``, ``desc_start``) one per cycle, and the next descriptor may
 follow in the next cycle.
 
+A start is judged from the cycle in which its part is taken, however long it
+then waits. A descriptor becomes due once the distance of one of its starts
+is at most ``RELEASE_LEAD``, and it stays due, so the head is released when it
+is due or the release formula holds. The earliest start of the packet being
+received is checked every cycle, and each waiting descriptor entry once in
+four cycles, so no start can pass 2^31 samples behind the pointer unseen.
+
+A part that lies 2^30 samples or more behind the pointer is past the overrun
+limit whatever waits follow. It is marked when it is taken, and the part FIFO
+checks one entry per cycle and marks a part that it finds between 2^30 and
+1.5 x 2^30 samples behind. A marked part leaves with the start
+``2 wptr - 7 x 2^28`` with its own three low bits, which its reader takes as
+past the limit (section Overrun).
+
 Descriptors are held in the top so that a command FIFO contains only windows
 that are near. Let ``E`` be the earliest start of symbol ``m``. The latest
 group's window of that symbol starts at most at ``E + 7373`` and has been read
@@ -532,6 +546,17 @@ becomes active has no requested word and is all zeros, as is a window that
 starts before count 0 while the pointer is below 7,680 words. The window ends only
 after every word it requested has been taken out of the landing FIFOs, so the
 next window receives no word of it.
+
+A command can wait in its FIFO behind a window whose data lies up to 2^30
+words ahead, and then behind its own zero windows while the link stalls, so
+its first word is judged from the time its part is taken. The command FIFO
+checks one entry per cycle and marks an entry that it finds between 2^29 and
+2^30 words behind the pointer. Parts arrive less than 2^29 + 2^17 words
+behind, or marked by the top and so already in that range. From the load of
+a command until its window becomes active, the reader also holds the check
+above for its first word. A command that is marked, or whose first word met
+the check in that time, counts as past the limit when its window becomes
+active.
 
 A word ``w`` that is requested while the check does not hold
 (``wptr - w < 7680``) is lost only if its tile performs word ``w + 8192``

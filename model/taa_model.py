@@ -213,37 +213,66 @@ def descriptor_released(wptr, earliest):
     return start_distance(earliest, wptr) <= RELEASE_LEAD
 
 
+def start_far_behind(start, wptr):
+    return start_distance(start, wptr) < -(1 << 30)
+
+
+def far_start(start, wptr):
+    return ((2 * wptr - 7 * (1 << 28)) & COUNT_MASK & ~7) | (start & 7)
+
+
 class DescriptorQueue:
+    """Starts are judged when taken and again at each call with a new pointer,
+    so that a start stays due or far behind however long it waits."""
+
     def __init__(self):
         self.parts = deque()
         self.descriptors = deque()
         self.open_parts = 0
+        self.open_due = False
 
     def ready(self):
         return len(self.parts) < DESC_PARTS and len(self.descriptors) < DESC_SLOTS
+
+    def observe(self, wptr):
+        for descriptor in self.descriptors:
+            if descriptor_released(wptr, descriptor[0]):
+                descriptor[2] = True
+        for part in self.parts:
+            if start_far_behind(part[0].start, wptr):
+                part[1] = True
 
     def push(self, beat, last, wptr=0):
         if not self.ready():
             return False
         if self.open_parts == MAX_DESCRIPTOR_PARTS:
             raise ValueError("descriptor longer than eight parts")
-        self.parts.append(unpack_part(beat))
+        self.observe(wptr)
+        part = unpack_part(beat)
+        self.parts.append([part, start_far_behind(part.start, wptr)])
         self.open_parts += 1
+        self.open_due = self.open_due or descriptor_released(wptr, part.start)
         if last:
-            packet = list(self.parts)[-self.open_parts:]
+            packet = [entry[0] for entry in list(self.parts)[-self.open_parts:]]
             earliest = earliest_start((part.start for part in packet), wptr)
-            self.descriptors.append((earliest, self.open_parts))
+            self.descriptors.append([earliest, self.open_parts, self.open_due])
             self.open_parts = 0
+            self.open_due = False
         return True
 
     def release(self, wptr):
+        self.observe(wptr)
         if not self.descriptors:
             return []
-        earliest, count = self.descriptors[0]
-        if not descriptor_released(wptr, earliest):
+        earliest, count, due = self.descriptors[0]
+        if not (due or descriptor_released(wptr, earliest)):
             return []
         self.descriptors.popleft()
-        return [self.parts.popleft() for _ in range(count)]
+        released = []
+        for _ in range(count):
+            part, far = self.parts.popleft()
+            released.append(DescriptorPart(part.group, far_start(part.start, wptr)) if far else part)
+        return released
 
 
 # windows

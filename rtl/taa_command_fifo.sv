@@ -5,6 +5,8 @@ module taa_command_fifo
   input  logic               rst_n,
   input  logic               scan_en,
 
+  input  logic [WCOUNT_W-1:0] wptr,
+
   input  logic               push,
   input  logic [COUNT_W-1:0] push_start,
   input  logic [DROP_W-1:0]  push_drops,
@@ -13,7 +15,8 @@ module taa_command_fifo
   input  logic               pop,
   output logic               head_valid,
   output logic [COUNT_W-1:0] head_start,
-  output logic [DROP_W-1:0]  head_drops
+  output logic [DROP_W-1:0]  head_drops,
+  output logic               head_past
 );
 
   localparam int POINTER_W = $clog2(CMD_DEPTH);
@@ -24,6 +27,10 @@ module taa_command_fifo
   logic [FILL_W-1:0]    fill_q;
   logic [COUNT_W-1:0]   entry_start [CMD_DEPTH];
   logic [DROP_W-1:0]    entry_drops [CMD_DEPTH];
+  logic [CMD_DEPTH-1:0] entry_past_q;
+  logic [POINTER_W-1:0] scan_q;
+  logic [15:0]          scan_gap;
+  logic                 scan_past;
 
   // pointers and fill
   always_ff @(posedge clk) begin
@@ -58,8 +65,34 @@ module taa_command_fifo
       drops_q <= push_drops;
     end
 
+    always_ff @(posedge clk) begin
+      if (push && write_q == POINTER_W'(index)) begin
+        entry_past_q[index] <= 1'b0;
+      end else if (scan_past && scan_q == POINTER_W'(index)) begin
+        entry_past_q[index] <= 1'b1;
+      end
+    end
+
     assign entry_start[index] = start_q;
     assign entry_drops[index] = drops_q;
+  end
+
+  // entries far behind the pointer
+  // An entry may wait behind a window whose data lies up to 2^30 words ahead,
+  // and its start would then wrap to one ahead of the pointer. The entries are
+  // checked in turn, one per cycle, on the upper half of the word count alone,
+  // and an entry found between 2^29 and 2^30 words behind is marked as past
+  // the overrun limit. Parts arrive less than 2^29 + 2^17 words behind, or
+  // already in that range, so none can pass it unseen.
+  assign scan_gap = wptr[WCOUNT_W-1:15] - entry_start[scan_q][COUNT_W-1:16];
+  assign scan_past = scan_gap[15:14] == 2'b01;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_q <= '0;
+    end else begin
+      scan_q <= scan_q + 1'b1;
+    end
   end
 
   // head
@@ -72,6 +105,7 @@ module taa_command_fifo
     end
   end
 
+  assign head_past = |(read_q & entry_past_q);
   assign full = fill_q == FILL_W'(CMD_DEPTH);
   assign head_valid = fill_q != '0;
 

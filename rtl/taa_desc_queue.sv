@@ -50,6 +50,10 @@ module taa_desc_queue
   logic [COUNT_W-1:0]   beat_distance;
   logic [COUNT_W-1:0]   earliest_distance;
   logic                 beat_earlier;
+  logic                 beat_due;
+  logic                 beat_past;
+  logic                 earliest_due;
+  logic                 earliest_due_q;
   logic                 close_q;
 
   logic [PART_W-1:0]    part_entry [DESC_PARTS];
@@ -57,6 +61,12 @@ module taa_desc_queue
   logic [DESC_PARTS-1:0] part_head_q;
   logic [PART_W-1:0]    head_part;
   logic [DESC_PARTS-1:0] part_load;
+  logic [DESC_PARTS-1:0] part_past_q;
+  logic [PART_AW-1:0]   part_scan_q;
+  logic [15:0]          part_scan_high;
+  logic [15:0]          part_scan_gap;
+  logic                 part_scan_past;
+  logic                 head_past;
 
   logic [COUNT_W-1:0]   slot_earliest [DESC_SLOTS];
   logic [SIZE_W-1:0]    slot_size [DESC_SLOTS];
@@ -64,6 +74,10 @@ module taa_desc_queue
   logic [SLOT_AW-1:0]   slot_read_q;
   logic [SLOT_AW:0]     slot_fill_q;
   logic [DESC_SLOTS-1:0] slot_load;
+  logic [DESC_SLOTS-1:0] slot_due_q;
+  logic [SLOT_AW-1:0]   slot_scan_q;
+  logic [COUNT_W-1:0]   slot_scan_distance;
+  logic                 slot_scan_due;
 
   logic [COUNT_W-1:0]   written_samples;
   logic [COUNT_W-1:0]   release_distance;
@@ -75,6 +89,7 @@ module taa_desc_queue
 
   logic                 desc_valid_q;
   logic [PART_W-1:0]    desc_part_q;
+  logic [COUNT_W-1:0]   far_start;
 
   logic                 beat_clk;
   logic                 earliest_clk;
@@ -159,7 +174,36 @@ module taa_desc_queue
       part_q <= beat_q;
     end
 
+    always_ff @(posedge clk) begin
+      if (part_load[entry]) begin
+        part_past_q[entry] <= beat_past;
+      end else if (part_scan_past && part_scan_q == PART_AW'(entry)) begin
+        part_past_q[entry] <= 1'b1;
+      end
+    end
+
     assign part_entry[entry] = part_q;
+  end
+
+  // parts far behind the pointer
+  // A part may wait behind older descriptors for up to 2^31 samples, and its
+  // start would then wrap to one ahead of the pointer. A part that lies at
+  // least 2^30 samples behind is marked when it is taken, and the waiting
+  // parts are checked in turn, one per cycle, on the upper half of the start
+  // alone. That check marks a part only between 2^30 and 1.5 * 2^30 samples
+  // behind, so the rounding of the lower half can neither mark a part that is
+  // less than 2^30 behind nor one that lies ahead.
+  assign beat_past = beat_distance[COUNT_W-1:COUNT_W-2] == 2'b10;
+  assign part_scan_high = part_entry[part_scan_q][COUNT_W-1:16];
+  assign part_scan_gap = part_scan_high - written_samples[COUNT_W-1:16];
+  assign part_scan_past = part_scan_gap[15:13] == 3'b101;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_scan_q <= '0;
+    end else begin
+      part_scan_q <= part_scan_q + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -205,6 +249,16 @@ module taa_desc_queue
   assign beat_earlier = (beat_distance[COUNT_W-1] != earliest_distance[COUNT_W-1])
                       ? beat_distance[COUNT_W-1] : earliest_gap[COUNT_W-1];
 
+  // A descriptor is due once one of its starts has come within RELEASE_LEAD
+  // samples of the pointer, and stays due however long it then waits. The
+  // earliest start is checked every cycle while its packet is received, so
+  // it is marked before its distance can wrap.
+  assign beat_due = beat_distance[COUNT_W-1]
+                  | (beat_distance[COUNT_W-2:0] <= (COUNT_W - 1)'(RELEASE_LEAD));
+  assign earliest_due = earliest_due_q
+                      | earliest_distance[COUNT_W-1]
+                      | (earliest_distance[COUNT_W-2:0] <= (COUNT_W - 1)'(RELEASE_LEAD));
+
   taa_clock_gate u_earliest_gate (
     .clk        (clk),
     .enable     (beat_valid_q),
@@ -215,6 +269,14 @@ module taa_desc_queue
   always_ff @(posedge earliest_clk) begin
     if (first_q || beat_earlier) begin
       earliest_q <= beat_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_valid_q) begin
+      earliest_due_q <= beat_due | (!first_q & earliest_due);
+    end else begin
+      earliest_due_q <= earliest_due;
     end
   end
 
@@ -254,8 +316,29 @@ module taa_desc_queue
       size_held_q <= size_q;
     end
 
+    always_ff @(posedge clk) begin
+      if (slot_load[entry]) begin
+        slot_due_q[entry] <= earliest_due;
+      end else if (slot_scan_due && slot_scan_q == SLOT_AW'(entry)) begin
+        slot_due_q[entry] <= 1'b1;
+      end
+    end
+
     assign slot_earliest[entry] = earliest_held_q;
     assign slot_size[entry] = size_held_q;
+  end
+
+  // waiting descriptors checked in turn, one per cycle
+  assign slot_scan_distance = slot_earliest[slot_scan_q] - written_samples;
+  assign slot_scan_due = slot_scan_distance[COUNT_W-1]
+                       | (slot_scan_distance[COUNT_W-2:0] <= (COUNT_W - 1)'(RELEASE_LEAD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_scan_q <= '0;
+    end else begin
+      slot_scan_q <= slot_scan_q + 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -275,12 +358,12 @@ module taa_desc_queue
   end
 
   // release
-  // The head is released once its earliest start lies at most RELEASE_LEAD
-  // samples ahead of the write pointer. The signed 32-bit distance of the
-  // start from the pointer is compared with the constant, so no sum can
-  // overflow: a start up to 2^31 samples behind the pointer is released at
-  // once. The compare result is registered and dropped for one cycle whenever
-  // the head slot changes.
+  // The head is released once it is due or its earliest start lies at most
+  // RELEASE_LEAD samples ahead of the write pointer. The signed 32-bit
+  // distance of the start from the pointer is compared with the constant, so
+  // no sum can overflow, and the due mark covers a start whose distance has
+  // wrapped while it waited. The compare result is registered and dropped for
+  // one cycle whenever the head slot changes.
   assign written_samples = {wptr_count, 1'b0};
   assign release_distance = slot_earliest[slot_read_q] - written_samples;
   assign release_now = release_ok_q & !issuing_q;
@@ -293,7 +376,8 @@ module taa_desc_queue
       remaining_q <= '0;
     end else begin
       release_ok_q <= (slot_fill_q != '0) & !release_now
-                    & (release_distance[COUNT_W-1]
+                    & (slot_due_q[slot_read_q]
+                       | release_distance[COUNT_W-1]
                        | (release_distance[COUNT_W-2:0] <= (COUNT_W - 1)'(RELEASE_LEAD)));
       if (release_now) begin
         issuing_q <= slot_size[slot_read_q] != '0;
@@ -321,8 +405,14 @@ module taa_desc_queue
     .gated_clk  (desc_clk)
   );
 
+  // A marked part leaves with a start 7 * 2^28 samples behind the pointer,
+  // which the reader takes as past the overrun limit. The three low bits are
+  // kept, so the zero window has the odd flag and tile of the original start.
+  assign head_past = |(part_head_q & part_past_q);
+  assign far_start = {written_samples[COUNT_W-1:25] - 7'd7, written_samples[24:3], head_part[2:0]};
+
   always_ff @(posedge desc_clk) begin
-    desc_part_q <= head_part;
+    desc_part_q <= head_past ? {head_part[PART_W-1:COUNT_W], far_start} : head_part;
   end
 
   assign desc_valid = desc_valid_q;

@@ -35,6 +35,7 @@ module taa_group_reader
   logic                        command_valid;
   logic [COUNT_W-1:0]          command_start;
   logic [DROP_W-1:0]           command_drops;
+  logic                        command_past;
   logic                        accept;
   logic                        drop;
   logic [DROP_W-1:0]           pending_q;
@@ -86,6 +87,7 @@ module taa_group_reader
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .wptr      (wptr),
     .push      (accept),
     .push_start(part_start),
     .push_drops(pending_q),
@@ -93,7 +95,8 @@ module taa_group_reader
     .pop       (command_take),
     .head_valid(command_valid),
     .head_start(command_start),
-    .head_drops(command_drops)
+    .head_drops(command_drops),
+    .head_past (command_past)
   );
 
   // window sequence
@@ -151,6 +154,7 @@ module taa_group_reader
     .wptr       (wptr),
     .load       (command_take),
     .load_word  (command_start[COUNT_W-1:1]),
+    .load_past  (command_past),
     .begin_fetch(fetch_begin),
     .begin_odd  (odd_q),
     .landed     (landed),

@@ -8,6 +8,7 @@ module taa_request_issue
 
   input  logic                 load,
   input  logic [WCOUNT_W-1:0]  load_word,
+  input  logic                 load_past,
   input  logic                 begin_fetch,
   input  logic                 begin_odd,
 
@@ -42,6 +43,8 @@ module taa_request_issue
   logic                advanced_q;
   logic                written;
   logic                late;
+  logic                load_q;
+  logic                past_q;
   logic                fetching_q;
   logic [LEFT_W-1:0]   left_q;
   logic [CREDIT_W-1:0] credit_q [NUM_TILES];
@@ -111,7 +114,29 @@ module taa_request_issue
   end
 
   assign written = advanced_q ? written_q[1] : written_q[0];
-  assign late = advanced_q ? late_q[1] : late_q[0];
+  assign late = (advanced_q ? late_q[1] : late_q[0]) | past_q;
+
+  // late word held while the window waits
+  // Before its fetch starts, the loaded word can wait behind zero windows for
+  // as long as the group stalls, and its distance would wrap. A word found
+  // past the limit in that time, or marked so in the command FIFO, stays late
+  // until the next load. The check of the cycle after a load still belongs to
+  // the word before.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      past_q <= load_past;
+    end else if (!load_q && !fetching_q && late_q[0]) begin
+      past_q <= 1'b1;
+    end
+  end
 
   // issue
   assign has_credit = credit_q[word_q[1:0]] != '0;

@@ -99,3 +99,39 @@ def test_queue_rejects_ninth_part():
         queue.push(model.pack_part(g, g), False)
     with pytest.raises(ValueError):
         queue.push(model.pack_part(0, 9), True)
+
+
+def test_start_judged_when_taken():
+    p = 18_000
+    behind = (p - (1 << 31) + 64) & model.COUNT_MASK
+    queue = model.DescriptorQueue()
+    push_packet(queue, [(1, p + 3000)])
+    assert queue.push(model.pack_part(2, behind), True, p // 2)
+    push_packet(queue, [(4, p + 3600)])
+    assert queue.release((p + 2488) // 2) == [(1, p + 3000)]
+
+    # the second start now lies more than 2^31 samples behind, and is released
+    # at once with a start that its reader takes as past the overrun limit
+    wptr = (p + 2490) // 2
+    assert not model.descriptor_released(wptr, behind)
+    (part,) = queue.release(wptr)
+    assert part.group == 2
+    assert model.start_distance(part.start, wptr) == -7 * (1 << 28) + (behind & 7) - (2 * wptr & 7)
+    assert queue.release(wptr) == []
+    assert queue.release((p + 3088) // 2) == [(4, p + 3600)]
+
+
+def test_far_part_marked_while_it_waits():
+    p = 18_000
+    queue = model.DescriptorQueue()
+    assert queue.push(model.pack_part(1, p + (1 << 31) - 1000), True, p // 2)
+    assert queue.push(model.pack_part(2, p - 100), True, p // 2)
+    wptr = (p + (1 << 30) + 4000) // 2
+    assert queue.release(wptr) == []
+    wptr = (p + (1 << 31) + 500) // 2
+    first = queue.release(wptr)
+    assert first == [(1, p + (1 << 31) - 1000)]
+    (part,) = queue.release(wptr)
+    assert part.group == 2
+    assert model.start_distance(p - 100, wptr) > 0
+    assert model.start_distance(part.start, wptr) < -(1 << 30)

@@ -201,10 +201,6 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   routed database is the next step for. The top must be laid out again over the
   partitions' views, and the late change's top read again over it, then signed off.
   Until then the top's pending rows and figures stand for the RTL before the mend.
-- A descriptor start that lies within 2^31 samples of the pointer when it is taken, but
-  falls further behind while older descriptors wait, is then taken as a start ahead of
-  the pointer and waits for the count to come round. The bench does not reach it, and
-  the rule of the interface (section Descriptors) does not say when a start is judged.
 - The bench's case after the pointer has passed 7,680 words cannot tell the mend of the
   reset case from a version that gets it wrong there, since the distance alone already
   decides it. The case of a start 2^31 - 1000 samples ahead shows only that it waits in
