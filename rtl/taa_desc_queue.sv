@@ -193,7 +193,8 @@ module taa_desc_queue
   // alone. That check marks a part only between 2^30 and 1.5 * 2^30 samples
   // behind, so the rounding of the lower half can neither mark a part that is
   // less than 2^30 behind nor one that lies ahead.
-  assign beat_past = beat_distance[COUNT_W-1:COUNT_W-2] == 2'b10;
+  assign beat_past = beat_distance[COUNT_W-1:COUNT_W-2] == 2'b10
+                   || beat_distance == {2'b11, (COUNT_W - 2)'(0)};
   assign part_scan_high = part_entry[part_scan_q][COUNT_W-1:16];
   assign part_scan_gap = part_scan_high - written_samples[COUNT_W-1:16];
   assign part_scan_past = part_scan_gap[15:13] == 3'b101;
@@ -409,7 +410,7 @@ module taa_desc_queue
   // which the reader takes as past the overrun limit. The three low bits are
   // kept, so the zero window has the odd flag and tile of the original start.
   assign head_past = |(part_head_q & part_past_q);
-  assign far_start = {written_samples[COUNT_W-1:25] - 7'd7, written_samples[24:3], head_part[2:0]};
+  assign far_start = {written_samples[COUNT_W-1:28] - 4'd7, written_samples[27:3], head_part[2:0]};
 
   always_ff @(posedge desc_clk) begin
     desc_part_q <= head_past ? {head_part[PART_W-1:COUNT_W], far_start} : head_part;
