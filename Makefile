@@ -91,8 +91,8 @@ $(ECO_LEVELS:%=bench-%): bench-%: eco-rtl
 		--out build/signoff/ci-$*
 
 # the test command of the README
-ci: test check-latency check-fourstate check-fourstate-bad check-reset-paths-bad check-vt-share-bad check-placed-taa_bank_tile check-placed-bad \
-	check-floorplan-taa_bank_tile check-handoff-bad bench early
+ci: test check-latency check-fourstate check-fourstate-bad check-waiting check-waiting-bad check-reset-paths-bad check-vt-share-bad \
+	check-placed-taa_bank_tile check-placed-bad check-floorplan-taa_bank_tile check-handoff-bad bench early
 
 # whole sign-off of every level, the partitions first, then the project's own checks
 .PHONY: signoff $(LEVELS:%=signoff-%) check-vt-share check-vt-share-bad check-scan-final own-checks

@@ -1,7 +1,7 @@
 SCAN_LEVELS := taa_bank_tile taa_extract duisburg_taa
 
 .PHONY: check-fourstate check-fourstate-bad check-scan check-scan-bad $(SCAN_LEVELS:%=check-scan-%) \
-	check-reset-paths check-reset-paths-bad
+	check-reset-paths check-reset-paths-bad check-waiting check-waiting-bad
 
 # four-state simulation of the RTL
 check-fourstate:
@@ -9,6 +9,13 @@ check-fourstate:
 
 check-fourstate-bad:
 	tests/fourstate/run_bad_case.sh
+
+# starts that wait up to 2^31 samples, on unit benches with a driven write pointer
+check-waiting:
+	python3 tests/waiting/check_waiting.py
+
+check-waiting-bad:
+	tests/waiting/run_bad_case.sh
 
 # registers behind the reset synchronizers' outputs, on the top's netlist
 check-reset-paths: $(TOP_DIR)/synth.v
