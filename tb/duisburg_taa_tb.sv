@@ -1617,6 +1617,10 @@ module duisburg_taa_tb;
     // starts far behind and far ahead of the pointer, each from a core reset
     far_starts(1'b0);
     far_starts(1'b1);
+
+    // far starts held behind unwritten windows
+    waiting_starts(1'b0);
+    waiting_starts(1'b1);
     source_mode = SOURCE_OFF;
     core_reset();
     finish_test();
@@ -1686,6 +1690,101 @@ module duisburg_taa_tb;
       end
       wait_parts();
       expect_reg(REG_OVERRUN_COUNT + 12'hC, count[3] + 32'd1, "parts behind a window far ahead");
+    end
+  endtask
+
+  // A start taken almost 2^31 samples behind the pointer keeps that judgement while it waits. In the first form
+  // its descriptor waits in the top behind one whose data is not yet written, and in the second its command waits
+  // in the reader behind such a window. Once reached it must give a zero window at once, and not turn into a
+  // start almost 2^31 samples ahead.
+  task automatic waiting_starts(bit in_reader);
+    longint base;
+    longint offered;
+    longint ended;
+    longint stop;
+    logic [31:0] behind;
+    logic [31:0] count [GROUPS];
+    logic [7:0] zeroed;
+    int lead_group;
+    int far_group;
+    int far_index;
+    bit reported;
+
+    source_mode = SOURCE_OFF;
+    core_reset();
+    fill_words(9000);
+    wait_cycles(300);
+    for (int g = 0; g < GROUPS; g++) begin
+      read_reg(REG_OVERRUN_COUNT + 12'(4 * g), count[g]);
+    end
+    base = current_sample();
+    behind = 32'(FAR_SAMPLES - 64);
+    if (in_reader) begin
+      push_part(3, 32'(base + 3000), EXPECT_DATA, 1'b0);
+      push_part(1, 32'(base) - behind, EXPECT_ZERO, 1'b1);
+      push_window(3, 32'(base) - behind, EXPECT_ZERO);
+      push_window(3, 32'(base + 9000), EXPECT_DATA);
+      zeroed = 8'b0000_1010;
+      lead_group = 3;
+      far_group = 3;
+      far_index = 1;
+    end else begin
+      push_window(1, 32'(base + 3000), EXPECT_DATA);
+      push_window(2, 32'(base) - behind, EXPECT_ZERO);
+      push_window(4, 32'(base + 3600), EXPECT_DATA);
+      zeroed = 8'b0000_0100;
+      lead_group = 1;
+      far_group = 2;
+      far_index = 0;
+    end
+
+    // every part taken before the pointer moves
+    offered = cycle;
+    while (desc_queue.size() > 0 && cycle - offered <= RELEASE_CYCLES) begin
+      @(clk_sample);
+    end
+    if (desc_queue.size() > 0) begin
+      fail($sformatf("%0d descriptor parts not taken within %0d cycles with both FIFOs empty", desc_queue.size(),
+                     RELEASE_CYCLES));
+    end
+
+    // The zero windows are judged against the pointer at which their parts were taken. By their first beat the
+    // start lies more than 2^30 words behind, which the limit check would read as ahead.
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int i = 0; i < expect_q[g].size(); i++) begin
+        if (expect_q[g][i].policy == EXPECT_ZERO) begin
+          expect_q[g][i].pointer = words_accepted;
+        end
+      end
+    end
+    source_mode = SOURCE_FULL;
+
+    // zero window as soon as the far start is reached
+    ended = -1;
+    reported = 1'b0;
+    stop = cycle + FAR_WAIT_CYCLES;
+    while (outstanding_all() > 0 && cycle < stop) begin
+      @(clk_sample);
+      if (ended < 0 && windows_done[lead_group] > 0) begin
+        ended = cycle;
+      end
+      if (!reported && ended >= 0 && cycle - ended > RELEASE_CYCLES && windows_done[far_group] == far_index
+          && beat_index[far_group] == 0) begin
+        fail($sformatf("link %0d: start=%0d, taken %0d samples behind, held %0d cycles after link %0d's window ended",
+                       far_group, 32'(base) - behind, behind, RELEASE_CYCLES, lead_group));
+        reported = 1'b1;
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      if (expect_q[g].size() > 0) begin
+        fail($sformatf("link %0d: window start=%0d not delivered within %0d cycles, beat %0d", g, expect_q[g][0].start,
+                       FAR_WAIT_CYCLES, beat_index[g]));
+      end
+    end
+    source_mode = SOURCE_OFF;
+    for (int g = 0; g < GROUPS; g++) begin
+      expect_reg(REG_OVERRUN_COUNT + 12'(4 * g), count[g] + 32'(zeroed[g]),
+                 in_reader ? "far start waiting in its reader" : "far start waiting in the top");
     end
   endtask
 
@@ -2554,6 +2653,7 @@ module duisburg_taa_tb;
     case (test_name)
       "workload": watchdog_cycles = 150000;
       "stalls": watchdog_cycles = 150000;
+      "overrun": watchdog_cycles = 160000;
       default: watchdog_cycles = 120000;
     endcase
 
