@@ -163,7 +163,17 @@ $(PARTITIONS:%=build/%/grt.stamp): build/%/grt.stamp: build/%/cts.odb FORCE
 $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
 
-$(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
+# the first route, then the repair and the second route in a session of their own
+ROUTE_FIRST_TCL := $(addprefix flow/common/,route_first.tcl libraries.tcl)
+
+$(PARTITIONS:%=build/%/route_first.stamp): build/%/route_first.stamp: build/%/grt.odb FORCE
+	@$(STAMP) $@ $< $(ROUTE_FIRST_TCL) -- $(DRT_END_ITERATION_$*)
+
+$(PARTITIONS:%=build/%/route_first.odb): build/%/route_first.odb: build/%/route_first.stamp
+	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route_first.log \
+		flow/common/route_first.tcl
+
+$(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/route_first.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
 		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 
