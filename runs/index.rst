@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made between 2026-12-25 and 2026-12-29 (UTC) at 943 ps with 28 ps setup
+Every run below was made between 2026-12-25 and 2026-12-31 (UTC) at 943 ps with 28 ps setup
 uncertainty and 5% derates (10% on the SRAM). Setup is read at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF). Placement timing uses ideal clocks and the
 platform's wire parasitics. After the clock tree the clocks are propagated, with placement
@@ -1092,3 +1092,43 @@ is the standard-cell area without macros, taps or fill.
      - 0 markers
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=6 build/taa_bank_tile/final.gds`` (commit 22fdf79), 2026-12-30 19:16 to 23:02
+     - tile
+     - GDS; route stage 0 router markers, fix stage's route of 86 nets 9 markers
+     - +7.0 (flow, route stage)
+     -
+     - +10.0 (flow, route stage)
+     -
+     - 9 markers (fix stage)
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-30 23:43 to 2026-12-31 00:04
+     - tile
+     - SIGNOFF OPEN, 23 passing; open: routing, drc, lvs, electrical
+     - +8.5 (SS)
+     -
+     - +8.1 at FF
+     -
+     - 65 markers, 4 shorts; DRC deck 26; LVS 2 shorts
+     - 4,494.7
+     - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_extract/final.gds`` (commit a2c34e5), 2026-12-30 19:33 to 21:31
+     - extract
+     - stopped in the route stage's second route (signal 11 in pin access), after the first route (0 markers) and a repair with 3,142 hold buffers
+     - +10.6 (flow, after the repair)
+     -
+     - +14.0 (flow, after the repair)
+     -
+     - 0 markers (first route)
+     -
+     - ``closure.rst``
+   * - CI on a clean clone of commit b01c258 (``.ci/run``, empty HOME, with layout runs loading the machine), 2026-12-30 21:07 to 21:25
+     - all
+     - passed in 17 min 37 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -50,13 +50,13 @@ taa_bank_tile,core_area_um2,13580.2
 taa_bank_tile,die_area_um2,13833.2
 taa_bank_tile,excepted_endpoints,0
 taa_bank_tile,exceptions,2
-taa_bank_tile,hold_slack_ns,0.007691
+taa_bank_tile,hold_slack_ns,0.008145
 taa_bank_tile,period_ns,0.943
 taa_bank_tile,power_mw,62.272
-taa_bank_tile,setup_slack_ns,0.008469
+taa_bank_tile,setup_slack_ns,0.008468
 taa_bank_tile,synth_cells,15621
 taa_bank_tile,timed_endpoints,31642
-taa_bank_tile,wire_length_um,339480
+taa_bank_tile,wire_length_um,339477
 taa_bank_tile_eco,bench_aging_write_cycles,2260
 taa_bank_tile_eco,bench_capacity_samples_per_cycle,7.9902
 taa_bank_tile_eco,bench_cycles,70712

@@ -21,66 +21,51 @@ itself is in `runs/final_taa_bank_tile_eco.png`.
 Release 1.0 is **not signed off**. No level reaches SIGNOFF PASS, and each miss is listed
 with its figure and cause in `signoff/pending`.
 
-The RTL of commit 69ade32 mends three faults of the top and the extract: the descriptor
-queue now releases a start up to 2^31 samples behind the write pointer at once and picks
-the earliest part by its signed distance from the pointer; a reader counts a word before
-count 0 as past the overrun limit until the pointer first reaches the limit after a core
-reset; and the register block's read of the core figures is gated by the reset station's
-`top_rst_n` register instead of the core synchronizer's output, whose port enables now
-gate only the port readies and valids. The bench passes on it, with new cases in its
-`overrun` and `resets` runs that fail on the RTL before it, and `make check-reset-paths`
-finds no register behind a synchronizer other than the reset station's (71 pins on the
-netlist before the mend). The tile's RTL is unchanged.
+The RTL is that of commit c806890. It judges every descriptor start from the cycle in
+which its part is taken, however long the part then waits in the descriptor queue or in
+a reader's command FIFO (specification, sections Descriptors and Overrun), and it keeps
+the three mends of commit 69ade32: the release and the earliest start by the signed
+distance from the pointer, a word before count 0 past the overrun limit after a core
+reset, and the core figures' read gate on the reset station's `top_rst_n`. The bench
+passes on it, with cases in its `overrun` and `resets` runs that fail on the RTL before
+each mend, and the unit benches of `make check-waiting` reach the waits of 2^29 to 2^31
+samples that the bench cannot. The tile's RTL is unchanged by these mends.
 
-- `taa_extract`, laid out again on the mended RTL (route 2026-12-29 22:05 to
-  2026-12-30 01:45, 8 threads; its fix stage now takes the route stage's database):
-  SIGNOFF FAIL (2026-12-30 01:56 to 02:25, `-j 8`), 22 checks passing. Routing (no
-  router marker after the second route's 9 rounds), DRC, LVS, clocks (port skew
-  31.3 ps) and IR drop (0.33%) pass, and setup passes at +23.9 ps at SS. It fails only
-  for its pending routing, LVS and DRC rows, under which nothing failed and which are
-  now taken out; those three checks alone, run again without the rows, pass
-  (`--only routing,lvs,drc`, 2026-12-30 02:27 to 02:52). Open are hold, -4.6 ps at SS on 2 of 25,564 endpoints (the input
-  `ret_data[153]` into a landing register; +1.5 ps at TT, +1.9 ps at FF), and the slew
-  limit on 27 pins at SS.
-- `duisburg_taa` and the late change's top have not been laid out on the mended RTL:
-  the top needs both partitions' final views, and the tile's, rebuilt in the same
-  session from its synthesis, were not ready in time. The top's figures below, and the
-  tile's, come from the runs on the RTL before the mend (commit 60c2e28 and earlier) and
-  stand for that RTL (`runs/closure.rst`, section Mends of the descriptor release,
-  starts before count 0 and the figures' read gate).
+- `taa_bank_tile`, laid out again from its synthesis (2026-12-30, synthesis 19:16,
+  global route to 20:16, route stage to 22:28, fix stage to 23:01, final stage 23:02,
+  6 threads, flow of commit 22fdf79):
+  SIGNOFF OPEN (2026-12-30 23:43 to 2026-12-31 00:04, `-j 6 --record`), 23 checks
+  passing. Setup (+8.5 ps at SS), hold (+8.1 ps at FF), port register skew (42.2 ps),
+  clock-pin slew (50.9 ps) and IR drop (0.46%) pass, and so do the bench, coverage,
+  mutants, gate simulation, equivalence and crossings. The fix stage now takes each held
+  net's wire back from the routed database after its repair's extraction, which
+  dropped the router's patches: the routing check's markers fell from 14,089 to 65 and
+  the deck's from 8,073 to 26. Open are those 65 markers with 4 shorts (LVS 2 shorts),
+  left by the fix stage's route of its 86 repaired nets, which ended 17 router rounds at
+  9 markers, and 15 slew misses. The grant-to-address slack is +42.1 ps to the
+  addresses, under the 60 ps target (`scripts/report_sram_inputs.tcl`, 00:10). Every
+  scan chain shifts (`tests/scan/check_scan.py taa_bank_tile --stage final`, 4 chains).
+- `taa_extract`, whose readers changed, is being laid out again on the current RTL
+  (commit a2c34e5's RTL). Its route stage stopped in the router's pin access after the
+  repair (signal 11, 2026-12-30 21:31); the first route is now a stage of its own, and
+  the repair and second route were started again on its database at 23:41. That run had
+  not finished when this README was written, so the extract's figures below and in
+  `signoff/pending` still come from its layout of 2026-12-29 22:05 to 2026-12-30 01:45 on
+  the RTL of commit 69ade32, and stand for that RTL.
+- `duisburg_taa`, whose descriptor queue and register block changed, and the late
+  change's top, which reuses it and the extract, have **not** been laid out on the
+  current RTL. Their figures below and in `signoff/pending` come from the layouts of
+  2026-12-28 on the RTL of commit 60c2e28 and earlier, over the partitions' views of
+  that time, and stand for that RTL only. The late change's tile likewise stands for
+  the tile of 2026-12-27 (commit 3f4008f). The next steps are the extract's route and
+  sign-off, the top over both partitions' new views, the late change's ECO on the new
+  tile and its top, and sign-off of all of them.
+- No ECO script or patch has become unneeded: the late change's patch, ECO stage and
+  top reading are those that the next layouts run.
 
-The sign-off figures of the layouts before the mend:
+The sign-off figures of the layouts on the RTL before commit 69ade32, which stand for the
+top and the late change:
 
-- `taa_bank_tile`: SIGNOFF FAIL (2026-12-29 04:39 to 04:59, `-j 7`), 22 checks passing.
-  It went through the new fix stage (2026-12-29 02:18 to 04:05, 7 threads, flow of
-  commit f3b8fc5 with its routing session's rules set again on its output): the route
-  stage's repair once more on the routed wires, then a route of only the 80 nets that it
-  changed, with every other routed net held. Setup now passes (+8.8 ps at SS, from
-  -36.8 ps), hold passes (+8.2 ps at FF, +15.1 ps at TT, +24.6 ps at SS, from -10.6 ps),
-  and so do the port register skew (43.2 ps, from 52.8 ps; the one late register moved up
-  the tree) and clock-pin slew (44.9 ps). 18 pins miss the slew limit (from 31). It
-  fails on routing: the held nets' wires came back in another form than they were read
-  from the route stage (9,581 minimum-area and 4,491 corner-spacing markers on them,
-  8,053 deck markers), for a cause not yet found, and its route of the 80 nets ended
-  20 rounds at 43 markers (3 LVS shorts). A guard that removes any wire that the router
-  might write for a held net (commit 72eab13) found none when the stage's route ran
-  again (04:58 to 05:39, the same 43 markers), so that was not the cause.
-- `taa_extract`: its fix stage was run to its first route (2026-12-29 02:18 to 03:17, 8
-  threads): the repair took it to +11.1 ps of setup and +8.0 ps of hold in the flow with
-  1,227 nets to route, but that route ended its 6 router rounds at 739 markers, and a
-  second route over the 4,892 nets at them was stopped. Its figures below stand for its
-  route stage's database, and its final stage was not run on the fix stage's.
-- `taa_extract`: SIGNOFF FAIL (2026-12-28 22:31 to 22:58), 21 checks passing. It was
-  routed again on 2026-12-28 (18:45 to 22:24, 8 threads, flow of commit c05438c) with
-  the route stage's repair working setup to a 10 ps margin and moving the landing
-  registers' four clock gates one stage up the tree (`flow/taa_extract/repair.tcl`).
-  Setup now passes (+2.2 ps at SS, from -7.6 ps) and so does the port register skew
-  (37.5 ps, from 51.2 ps on 108 registers). Its second route ended its 8 rounds with 87
-  markers among the landing registers and reader 4, which sign-off judges (routing, 12
-  LVS shorts, 6 DRC deck markers), and hold is -23.8 ps at FF on 79 endpoints; 53 pins
-  miss the slew limit at SS. The checks that fail had no pending row when it ran; they
-  now have one, and the extract's route runs to 20 rounds (commit after this run). Its
-  route of 10:16 and sign-off of 14:35 (SIGNOFF OPEN) are kept outside the repository.
 - `duisburg_taa`: its fix stage repaired the top's database of 2026-12-28 00:46 on its
   routed wires and the partitions' views of 2026-12-28 (from -38.2 / -32.4 ps to -3.1 /
   +6.0 ps in the flow, 656 nets to route), but its route took 19.5 minutes for its eighth
@@ -145,9 +130,8 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
-estimates as well. The sign-off runs are: tile 2026-12-29 04:39 to 04:59, on its
-fix stage of 2026-12-29 02:18 to 04:05 (flow of commit f3b8fc5), and before it 2026-12-28 21:20 to 21:43, on its
-route of 2026-12-28 18:44 to 21:15 (flow of commit c05438c); extract 2026-12-28 22:31 to 22:58 (its route of 2026-12-28 18:45 to 22:24,
+estimates as well. The sign-off runs are: tile 2026-12-30 23:43 to 2026-12-31 00:04, on
+its layout of 2026-12-30 19:16 to 23:02 (flow of commit 22fdf79); extract 2026-12-28 22:31 to 22:58 (its route of 2026-12-28 18:45 to 22:24,
 flow of commit c05438c); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
 flow, over the tile's views of 2026-12-28 06:27, which the tile's new route replaced
 afterwards, and the extract's views of its route of 10:16); and for
@@ -161,27 +145,27 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Peak on one link, over one window from its first beat to its last | 2 samples per cycle | 1.9971 | 1.9971 | same runs, `+test=peak` |
 | Uncontended read latency | at most 11 cycles | 8 cycles, every reader against every tile | 8 cycles | `make check-latency` and `make check-latency-eco`, 2026-12-26 |
 | Longest wait at a bank, sustained workload | at most 24 after the late change | 8 | 8; a reader starved behind the writer waits 31 cycles with the original arbiter and 17 with the change (`+test=aging`) | same runs |
-| Setup at 943 ps, tile | WNS at least 0 | +8.8 ps routed (SS; the fix stage's database, sign-off of 2026-12-29 04:39 to 04:59); before: -36.8 ps routed (SS, 16 of 15,208 endpoints, `u_macro_array.read_macro_q[6]` into reader 5's return queue; +3.8 ps on the route of 2026-12-26, sign-off of 2026-12-28 06:30) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
-| Hold, tile | WNS at least 0 | +8.2 ps at FF, +15.1 ps at TT, +24.6 ps at SS (the fix stage's database, 2026-12-29 04:39 to 04:59); before: -10.6 ps at FF (1 endpoint, reader 5's return queue into the scan input of `u_bank_arbiter.write_done`), +5.0 ps at SS (-20.1 ps at FF on the route of 2026-12-26) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
-| Grant-to-address slack in the tile | at least 60 ps, routed, SS | +41.5 ps to the addresses, +86.4 ps to the enables, +340.3 ps to the write enables, +119.0 ps to the write data (`scripts/report_sram_inputs.tcl` on the route of 2026-12-28 18:44, read at 21:50) | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
-| Setup at 943 ps, extract | WNS at least 0 | +23.9 ps routed (SS, the mended RTL); before: +2.2 ps routed (SS; sign-off of 2026-12-28 22:31) | not laid out again | the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25; before, 2026-12-28 22:31 to 22:58 |
-| Hold, extract | WNS at least 0 | -4.6 ps at SS (2 endpoints, `ret_data[153]` into `g_land[2].data_q[25]`), +1.5 ps at TT, +1.9 ps at FF (the mended RTL); before: -23.8 ps at FF (79 endpoints), -12.7 ps at TT | not laid out again | same runs |
+| Setup at 943 ps, tile | WNS at least 0 | +8.5 ps routed (SS), +138.4 ps (TT), +200.7 ps (FF) (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04) | -0.3 ps routed (SS, 1 of 15,226 endpoints, `u_wait_monitor.now_q[2]` into `u_bank_arbiter.read_eligible_q[4]`) | the tile's sign-off runs; the ECO tile's sign-off, 2026-12-27 11:06 to 11:39 |
+| Hold, tile | WNS at least 0 | +8.1 ps at FF, +15.1 ps at TT, +23.8 ps at SS (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04) | -26.9 ps at FF, -6.1 ps at TT, +12.6 ps at SS (26 endpoints, `read_macro_q[2]` into reader 5's return queue) | same runs |
+| Grant-to-address slack in the tile | at least 60 ps, routed, SS | +42.1 ps to the addresses, +86.1 ps to the enables, +339.4 ps to the write enables, +118.4 ps to the write data (`scripts/report_sram_inputs.tcl` on the tile's sign-off of 2026-12-30 23:43, read at 2026-12-31 00:10) | +18.2 ps to the addresses, +6.7 ps to the enables, +238.1 ps to the write enables, +157.8 ps to the write data (`make report-sram-inputs-eco`, 2026-12-27 10:23); at least 0 as the late change requires, under the 60 ps target | `scripts/report_sram_inputs.tcl` on the sign-off netlists and SS parasitics; `make report-sram-inputs-eco` |
+| Setup at 943 ps, extract | WNS at least 0 | +23.9 ps routed (SS, the RTL of commit 69ade32); before: +2.2 ps routed (SS; sign-off of 2026-12-28 22:31) | not laid out again | the extract's sign-off on the RTL of commit 69ade32, 2026-12-30 01:56 to 02:25; before, 2026-12-28 22:31 to 22:58 |
+| Hold, extract | WNS at least 0 | -4.6 ps at SS (2 endpoints, `ret_data[153]` into `g_land[2].data_q[25]`), +1.5 ps at TT, +1.9 ps at FF (the RTL of commit 69ade32); before: -23.8 ps at FF (79 endpoints), -12.7 ps at TT | not laid out again | same runs |
 | Setup at 943 ps, top | WNS at least 0 | -38.2 ps routed (SS, `u_ingest.wr_data[1]` into `u_tile3/wr_data[1]`, 13 endpoints; over the tile's new views, 2026-12-28 21:46 to 22:56); before: -25.3 ps routed (SS, the request station's `g_reader[6].index_q[9]` into `u_tile0/rd_req_index[75]`, 7 of 9,707 endpoints); output setup -10.1 ps (`u_core_sync` to `s_desc_tready`, 1 endpoint); the register block's read path passes (the top's sign-off, 2026-12-28 15:26 to 16:12) | -24.9 ps routed (SS, the same path, 3 endpoints); output setup -10.1 ps (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the top's sign-off runs |
 | Hold, top | WNS at least 0 | -32.4 ps at FF (72 endpoints, `u_tile2/mon_wait_max[9]` into the config station), -19.1 ps at TT, -23.7 ps at SS (over the tile's new views, 21:46 to 22:56); before: -23.7 ps at SS (`u_extract/rd_req_index[85]` into the request station, 23 endpoints), -17.8 ps at TT, -19.8 ps at FF (`u_extract/ret_credit[3]` into the credit station, 68 endpoints), in both modes; the shift-mode reset paths pass (the top's sign-off over the extract's new views, 2026-12-28 15:26 to 16:12; -17.8 ps at FF on `m_group_tready[5]` over the earlier views, 07:38 to 08:34) | -24.4 ps at FF (`u_tile0/ret_data[45]` into the return station, 21 endpoints), in both modes (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | same runs |
 | Flat timing, both modes, SS and FF | WNS at least 0 | func: setup -47.9 ps at SS (145 endpoints: the request station into tile 0), +147.4 ps at FF; hold -53.1 ps at SS (the extract's reader 7 request index into the request station), -37.9 ps at FF (the extract's credits into the credit station); shift: hold -53.1 ps at SS, -37.9 ps at FF; on the sign-off outputs of 2026-12-28 06:58 (tile), 14:48 (extract) and 16:12 (top), `make -j4 flat-timing`, 2026-12-28 16:17 to 16:20 | func: setup -65.2 ps at SS (49 endpoints), +119.8 ps at FF; hold -14.3 ps at SS, -41.3 ps at FF (the changed tiles' return data into the return station); shift: hold -14.3 ps at SS, -41.3 ps at FF (`make -j4 flat-timing-eco`, 2026-12-28 02:09 to 02:12) | `make flat-timing`, `make flat-timing-eco` |
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 43.2 ps, clock-pin slew 44.9 ps (the fix stage's database, 2026-12-29 04:39 to 04:59); before: tile 52.8 ps on 1 of 796 port registers, clock-pin slew passes (55.8 ps at TT; 2026-12-28 21:20 to 21:43); extract passes (31.3 ps, clock-pin slew 54.6 ps; the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
-| Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-offs of 2026-12-28 21:20 and 2026-12-29 04:39), extract 0.33% (the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile on the fix stage's database: 14,134 markers judged (9,581 minimum-area and 4,491 corner-spacing on held nets, from the router's own wires for them), 43 router markers, 3 LVS shorts, 8,053 deck markers (2026-12-29 04:39 to 04:59); before, tile: 272 edges over capacity after 40 global-route rounds, no router marker after either route (route of 2026-12-28 18:44 to 21:15), routing, DRC deck and LVS pass; extract on the mended RTL: no router marker after the second route's 9 rounds, routing, DRC deck and LVS pass (the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
+| Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 42.2 ps, clock-pin slew 50.9 ps (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04); extract passes (31.3 ps, clock-pin slew 54.6 ps; the extract's sign-off on the RTL of commit 69ade32, 2026-12-30 01:56 to 02:25) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
+| Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-off of 2026-12-30 23:43), extract 0.33% (the extract's sign-off on the RTL of commit 69ade32, 2026-12-30 01:56 to 02:25), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
+| Routing | no overflow, no DRC marker | tile: no router marker after the route stage's second route, 9 after the fix stage's route of its 86 repaired nets; sign-off judges 65 markers with 4 shorts (LVS 2 shorts) and the DRC deck 26 (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04); extract on the RTL of commit 69ade32: no router marker after the second route's 9 rounds, routing, DRC deck and LVS pass (the extract's sign-off on the RTL of commit 69ade32, 2026-12-30 01:56 to 02:25); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
-| Cells, extract | about 22,000 | 35,431 at synthesis of the mended RTL (61% over; 35,478 before it) | unchanged | `make synth-taa_extract`, 2026-12-29 21:40 |
+| Cells, extract | about 22,000 | 35,431 at synthesis of the RTL of commit 69ade32 (61% over; 35,478 before it) | unchanged | `make synth-taa_extract`, 2026-12-29 21:40 |
 | Cells, top's own | about 11,000 | 7,724 at synthesis (30% under) | unchanged | `make synth-duisburg_taa` |
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | extract on the mended RTL SIGNOFF FAIL (failed: routing, drc, lvs, each for a pending row with nothing under it, now taken out; open: slack, electrical; the extract's sign-off on the mended RTL, 2026-12-30 01:56 to 02:25); tile SIGNOFF FAIL (failed: routing, drc, lvs, and slack and clocks for pending rows with nothing under them, now taken out; open: electrical; 2026-12-29 04:39 to 04:59); before: tile SIGNOFF OPEN (open: slack, clocks, electrical; 2026-12-28 21:20 to 21:43), extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | extract on the RTL of commit 69ade32 SIGNOFF FAIL (failed: routing, drc, lvs, each for a pending row with nothing under it, now taken out; open: slack, electrical; the extract's sign-off on the RTL of commit 69ade32, 2026-12-30 01:56 to 02:25); tile SIGNOFF OPEN (open: routing, drc, lvs, electrical; 2026-12-30 23:43 to 2026-12-31 00:04); before: extract SIGNOFF FAIL (failed: routing, drc, lvs, clocks, the last for a pending row with nothing under it; open: slack, electrical; 22:31 to 22:58), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -196,17 +180,26 @@ ports.
 Each failing sign-off item is listed with its figure and cause in `signoff/pending`, and the
 closure work by class is recorded in `runs/closure.rst`. In short:
 
-- Layout of the mended RTL (commit 69ade32): the extract is laid out and signed off
-  with hold -4.6 ps at SS on 2 endpoints and 27 slew misses open, which an ECO on its
-  routed database is the next step for. The top must be laid out again over the
-  partitions' views, and the late change's top read again over it, then signed off.
-  Until then the top's pending rows and figures stand for the RTL before the mend.
+- Layout of the current RTL: the tile is laid out and signed off (SIGNOFF OPEN, above).
+  The extract's route stage on it was running when this was written, and its route with
+  a hold margin of 14 ps put 3,142 hold buffers in. The top must be laid out over both
+  partitions' new views, the late change's ECO run on the new tile and its top read
+  again over the top, and all signed off. Until then the extract's, the top's and the
+  late change's pending rows and figures stand for the RTL before the current one.
+- The marks of a start that waits 2^29 samples or more are reached only by the unit
+  benches of `make check-waiting`, which drive the pointer of one descriptor queue and
+  one group reader; the top-level bench cannot run that long, and the extract's sign-off
+  mutant run of 2026-12-30 19:31 left one such mutant as a survivor. The top rewrites a part that is 2^30 samples
+  or more behind, so the bench's case of a start waiting in a reader reaches the
+  reader's own check only through that rewritten start.
 - The bench's case after the pointer has passed 7,680 words cannot tell the mend of the
   reset case from a version that gets it wrong there, since the distance alone already
   decides it. The case of a start 2^31 - 1000 samples ahead shows only that it waits in
   its own reader; serving it would take about 2^30 more words.
-- The bench's runs take 31.9 s in all on a quiet machine and 40 to 47 s under the load
-  of layout runs, against the 40 s that gate simulation and mutants ask for.
+- The bench's runs take 32.2 s in all on the tile's sign-off (2026-12-30 23:43) and 41 s
+  or more under the load of layout runs, against the 40 s that gate simulation and
+  mutants ask for; the `overrun` run grew from 73,898 to 104,280 cycles with the cases
+  of starts that wait.
 - A transfer offered at the `clk` or `reg_clk` edge at which a reset pin falls can be
   taken inside the ingest, the descriptor queue or the register block, while the port
   shows no handshake. The reset clears it at the next edge, the register block holds
@@ -216,31 +209,22 @@ closure work by class is recorded in `runs/closure.rst`. In short:
 - `make check-reset-paths` reads the top's synthesized netlist, not its final one, and
   takes every input of a combinational cell as reaching every output.
 
-- Fix stage (runs/closure.rst, section Fix stage with the routed wires held): the route
-  stage's repair runs once more on the routed wires, and only the nets that it changed
-  are routed, with every other routed net held as special wires. On the tile it kept the
-  repair's judgement: setup, hold and port skew pass at sign-off. Its routing does not
-  pass yet. The held nets' wires came back changed, for a cause not yet found (the
-  router wrote no wire of its own for them), and
-  its route of the changed nets ended 20 rounds at 43 markers, after 9 at its tenth.
-  Further routes over the markers' nets ended with more markers each time they were
-  tried (runs/closure.rst), so the stage runs one route. The extract's and the top's
-  routes with the other nets held converged too slowly to finish in the session: the
-  extract's at 739 markers after 6 rounds, the top's at 94 after 8, whose eighth took
-  19.5 minutes. The address inputs of the tile's SRAMs were not read again on the fix
-  stage's database.
+- Fix stage (runs/closure.rst, sections Fix stage with the routed wires held, and The
+  fix stage's held wires): the route stage's repair runs once more on the routed wires,
+  each held net's wire is taken back from the routed database after the repair's
+  extraction, and only the nets that the repair changed are routed, with every other
+  net held. On the tile it keeps the repair's judgement (setup, hold and port skew
+  pass), but its route of 86 nets ended 17 router rounds at 9 markers, which leave 65
+  routing markers and 2 LVS shorts at sign-off. An ECO on the routed database round
+  those nets is the next step. The extract's and the top's routes with the other nets
+  held converged too slowly when they were tried (739 markers after 6 rounds, 94 after
+  8), so the extract takes its route stage's database.
 - The top's route stage was run again with the new repair on 2026-12-28 (16:38, from its
   global route of 2026-12-27): its first route read setup -308.3 ps on the request
   station's nets into the tiles, which the stage that lays them again along the channel
   only fixes after the route stage; the repair put 1,458 hold buffers on the extract's
   earlier outputs, and its setup repair, from -147.9 ps, stopped with GRT-0703 in the
   incremental global route. The top keeps its database of 2026-12-28 00:46.
-- Extract: its route of 2026-12-28 18:45 passes setup (+2.2 ps) and port skew (37.5 ps)
-  with the setup margin and the landing gates moved up the tree, but its second route
-  ended 8 rounds with 87 markers among the landing registers and reader 4 (12 LVS
-  shorts, 6 DRC markers), hold misses by 23.8 ps at FF on 79 endpoints and 53 pins miss
-  the slew limit. It now routes to 20 rounds; that run was not made. Its clock tree is
-  382.5 ps deep (the mean that the port-skew check reads) against the planned 250 ps.
 - Top: the request station's nets into the tiles' request pins run 100 to 300 um along
   the south channel, whose horizontal tracks are full. The partition views' 150 ps input
   slew limit, the unpadded clock gates and a resistance-aware global route took the
@@ -271,7 +255,12 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   was built again from placement on the routed partitions' views (2026-12-27, 14:33 to
   18:28). `make handoff` and `make handoff-eco` wrote both hand-offs again from these
   sign-off runs (2026-12-27 19:51 to 19:53, 34 files each), with the built stages held
-  by `make -o`; the late change's views are for integration trials only.
+  by `make -o`; the late change's views are for integration trials only. The tile of
+  2026-12-30 was routed with the first route and the repair in one session, before
+  they became two stages, so `make` on the current commit routes it again. The
+  extract's repair and second route were started by hand on the first route's
+  database of that run (its stamp written for the new stage), with its synthesis held
+  by `make -o`.
 
 ## Tools
 
@@ -287,6 +276,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs the reference-model tests, the read-latency check, the four-state check, the
+unit benches of starts that wait (`make check-waiting`, with its bad cases), the
 testbench with coverage and mutants at every level, the tile's flow through detailed
 placement with its floorplan, scan and constraint checks, and `signoff run --early` on
 every level. `.ci/run` installs what it needs and calls it.
@@ -309,6 +299,7 @@ Other targets:
 | `make check-vt-share` | SLVT share of each partition and of the flat design |
 | `make check-scan` | scan shift simulation through every chain of every level |
 | `make check-reset-paths` | registers that a reset synchronizer's output reaches, traced on the top's synthesized netlist |
+| `make check-waiting` | unit benches of the descriptor queue and a group reader with a driven write pointer, for starts that wait up to 2^31 samples |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make check-floorplan-LEVEL` | floorplan and scan targets on a placed database |
 
