@@ -110,9 +110,15 @@ HOLD_MARGIN := 6
 # nets again.
 # The extract's repair to 8 ps left +2.0 ps of hold in its final stage and -4.6 ps at the
 # slow corner at sign-off, on an input port path (ret_data[153], route of 2026-12-29
-# 22:05, sign-off of 2026-12-30 01:56): its margin carries that 6.6 ps gap as well.
+# 22:05, sign-off of 2026-12-30 01:56). With the margin at 14 ps to carry that gap, the
+# repair put 3,142 hold buffers in and the second route stopped on signal 11 in the
+# router's pin access (FlexGCWorker::initDesign, 2026-12-30 21:31). The gap comes from
+# the port budgets, which the SDC counts from the register nearest the mean clock
+# arrival, picked before the extract's repair moves its late clock gates; the repair now
+# reads the SDC again after the move (flow/taa_extract/repair.tcl), and the margin is the
+# tile's.
 ROUTE_HOLD_MARGIN_taa_bank_tile := 10
-ROUTE_HOLD_MARGIN_taa_extract := 14
+ROUTE_HOLD_MARGIN_taa_extract := 10
 # Setup margin of the same repair, in ps: the extract's second route moved its worst
 # setup by 8.6 ps (+1.0 ps in the flow, -7.6 ps at sign-off, 2026-12-28).
 ROUTE_SETUP_MARGIN_taa_bank_tile := 6
@@ -163,17 +169,7 @@ $(PARTITIONS:%=build/%/grt.stamp): build/%/grt.stamp: build/%/cts.odb FORCE
 $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
 
-# the first route, then the repair and the second route in a session of their own
-ROUTE_FIRST_TCL := $(addprefix flow/common/,route_first.tcl libraries.tcl)
-
-$(PARTITIONS:%=build/%/route_first.stamp): build/%/route_first.stamp: build/%/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_FIRST_TCL) -- $(DRT_END_ITERATION_$*)
-
-$(PARTITIONS:%=build/%/route_first.odb): build/%/route_first.odb: build/%/route_first.stamp
-	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) $(OPENROAD) -log build/$*/route_first.log \
-		flow/common/route_first.tcl
-
-$(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/route_first.odb FORCE
+$(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
 		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
 

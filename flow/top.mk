@@ -171,13 +171,7 @@ $(TOP_DIR)/grt.odb: $(TOP_DIR)/grt.stamp
 # setup margin of the repair inside the route stage, in ps (see the partitions')
 ROUTE_SETUP_MARGIN_$(TOP) := 5
 
-$(TOP_DIR)/route_first.stamp: $(TOP_DIR)/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_FIRST_TCL) flow/$(TOP)/views.tcl -- 10
-
-$(TOP_DIR)/route_first.odb: $(TOP_DIR)/route_first.stamp
-	$(TOP_BACKEND_ENV) $(OPENROAD) -log $(TOP_DIR)/route_first.log flow/common/route_first.tcl
-
-$(TOP_DIR)/route.stamp: $(TOP_DIR)/route_first.odb FORCE
+$(TOP_DIR)/route.stamp: $(TOP_DIR)/grt.odb FORCE
 	@$(STAMP) $@ $< $(ROUTE_TCL) flow/$(TOP)/views.tcl flow/$(TOP)/repair.tcl \
 		flow/$(TOP)/detours.tcl -- 10 $(HOLD_MARGIN) $(DONT_USE_CELLS) \
 		$(PORT_REGISTER_DEPTH) $(ROUTE_SETUP_MARGIN_$(TOP)) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)

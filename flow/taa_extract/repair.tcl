@@ -151,3 +151,20 @@ advance_late_gates $gate_advance_late
 report_port_register_spread
 # the nets that took the gates carry more wire: their register pins are read again
 fix_clock_slew $::env(ROUTE_CLOCK_SLEW)
+
+# Port budgets from the moved tree
+# The SDC sets each port's budget from the register nearest the mean clock arrival
+# (at_mean_arrival), picked when post_route.tcl read it, before the gates above moved.
+# Sign-off picks it on the final tree, so on the route of 2026-12-29 22:05 the repair to
+# 8 ps left +2.0 ps of hold at the final stage and -4.6 ps at sign-off, on an input port
+# path (ret_data[153], sign-off of 2026-12-30 01:56). The SDC is read again here, so that
+# the hold and setup repairs below judge the port paths from the register that the moved
+# tree puts nearest the mean.
+foreach key [array names ::clock_arrival::chosen] {
+  puts "port budgets before the gates moved: $key"
+}
+array unset ::clock_arrival::chosen
+source flow/common/timing.tcl
+foreach key [array names ::clock_arrival::chosen] {
+  puts "port budgets after the gates moved: $key"
+}
