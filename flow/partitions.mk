@@ -169,13 +169,24 @@ $(PARTITIONS:%=build/%/grt.stamp): build/%/grt.stamp: build/%/cts.odb FORCE
 $(PARTITIONS:%=build/%/grt.odb): build/%/grt.odb: build/%/grt.stamp
 	$(BACKEND_ENV) $(OPENROAD) -log build/$*/grt.log flow/common/grt.tcl
 
+# The extract's route stage is its first route alone (route_first.tcl), and its repair on
+# the routed wires runs in the fix stage, whose route holds every unchanged net. In one
+# session with the first route, its second route stopped on signal 11 in the router's pin
+# access (FlexGCWorker::initDesign from FlexPA::genInstAccessPoints) twice: after a repair
+# with 3,142 hold buffers (2026-12-30 21:31) and after one with 1,854 (2026-12-31 05:35).
+# Run in a new session on the first route's database, the second route laid every net
+# again and stopped on signal 11 at the end of its first round (2026-12-31 00:22).
+ROUTE_STAGE_taa_extract := first
+
 $(PARTITIONS:%=build/%/route.stamp): build/%/route.stamp: build/%/grt.odb FORCE
-	@$(STAMP) $@ $< $(ROUTE_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
-		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW)
+	@$(STAMP) $@ $< $(ROUTE_TCL) $(wildcard flow/$*/repair.tcl) $(if $(ROUTE_STAGE_$*),flow/common/route_first.tcl) \
+		-- $(DRT_END_ITERATION_$*) $(HOLD_MARGIN) $(DONT_USE_CELLS) \
+		$(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(ROUTE_STAGE_$*)
 
 $(PARTITIONS:%=build/%/route.odb): build/%/route.odb: build/%/route.stamp
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
-		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log build/$*/route.log flow/common/route.tcl
+		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) $(OPENROAD) -log build/$*/route.log \
+		$(if $(filter first,$(ROUTE_STAGE_$*)),flow/common/route_first.tcl,flow/common/route.tcl)
 
 # Fix stage: the route stage's repair once more on the routed wires, and a route of only
 # the nets that it changed and of those at the route stage's last markers, with every
@@ -195,11 +206,12 @@ FIX_ROUTE_ROUNDS := 1
 FIX_DRT_END_ITERATION := 20
 FIX_MARKER_WINDOW := 0
 
-# The extract takes its route stage's database. Its repair in the fix stage changed 1,227
-# nets, and their route with the rest held went 6 rounds of 5 to 20 minutes to 739
-# markers against the route stage's 87 (2026-12-29 00:45 to 03:17).
+# The extract's repair runs here only, on its first route (ROUTE_STAGE above). Before
+# the fix stage took the held nets' wires back from the routed database (commit 7585008),
+# its route of 1,227 changed nets with the rest held went 6 rounds of 5 to 20 minutes to
+# 739 markers (2026-12-29 00:45 to 03:17).
 FIX_STAGE_taa_bank_tile := repair
-FIX_STAGE_taa_extract := route
+FIX_STAGE_taa_extract := repair
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
