@@ -212,17 +212,22 @@ FIX_MARKER_WINDOW := 0
 # 739 markers (2026-12-29 00:45 to 03:17).
 FIX_STAGE_taa_bank_tile := repair
 FIX_STAGE_taa_extract := repair
+# The extract's repair runs with no global route behind it (fix.tcl), as the top's does:
+# the late change's tile stopped on signal 11 in the incremental global route's pin
+# access update after its repair (global_route -end_incremental, 2026-12-31 06:2x), and
+# the routing session routes the changed nets from a global route of its own.
+FIX_WITHOUT_GRT_taa_extract := 1
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
 		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW) \
-		$(FIX_STAGE_$*)
+		$(FIX_STAGE_$*) $(FIX_WITHOUT_GRT_$*)
 
 $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	if [ "$(FIX_STAGE_$*)" = route ]; then cp build/$*/route.odb $@; exit 0; fi; \
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
-		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl && \
+		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt FIX_WITHOUT_GRT=$(or $(FIX_WITHOUT_GRT_$*),0) $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl && \
 	$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
 		flow/common/fix_rounds.sh build/$* $(FIX_ROUTE_ROUNDS) $(OPENROAD)
 
