@@ -56,12 +56,20 @@ $(ECO_TILE_DIR)/patch.json: $(ECO_TILE_DIR)/base.v $(ECO_TILE_DIR)/synth.v flow/
 $(ECO_TILE_DIR)/placed.odb: $(ECO_TILE_DIR)/patch.json $(ECO_BASE) $(ECO_TCL) flow/taa_bank_tile/eco.tcl
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco.log flow/taa_bank_tile/eco.tcl
 
-# routing of the whole tile around the patch, repair on the routed wires and a second
-# route of what it changed, fill, extraction
-$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl \
+# routing of the whole tile around the patch
+$(ECO_TILE_DIR)/eco_route.odb: $(ECO_TILE_DIR)/placed.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl
+	$(ECO_ENV) ECO_PHASE=route $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
+
+# repair on the routed wires, a route of what it changed with every other net held (the
+# fix stage's, partitions.mk), fill, extraction
+$(ECO_TILE_DIR)/final.odb: $(ECO_TILE_DIR)/eco_route.odb $(ECO_TCL) flow/taa_bank_tile/eco_route.tcl \
 	flow/common/post_route.tcl flow/common/route_repair.tcl flow/common/extract.tcl flow/common/ports.tcl \
-	flow/common/regions.tcl flow/common/port_skew.tcl
-	$(ECO_ENV) $(OPENROAD) -log $(ECO_TILE_DIR)/eco_route.log flow/taa_bank_tile/eco_route.tcl
+	flow/common/regions.tcl flow/common/port_skew.tcl flow/common/held_route.tcl flow/common/fix_route.tcl \
+	flow/common/fix_rounds.sh
+	$(ECO_ENV) ECO_PHASE=repair $(OPENROAD) -log $(ECO_TILE_DIR)/eco_repair.log flow/taa_bank_tile/eco_route.tcl
+	$(ECO_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
+		flow/common/fix_rounds.sh $(ECO_TILE_DIR) $(FIX_ROUTE_ROUNDS) $(OPENROAD)
+	$(ECO_ENV) ECO_PHASE=finish $(OPENROAD) -log $(ECO_TILE_DIR)/eco_finish.log flow/taa_bank_tile/eco_route.tcl
 
 # the picture goes into runs/ with a palette, to stay small
 runs/final_taa_bank_tile_eco.png: $(ECO_TILE_DIR)/final.odb

@@ -9,7 +9,24 @@ source flow/common/reports.tcl
 # ECO_REUSE_GRT = 1 starts from the global route that an earlier run of this stage wrote
 # for the same placed database, and only lays the base's guides in again.
 set reuse_grt [expr {[info exists ::env(ECO_REUSE_GRT)] && $::env(ECO_REUSE_GRT) eq "1"}]
-read_db $::env(BUILD_DIR)/[expr {$reuse_grt ? "eco_grt.odb" : "placed.odb"}]
+# ECO_PHASE splits the stage into sessions (flow/eco.mk): 'route' ends with the routed
+# database (eco_route.odb); 'repair' repairs it with no global route behind it and writes
+# the DEF for the held route of the changed nets (flow/common/fix_route.tcl, run by
+# fix_rounds.sh); 'finish' fills and writes the held route's database (fix.odb). In one
+# session, the route of what the repair changed stopped on signal 11 in the router's pin
+# access inside global_route -end_incremental (2026-12-31 06:2x), as the extract's second
+# route did. 'all', the default, runs the stage in one session as before.
+set phase [expr {[info exists ::env(ECO_PHASE)] ? $::env(ECO_PHASE) : "all"}]
+if {$phase ni {all route repair finish}} {
+  error "eco: unknown ECO_PHASE $phase"
+}
+if {$phase eq "repair"} {
+  read_db $::env(BUILD_DIR)/eco_route.odb
+} elseif {$phase eq "finish"} {
+  read_db $::env(BUILD_DIR)/fix.odb
+} else {
+  read_db $::env(BUILD_DIR)/[expr {$reuse_grt ? "eco_grt.odb" : "placed.odb"}]
+}
 set ::clock_tree_built 1
 source flow/common/timing.tcl
 set db [ord::get_db]
@@ -29,6 +46,7 @@ foreach name $new_flop_names {
 }
 
 
+if {$phase in {all route}} {
 if {!$reuse_grt} {
   save_clock_guides $build/clock_guides.tcl $new_insts
 
@@ -87,6 +105,11 @@ global_connect
 route_eco eco_route $new_insts
 check_antennas
 write_db $build/eco_route.odb
+}
+if {$phase eq "route"} {
+  puts "eco: routed database written, the repair follows in a session of its own"
+  exit
+}
 
 # repair on the routed wires
 # The fresh global route lengthens nets that the base had routed short: in the first
@@ -97,14 +120,36 @@ write_db $build/eco_route.odb
 # base cell fails the frozen placement, and pin swaps stay off (ODB-0372 on a patched
 # cell). A base cell that the repair resized may be moved by the legalizer, and is then
 # listed among the frozen check's exceptions.
-set eco_before_repair [llength [$block getInsts]]
-set ::post_route_setup_args {-skip_pin_swap -skip_buffer_removal}
-source flow/common/post_route.tcl
-puts "eco: the repair added [expr {[llength [$block getInsts]] - $eco_before_repair}] cells"
-write_moved_base_cells $build/repair_moved.txt $base_insts
-route_eco eco_repair $new_insts
-check_antennas
-write_db $build/eco_repair.odb
+if {$phase eq "repair"} {
+  # the repair as the fix stage's (fix.tcl with FIX_WITHOUT_GRT): no global route behind
+  # it, the held nets' wires taken back from the routed database, the DEF for the held route
+  set eco_before_repair [llength [$block getInsts]]
+  set ::post_route_setup_args {-skip_pin_swap -skip_buffer_removal}
+  rename global_route eco_global_route
+  proc global_route {args} {
+    puts "eco: global_route $args left to the routing session"
+  }
+  source flow/common/post_route.tcl
+  rename global_route {}
+  rename eco_global_route global_route
+  puts "eco: the repair added [expr {[llength [$block getInsts]] - $eco_before_repair}] cells"
+  write_moved_base_cells $build/repair_moved.txt $base_insts
+  source flow/common/held_route.tcl
+  restore_routed_wires $build/eco_route.odb
+  unroute_marker_nets $build/eco_route_drc.rpt
+  write_def $build/fix_in.def
+  puts "eco: repaired design written for the held route"
+  exit
+} elseif {$phase eq "all"} {
+  set eco_before_repair [llength [$block getInsts]]
+  set ::post_route_setup_args {-skip_pin_swap -skip_buffer_removal}
+  source flow/common/post_route.tcl
+  puts "eco: the repair added [expr {[llength [$block getInsts]] - $eco_before_repair}] cells"
+  write_moved_base_cells $build/repair_moved.txt $base_insts
+  route_eco eco_repair $new_insts
+  check_antennas
+  write_db $build/eco_repair.odb
+}
 
 # cells added and removed against the base
 set added 0
