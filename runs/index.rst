@@ -1132,3 +1132,53 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      -
+   * - ``make NUM_CORES=8 gds-taa_extract views-taa_extract`` (commit b02a51e), 2026-12-31 03:51 to 05:35
+     - extract
+     - stopped in the route stage's second route (signal 11 in pin access), after the first route (0 markers in 8 rounds) and a repair with 1,854 hold buffers
+     - +21.1 (flow, after the repair)
+     -
+     - +10.0 (flow, after the repair)
+     -
+     - 0 markers (first route)
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=4 views-taa_bank_tile eco-taa_bank_tile`` (commit b02a51e), 2026-12-31 03:52 to 06:20
+     - late change tile
+     - tile views; the late change's route 0 markers, then signal 11 in pin access inside the repair's incremental global route
+     - -339.2 (flow, before the repair)
+     -
+     - -293.2 (flow, before the repair)
+     -
+     - 0 markers (route)
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=8 gds-taa_extract views-taa_extract`` (commit 2efe7e5, route stage from the first route of 05:29), 2026-12-31 06:38 to 08:40
+     - extract
+     - fix stage's repair and held route of 5,785 nets (20 rounds), final stage, GDS, views
+     - +25.7 (flow, final)
+     -
+     - -36.2 (flow, final), TNS -3,551.2
+     -
+     - 466 markers (fix stage's route)
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=6 eco-taa_bank_tile`` (commit 665457b, route from 06:18), 2026-12-31 06:45 to 07:38
+     - late change tile
+     - repair, then held route of 1,486 nets ended by the kernel at 29.5 GB in its tenth round
+     - +6.3 (flow, after the repair)
+     -
+     - -1.0 (flow, after the repair)
+     -
+     - 88 markers (ninth round)
+     -
+     - ``closure.rst``
+   * - CI on a clean clone of commit b02a51e (``.ci/run``, empty HOME, beside layout runs), 2026-12-31 05:47 to 06:01
+     - all
+     - passed in 13 min 43 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

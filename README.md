@@ -45,21 +45,31 @@ samples that the bench cannot. The tile's RTL is unchanged by these mends.
   9 markers, and 15 slew misses. The grant-to-address slack is +42.1 ps to the
   addresses, under the 60 ps target (`scripts/report_sram_inputs.tcl`, 00:10). Every
   scan chain shifts (`tests/scan/check_scan.py taa_bank_tile --stage final`, 4 chains).
-- `taa_extract`, whose readers changed, is being laid out again on the current RTL
-  (commit a2c34e5's RTL). Its route stage stopped in the router's pin access after the
-  repair (signal 11, 2026-12-30 21:31); the first route is now a stage of its own, and
-  the repair and second route were started again on its database at 23:41. That run had
-  not finished when this README was written, so the extract's figures below and in
-  `signoff/pending` still come from its layout of 2026-12-29 22:05 to 2026-12-30 01:45 on
-  the RTL of commit 69ade32, and stand for that RTL.
+- `taa_extract`, whose readers changed, has been laid out again on the current RTL
+  but is **not done**. In one session with its first route, its second route stopped on
+  signal 11 in the router's pin access after the repair (2026-12-30 21:31, 3,142 hold
+  buffers; 2026-12-31 05:35, 1,854), and so did the late change's tile inside the
+  repair's incremental global route. The extract's route stage is now its first route,
+  and its repair runs in its fix stage without the incremental global route, followed by
+  a route of the changed nets with every other net held (commits 3f57b19, 2efe7e5). That
+  run (2026-12-31 06:38 to 08:40, 8 threads) ended its held route of 5,785 nets at 466
+  router markers, and its final stage reads setup +25.7 ps but hold -36.2 ps at FF (TNS
+  -3,551.2 ps) on reader-internal paths. It was not signed off before this README was
+  written, so the extract's figures below and in `signoff/pending` still come from its
+  layout of 2026-12-29 22:05 to 2026-12-30 01:45 and stand for the RTL of commit 69ade32.
+  The extract's repair now reads the SDC again once its port registers are balanced, so
+  that its port budgets count from the register that sign-off picks.
 - `duisburg_taa`, whose descriptor queue and register block changed, and the late
   change's top, which reuses it and the extract, have **not** been laid out on the
   current RTL. Their figures below and in `signoff/pending` come from the layouts of
   2026-12-28 on the RTL of commit 60c2e28 and earlier, over the partitions' views of
   that time, and stand for that RTL only. The late change's tile likewise stands for
-  the tile of 2026-12-27 (commit 3f4008f). The next steps are the extract's route and
-  sign-off, the top over both partitions' new views, the late change's ECO on the new
-  tile and its top, and sign-off of all of them.
+  the tile of 2026-12-27 (commit 3f4008f). The late change's ECO stage on the current
+  tile now runs in sessions (`ECO_PHASE`, commit 665457b); its repair reached +6.3 /
+  -1.0 ps, and its held route was ended by the kernel at 29.5 GB while the extract's
+  route ran beside it (2026-12-31, between 07:26 and 07:38), so it has to run again alone. The next steps are
+  the extract's hold loss in its held route, the extract's sign-off, the top over both
+  partitions' new views, the late change's tile and top, and sign-off of all of them.
 - No ECO script or patch has become unneeded: the late change's patch, ECO stage and
   top reading are those that the next layouts run.
 
