@@ -217,25 +217,54 @@ FIX_STAGE_taa_extract := repair
 # access update after its repair (global_route -end_incremental, 2026-12-31 06:2x), and
 # the routing session routes the changed nets from a global route of its own.
 FIX_WITHOUT_GRT_taa_extract := 1
+# FIX_REROUTE all: the repaired design is routed again whole, in a session read from DEF
+# with no wire kept, as the first route was (fix.tcl, fix_route.tcl). The held route of
+# the extract's 5,785 changed nets among 44,907 held ones ended at 466 markers after 20
+# rounds, and its final stage read hold at -36.2 ps where the repair had read +10.0 ps
+# (2026-12-31 06:38 to 08:40); the first route of the same placement reached 0 markers in
+# 8 rounds. What the new wires move in timing is taken up by the threshold-voltage ECO
+# below.
+FIX_REROUTE_taa_extract := all
 
 $(PARTITIONS:%=build/%/fix.stamp): build/%/fix.stamp: build/%/route.odb FORCE
 	@$(STAMP) $@ $< build/$*/route_repair_drc.rpt $(FIX_TCL) $(wildcard flow/$*/repair.tcl) -- $(DRT_END_ITERATION_$*) \
 		$(HOLD_MARGIN) $(DONT_USE_CELLS) $(ROUTE_HOLD_MARGIN_$*) $(ROUTE_SETUP_MARGIN_$*) $(ROUTE_CLOCK_SLEW) $(ROUTE_SLEW) $(FIX_ROUTE_ROUNDS) $(FIX_DRT_END_ITERATION) $(FIX_MARKER_WINDOW) \
-		$(FIX_STAGE_$*) $(FIX_WITHOUT_GRT_$*)
+		$(FIX_STAGE_$*) $(FIX_WITHOUT_GRT_$*) $(FIX_REROUTE_$*)
 
 $(PARTITIONS:%=build/%/fix.odb): build/%/fix.odb: build/%/fix.stamp
 	if [ "$(FIX_STAGE_$*)" = route ]; then cp build/$*/route.odb $@; exit 0; fi; \
 	$(BACKEND_ENV) DRT_END_ITERATION=$(DRT_END_ITERATION_$*) ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN_$*) \
 		ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN_$*) ROUTE_CLOCK_SLEW=$(ROUTE_CLOCK_SLEW) ROUTE_SLEW=$(ROUTE_SLEW) \
-		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt FIX_WITHOUT_GRT=$(or $(FIX_WITHOUT_GRT_$*),0) $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl && \
+		FIX_INPUT=route FIX_MARKERS=route_repair_drc.rpt FIX_WITHOUT_GRT=$(or $(FIX_WITHOUT_GRT_$*),0) \
+		FIX_REROUTE=$(or $(FIX_REROUTE_$*),changed) $(OPENROAD) -log build/$*/fix.log flow/common/fix.tcl && \
 	$(BACKEND_ENV) DRT_END_ITERATION=$(FIX_DRT_END_ITERATION) FIX_MARKER_WINDOW=$(FIX_MARKER_WINDOW) \
+		FIX_REROUTE=$(or $(FIX_REROUTE_$*),changed) \
 		flow/common/fix_rounds.sh build/$* $(FIX_ROUTE_ROUNDS) $(OPENROAD)
 
+# Threshold-voltage ECO on the routed database (vt_eco.tcl), where a level sets VT_ECO: the
+# cells of the paths that miss hold or setup on the extracted wires take a slower or a
+# faster threshold voltage of the same cell. The kit's three flavours of a cell have the
+# same size and pins, so no wire changes. The final stage then reads the ECO's database.
+VT_ECO_taa_extract := 1
+VT_ECO_HOLD_MARGIN := 5
+VT_ECO_SETUP_MARGIN := 5
+VT_ECO_TCL := $(addprefix flow/common/,vt_eco.tcl extract.tcl libraries.tcl timing.tcl)
+
+$(PARTITIONS:%=build/%/vt.stamp): build/%/vt.stamp: build/%/fix.odb FORCE
+	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(VT_ECO_TCL) -- $(VT_ECO_HOLD_MARGIN) $(VT_ECO_SETUP_MARGIN) $(DONT_USE_CELLS)
+
+$(PARTITIONS:%=build/%/vt.odb): build/%/vt.odb: build/%/vt.stamp
+	$(BACKEND_ENV) VT_ECO_STEP=extract $(OPENROAD) -log build/$*/vt_extract.log flow/common/vt_eco.tcl
+	$(BACKEND_ENV) VT_ECO_STEP=swap VT_ECO_HOLD_MARGIN=$(VT_ECO_HOLD_MARGIN) VT_ECO_SETUP_MARGIN=$(VT_ECO_SETUP_MARGIN) \
+		$(OPENROAD) -log build/$*/vt.log flow/common/vt_eco.tcl
+
+build/taa_extract/final.stamp: $(if $(VT_ECO_taa_extract),build/taa_extract/vt.odb)
+
 $(PARTITIONS:%=build/%/final.stamp): build/%/final.stamp: build/%/fix.odb FORCE
-	@$(STAMP) $@ $< $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
+	@$(STAMP) $@ $< $(if $(VT_ECO_$*),build/$*/vt.odb) $(SDC_DIR)/$*.func.sdc $(FINAL_TCL)
 
 $(PARTITIONS:%=build/%/final.odb): build/%/final.odb: build/%/final.stamp
-	$(BACKEND_ENV) ROUTED_DB=fix.odb $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
+	$(BACKEND_ENV) ROUTED_DB=$(if $(VT_ECO_$*),vt.odb,fix.odb) $(OPENROAD) -log build/$*/final.log flow/common/final.tcl
 	mkdir -p runs
 	magick build/$*/final.png -resize 1000x1000 PNG8:runs/final_$*.png
 

@@ -1,5 +1,6 @@
 # Fix stage, routing session: one round of routing the nets without wires, with every
-# routed net held (held_route.tcl). The stage runs up to FIX_ROUTE_ROUNDS rounds, each in
+# routed net held (held_route.tcl); with FIX_REROUTE all, the first round has no wire to
+# hold and routes the whole design. The stage runs up to FIX_ROUTE_ROUNDS rounds, each in
 # a session of its own: round 1 reads the repaired design (fix_in.def), each later round
 # the last round's output, with the nets at the last round's markers unrouted, held ones
 # among them (held_route.tcl). The stage keeps the round with the fewest markers. In one
@@ -16,6 +17,8 @@ if {[info exists ::env(PARTITION_LEFS)]} {
 set round $::env(FIX_ROUND)
 set build $::env(BUILD_DIR)
 source flow/common/held_route.tcl
+# FIX_REROUTE: changed (the default) or all
+set ::fix_reroute [expr {[info exists ::env(FIX_REROUTE)] ? $::env(FIX_REROUTE) : "changed"}]
 if {$round == 1} {
   set def $build/fix_in.def
 } else {
@@ -34,11 +37,28 @@ global_connect
 puts "held route: round $round, [count_unrouted_nets] nets to route"
 set held [hold_routed_nets [routed_patches $def]]
 
-# The held wires take their tracks out of the global route's capacity, so the layer
-# adjustments of the global-route stage are not applied again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -verbose -congestion_report_file $build/fix_congestion_$round.rpt
+if {$::fix_reroute eq "all" && $round == 1} {
+  # Nothing is held: the whole design is routed as the global-route stage routed it
+  # (grt.tcl), with its layer adjustments and settings.
+  if {$held ne {}} {
+    error "held route: [llength $held] nets held where the whole design is to be routed again"
+  }
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_global_routing_layer_adjustment M2 $::env(GRT_M2_ADJUSTMENT)
+  set_global_routing_layer_adjustment M5 0.1
+  set_global_routing_layer_adjustment M6 0.05
+  if {[file exists flow/$::env(LEVEL)/grt_layers.tcl]} {
+    source flow/$::env(LEVEL)/grt_layers.tcl
+  }
+  global_route -congestion_iterations $::env(GRT_ITERATIONS) {*}$::env(GRT_ARGS) -verbose \
+    -congestion_report_file $build/fix_congestion_$round.rpt
+} else {
+  # The held wires take their tracks out of the global route's capacity, so the layer
+  # adjustments of the global-route stage are not applied again.
+  global_route -allow_congestion -verbose -congestion_report_file $build/fix_congestion_$round.rpt
+}
 detailed_route -output_drc $build/fix_drc_$round.rpt -droute_end_iter $::env(DRT_END_ITERATION) -verbose 1
 release_held_nets $held
 
