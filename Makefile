@@ -92,10 +92,10 @@ $(ECO_LEVELS:%=bench-%): bench-%: eco-rtl
 
 # the test command of the README
 ci: test check-latency check-fourstate check-fourstate-bad check-waiting check-waiting-bad check-reset-paths-bad check-vt-share-bad \
-	check-placed-taa_bank_tile check-placed-bad check-floorplan-taa_bank_tile check-handoff-bad bench early
+	check-placed-taa_bank_tile check-placed-bad check-floorplan-taa_bank_tile check-handoff-bad check-vt-eco-bad bench early
 
 # whole sign-off of every level, the partitions first, then the project's own checks
-.PHONY: signoff $(LEVELS:%=signoff-%) check-vt-share check-vt-share-bad check-scan-final own-checks
+.PHONY: signoff $(LEVELS:%=signoff-%) check-vt-share check-vt-share-bad check-vt-eco-bad check-scan-final own-checks
 $(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
 
@@ -104,6 +104,10 @@ signoff-duisburg_taa: build/taa_bank_tile/views/taa_bank_tile.lef build/taa_extr
 
 check-vt-share: $(LEVELS:%=build/%/final.odb)
 	python3 scripts/check_vt_share.py --stage final
+
+# the threshold-voltage ECO's check of its own swaps, on the tile's placed database
+check-vt-eco-bad: build/taa_bank_tile/place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) ASAP7_USE_VT='$(ASAP7_USE_VT)' tests/vteco/run_bad_case.sh $<
 
 check-vt-share-bad:
 	tests/vtshare/run_bad_case.sh

@@ -3,13 +3,13 @@
 # on the routing layers; only their threshold-voltage layers differ. Swapping a placed
 # cell to another flavour therefore leaves every wire as it is. This stage reads the
 # fix stage's database with its wires extracted as the final stage extracts them, and
-#  - on each path that misses hold by less than VT_ECO_HOLD_MARGIN ps at the fast corner,
+#  - on each path that misses hold by less than VT_ECO_HOLD_MARGIN ps at either corner,
 #    takes one logic cell of the data path a step slower (SLVT to LVT, LVT to RVT), the
 #    cell with the most setup slack through it, and keeps the swap only where the setup
 #    slack through the cell stays above VT_ECO_SETUP_MARGIN ps and its hold slack grows;
-#  - on each path that misses setup by less than VT_ECO_SETUP_MARGIN ps at the slow
-#    corner, takes one logic cell a step faster (RVT to LVT, LVT to SLVT) under the same
-#    rule with hold and setup exchanged.
+#  - on each path that misses setup by less than VT_ECO_SETUP_MARGIN ps, takes one logic
+#    cell a step faster (RVT to LVT, LVT to SLVT) under the same rule with hold and setup
+#    exchanged, while the SLVT share stays under 31% (the specification's limit is 32%).
 # Registers, clock gates and cells that drive clock nets keep their flavour.
 # It then checks that no cell was added, removed or moved and that each changed cell
 # differs from its old master in the flavour alone, and writes vt.odb.
@@ -129,8 +129,7 @@ proc vt_swap_pass {kind margin other_margin slvt_limit} {
   set db [ord::get_db]
   set other [expr {$kind eq "hold" ? "setup" : "hold"}]
   set direction [expr {$kind eq "hold" ? "slower" : "faster"}]
-  set corner [expr {$kind eq "hold" ? "fast" : "slow"}]
-  set path_ends [find_timing_paths -path_delay [expr {$kind eq "hold" ? "min" : "max"}] -corner $corner \
+  set path_ends [find_timing_paths -path_delay [expr {$kind eq "hold" ? "min" : "max"}] \
     -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin]
   # The paths are read out before any swap, since the timing update after a swap frees
   # the path ends that the search returned.
@@ -181,13 +180,47 @@ proc vt_swap_pass {kind margin other_margin slvt_limit} {
   return $kept
 }
 
-proc report_vt_slack {label} {
-  set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow] 0] slack]]
-  set hold [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast] 0] slack]]
-  puts [format "vt eco: %s: setup %.1f ps at the slow corner, hold %.1f ps at the fast corner, SLVT %.2f%%" $label \
-    $setup $hold [slvt_share]]
+# Cells whose master differs from BEFORE (name to master, location and orientation, as
+# the swap step records it) in anything but the flavour, and cells added, removed or
+# moved, are an error. Returns the number of cells whose flavour changed.
+proc check_flavour_changes {before} {
+  set block [ord::get_db_block]
+  set swapped 0
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    error "vt eco: the cell count changed from [dict size $before] to [llength [$block getInsts]]"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      error "vt eco: cell $name is new"
+    }
+    lassign [dict get $before $name] master x y orient
+    set now [[$inst getMaster] getName]
+    if {$now ne $master} {
+      if {[vt_flavour $now] eq "" || [vt_master $master [vt_flavour $now]] ne $now} {
+        error "vt eco: cell $name went from $master to $now, not a flavour of it"
+      }
+      incr swapped
+    }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
+      error "vt eco: cell $name moved"
+    }
+  }
+  return $swapped
 }
 
+proc report_vt_slack {label} {
+  set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow] 0] slack]]
+  set hold_slow [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner slow] 0] slack]]
+  set hold_fast [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -corner fast] 0] slack]]
+  puts [format "vt eco: %s: setup %.1f ps at the slow corner, hold %.1f ps at the slow and %.1f ps at the fast corner, SLVT %.2f%%" \
+    $label $setup $hold_slow $hold_fast [slvt_share]]
+}
+
+# VT_ECO_STEP check: the procedures alone, for the check's bad case (tests/vteco)
+if {$::env(VT_ECO_STEP) eq "check"} {
+  return
+}
 set build $::env(BUILD_DIR)
 if {$::env(VT_ECO_STEP) eq "extract"} {
   source flow/common/extract.tcl
@@ -222,28 +255,7 @@ if {$::env(VT_ECO_STEP) eq "extract"} {
       break
     }
   }
-  # nothing but flavours changed
-  set swapped 0
-  if {[llength [$block getInsts]] != [dict size $before]} {
-    error "vt eco: the cell count changed from [dict size $before] to [llength [$block getInsts]]"
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-      error "vt eco: cell $name is new"
-    }
-    lassign [dict get $before $name] master x y orient
-    set now [[$inst getMaster] getName]
-    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orient]} {
-      error "vt eco: cell $name moved"
-    }
-    if {$now ne $master} {
-      if {[vt_master $master [vt_flavour $now]] ne $now || [vt_flavour $now] eq ""} {
-        error "vt eco: cell $name went from $master to $now, not a flavour of it"
-      }
-      incr swapped
-    }
-  }
+  set swapped [check_flavour_changes $before]
   puts "vt eco: $swapped cells changed flavour"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
@@ -251,5 +263,5 @@ if {$::env(VT_ECO_STEP) eq "extract"} {
   report_tns -min -digits 1
   write_db $build/vt.odb
 } else {
-  error "VT_ECO_STEP is '$::env(VT_ECO_STEP)', not extract or swap"
+  error "VT_ECO_STEP is '$::env(VT_ECO_STEP)', not extract, swap or check"
 }
