@@ -10,6 +10,9 @@
 #  - on each path that misses setup by less than VT_ECO_SETUP_MARGIN ps, takes one logic
 #    cell a step faster (RVT to LVT, LVT to SLVT) under the same rule with hold and setup
 #    exchanged, while the SLVT share stays under 31% (the specification's limit is 32%).
+#  - on each signal net whose worst pin slew is over 300 ps (the Liberty's limit is 320),
+#    takes the driving logic cell a step faster, where hold through it stays over its
+#    margin and the slew falls.
 # Registers, clock gates and cells that drive clock nets keep their flavour.
 # It then checks that no cell was added, removed or moved and that each changed cell
 # differs from its old master in the flavour alone, and writes vt.odb.
@@ -180,6 +183,69 @@ proc vt_swap_pass {kind margin other_margin slvt_limit} {
   return $kept
 }
 
+# One pass over the signal nets whose worst pin slew is over LIMIT ps: each logic cell that
+# drives one takes one step faster, and the swap stays if the hold slack through the cell
+# stays over HOLD_MARGIN ps and the net's worst slew falls. Returns the number of swaps
+# kept.
+proc net_worst_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+proc vt_slew_pass {limit hold_margin slvt_limit} {
+  set db [ord::get_db]
+  set slow {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set worst [net_worst_slew $net]
+    if {$worst > $limit} {
+      lappend slow [list $net $worst]
+    }
+  }
+  set kept 0
+  foreach entry $slow {
+    lassign $entry net worst
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isBlock] || [[$driver getMaster] isSequential]} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    set next [vt_step [vt_flavour $master] faster]
+    if {$next eq "" || ($next eq "SL" && [slvt_share] >= $slvt_limit)} {
+      continue
+    }
+    set new_master [$db findMaster [vt_master $master $next]]
+    if {$new_master eq "NULL"} {
+      continue
+    }
+    set old_master [$driver getMaster]
+    vt_swap $driver $new_master
+    if {[inst_slack $driver hold] < $hold_margin || [net_worst_slew $net] >= $worst} {
+      vt_swap $driver $old_master
+      continue
+    }
+    incr kept
+  }
+  puts [format "vt eco: slew pass, %d nets over %.0f ps, %d drivers swapped" [llength $slow] $limit $kept]
+  return $kept
+}
+
 # Cells whose master differs from BEFORE (name to master, location and orientation, as
 # the swap step records it) in anything but the flavour, and cells added, removed or
 # moved, are an error. Returns the number of cells whose flavour changed.
@@ -243,6 +309,8 @@ if {$::env(VT_ECO_STEP) eq "extract"} {
   }
   # the specification's SLVT share is 32% of the flat design's cells
   set slvt_limit 31.0
+  # the Liberty's 320 ps less a margin for sign-off's own extraction
+  set slew_limit 300
   count_flavours
   report_vt_slack "before"
   set hold_margin $::env(VT_ECO_HOLD_MARGIN)
@@ -250,6 +318,7 @@ if {$::env(VT_ECO_STEP) eq "extract"} {
   for {set pass 1} {$pass <= 6} {incr pass} {
     set kept [vt_swap_pass hold $hold_margin $setup_margin $slvt_limit]
     incr kept [vt_swap_pass setup $setup_margin $hold_margin $slvt_limit]
+    incr kept [vt_slew_pass $slew_limit $hold_margin $slvt_limit]
     report_vt_slack "after pass $pass"
     if {$kept == 0} {
       break
