@@ -1182,3 +1182,53 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      -
+   * - ``make NUM_CORES=6 build/taa_bank_tile/final.gds views-taa_bank_tile`` from an empty build folder (commit bc162a8), 2026-12-31 15:35 to 20:17
+     - tile
+     - GDS and views; route stage 0 router markers, fix stage's route of 86 nets 9 markers, as on 2026-12-30
+     - +8.5 (flow, final)
+     -
+     - -1.3 (flow, final)
+     -
+     - 9 markers (fix stage)
+     -
+     - ``closure.rst``
+   * - ``make NUM_CORES=8 build/taa_extract/route.odb``, then ``make NUM_CORES=8 build/taa_extract/final.gds views-taa_extract``, from an empty build folder (commit bc162a8), 2026-12-31 15:35 to 17:46 and 18:38 to 20:23
+     - extract
+     - first route 0 markers in 8 rounds; repair, route of the whole design again 0 markers in 6 rounds; threshold-voltage ECO (30 cells); GDS and views
+     - +22.7 (flow, final)
+     -
+     - -90.6 (flow, final, scan enable free), TNS -16,560.0
+     -
+     - 0 markers
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 6 --record``, 2026-12-31 from 20:18
+     - tile
+     - SIGNOFF OPEN; open: routing, drc, lvs, electrical (as on 2026-12-30)
+     - +8.5 (SS)
+     -
+     - +8.1 at FF
+     -
+     - 2 LVS shorts, routing and deck markers as on 2026-12-30
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 8 --record``, 2026-12-31 from 20:26
+     - extract
+     - SIGNOFF FAIL, 23 passing; failed: clocks (port skew 72.1 ps, clock-pin slew 134.1 ps), ir (VSS 0.546%), without pending rows then; open: slack, electrical (109 slew misses)
+     - -24.5 (SS, 17 endpoints)
+     - -87.5
+     - -35.1 at SS, -26.4 at TT, -30.7 at FF (287 endpoints)
+     -
+     - routing, DRC deck and LVS pass
+     -
+     - ``closure.rst``
+   * - CI on a clean clone of commit bc162a8 (``.ci/run``, empty HOME, at nice 19 beside two layout runs), 2026-12-31 from 16:18
+     - all
+     - passed in 19 min 21 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

@@ -83,15 +83,15 @@ taa_extract,bench_max_bank_wait_cycles,8
 taa_extract,bench_output_samples_per_cycle,3.4764
 taa_extract,bench_peak_samples_per_cycle,1.9971
 taa_extract,bench_sample_backlog_words,1
-taa_extract,cell_area_um2,8774.67
+taa_extract,cell_area_um2,9057.02
 taa_extract,core_area_um2,12413.4
 taa_extract,die_area_um2,12992.5
 taa_extract,excepted_endpoints,0
 taa_extract,exceptions,2
-taa_extract,hold_slack_ns,-0.004614
+taa_extract,hold_slack_ns,-0.035053
 taa_extract,period_ns,0.943
-taa_extract,power_mw,11.0975
-taa_extract,setup_slack_ns,0.023913
-taa_extract,synth_cells,35431
-taa_extract,timed_endpoints,52736
-taa_extract,wire_length_um,478813
+taa_extract,power_mw,11.9793
+taa_extract,setup_slack_ns,-0.024512
+taa_extract,synth_cells,37254
+taa_extract,timed_endpoints,52992
+taa_extract,wire_length_um,487506
