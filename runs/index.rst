@@ -1232,3 +1232,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      -
+   * - ``signoff run signoff/taa_extract.toml --only clocks,ir -j 6``, with the new pending rows, 2026-12-31 20:56 to 21:10
+     - extract
+     - SIGNOFF PARTIAL; clocks and ir OPEN, each under its pending row
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``closure.rst``
