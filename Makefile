@@ -62,6 +62,25 @@ ECO_LEVELS := taa_bank_tile_eco duisburg_taa_eco
 
 include flow/eco.mk
 
+# M1 to M3 spacing by edge length over the whole die, which the flow's deck leaves out at
+# short edges (signoff/decks/metal_spacing.drc)
+.PHONY: check-spacing-bad $(LEVELS:%=check-spacing-%) $(ECO_LEVELS:%=check-spacing-%)
+define spacing_check
+check-spacing-$(1): $(2)
+	mkdir -p build/checks/spacing
+	rm -f build/checks/spacing/$(1).lyrdb
+	QT_QPA_PLATFORM=offscreen klayout -b -r signoff/decks/metal_spacing.drc -rd input=$(CURDIR)/$(2) -rd top_cell=$(3) \
+		-rd report=$(CURDIR)/build/checks/spacing/$(1).lyrdb > build/checks/spacing/$(1).log 2>&1
+	python3 scripts/spacing_markers.py build/checks/spacing/$(1).lyrdb > build/checks/spacing/$(1).txt; \
+		status=$$$$?; cat build/checks/spacing/$(1).txt; exit $$$$status
+endef
+$(foreach level,$(LEVELS),$(eval $(call spacing_check,$(level),build/$(level)/final.gds,$(level))))
+$(eval $(call spacing_check,taa_bank_tile_eco,$(ECO_TILE_DIR)/final.gds,taa_bank_tile))
+$(eval $(call spacing_check,$(TOP)_eco,$(ECO_TOP_DIR)/final.gds,$(TOP)))
+
+check-spacing-bad:
+	tests/spacing/run_bad_case.sh
+
 .PHONY: eco-rtl check-aging check-aging-bad check-latency-eco check-fourstate-eco $(ECO_LEVELS:%=bench-%)
 
 eco-rtl: $(ECO_DIR)/patched.stamp
@@ -92,12 +111,19 @@ $(ECO_LEVELS:%=bench-%): bench-%: eco-rtl
 
 # the test command of the README
 ci: test check-latency check-fourstate check-fourstate-bad check-waiting check-waiting-bad check-reset-paths-bad check-vt-share-bad \
-	check-placed-taa_bank_tile check-placed-bad check-floorplan-taa_bank_tile check-handoff-bad check-vt-eco-bad bench early
+	check-placed-taa_bank_tile check-placed-bad check-floorplan-taa_bank_tile check-handoff-bad check-vt-eco-bad check-spacing-bad \
+	bench early
 
 # whole sign-off of every level, the partitions first, then the project's own checks
 .PHONY: signoff $(LEVELS:%=signoff-%) check-vt-share check-vt-share-bad check-vt-eco-bad check-scan-final own-checks
+# A level's verdict is kept in build/signoff/NAME.status (signoff's exit status), so that a
+# failing level stops neither the levels above it nor the late change's sign-off. Only a
+# configuration that can't be read (exit 2) stops make at once.
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1); status=$$?; \
+	mkdir -p build/signoff; echo $$status > build/signoff/$(1).status; [ $$status -le 1 ]
+
 $(LEVELS:%=signoff-%): signoff-%: build/%/final.gds
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --out build/signoff/$*
+	$(call signoff_run,$*)
 
 signoff-duisburg_taa: build/taa_bank_tile/views/taa_bank_tile.lef build/taa_extract/views/taa_extract.lef \
 	$(PARTITION_LIBS) signoff-taa_bank_tile signoff-taa_extract
@@ -116,11 +142,29 @@ check-scan-final: $(LEVELS:%=build/%/final.odb)
 	status=0; for level in $(LEVELS); do python3 tests/scan/check_scan.py $$level --stage final || status=1; done; exit $$status
 
 own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share check-reset-paths \
-	$(PARTITIONS:%=check-floorplan-%)
+	$(PARTITIONS:%=check-floorplan-%) $(LEVELS:%=check-spacing-%)
 
 # The late change is signed off after the original levels, on its own databases. The
 # hand-off takes its parasitics from the sign-off runs, so it starts once they have ended.
-signoff: $(LEVELS:%=signoff-%) own-checks
-	$(MAKE) signoff-eco
-	$(MAKE) eco-checks
-	$(MAKE) handoff handoff-eco
+# Each step runs with -k, so that one miss leaves the rest to run, and the verdicts of
+# every sign-off decide the exit status at the end.
+SIGNOFF_NAMES := $(LEVELS) taa_bank_tile_eco $(TOP)_eco
+
+signoff:
+	status=0; \
+	$(MAKE) -k $(LEVELS:%=signoff-%) own-checks || status=1; \
+	$(MAKE) -k signoff-eco eco-checks || status=1; \
+	$(MAKE) -k handoff handoff-eco || status=1; \
+	$(MAKE) signoff-verdicts || status=1; \
+	exit $$status
+
+.PHONY: signoff-verdicts
+signoff-verdicts:
+	@status=0; for name in $(SIGNOFF_NAMES); do \
+	  if [ ! -f build/signoff/$$name/report.json ] || [ ! -f build/signoff/$$name.status ]; then \
+	    echo "$$name: no sign-off"; status=1; continue; \
+	  fi; \
+	  verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' build/signoff/$$name/report.json) || verdict=unread; \
+	  echo "$$name: $$verdict (exit $$(cat build/signoff/$$name.status))"; \
+	  [ "$$verdict" = PASS ] || status=1; \
+	done; exit $$status

@@ -158,16 +158,16 @@ eco-frozen: $(ECO_TILE_DIR)/frozen.toml
 	cp $< signoff/taa_bank_tile_eco.frozen.toml
 
 signoff-taa_bank_tile_eco: eco-rtl $(ECO_TILE_DIR)/final.gds $(ECO_TILE_DIR)/frozen.toml
-	signoff run signoff/taa_bank_tile_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/taa_bank_tile_eco
+	$(call signoff_run,taa_bank_tile_eco)
 
 signoff-duisburg_taa_eco: eco-rtl $(ECO_TOP_DIR)/final.gds views-taa_bank_tile_eco
-	signoff run signoff/duisburg_taa_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/duisburg_taa_eco
+	$(call signoff_run,duisburg_taa_eco)
 
 # flat timing with the changed tile in the top that was signed off
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT_taa_bank_tile=build/signoff/taa_bank_tile_eco \
 		FLAT_OUT_duisburg_taa=build/signoff/duisburg_taa_eco FLAT_DIR=build/flat-eco
 
-eco-checks: flat-timing-eco check-scan-eco check-eco-equivalence report-sram-inputs-eco
+eco-checks: flat-timing-eco check-scan-eco check-eco-equivalence report-sram-inputs-eco $(ECO_LEVELS:%=check-spacing-%)
 
 signoff-eco: signoff-taa_bank_tile_eco signoff-duisburg_taa_eco

@@ -19,7 +19,10 @@ set block [ord::get_db_block]
 
 set nets [nets_out_of_channel 45.0 40.0]
 puts "channel nets routed out of the channel: [llength $nets] ([join [lmap net $nets {$net getName}] {, }])"
+# With no such net the database is the route stage's, unchanged, and so are the router's
+# markers on it: its marker report is this stage's too, which the fix stage reads.
 if {$nets eq {}} {
+  file copy -force $::env(BUILD_DIR)/route_repair_drc.rpt $::env(BUILD_DIR)/reroute_drc.rpt
   write_db $::env(BUILD_DIR)/reroute.odb
   exit
 }

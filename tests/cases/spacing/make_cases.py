@@ -1,0 +1,35 @@
+"""Writes bad.gds and good.gds for the metal spacing deck: the same four pairs of
+shapes, too close in the first and at the manual's spacing in the second."""
+import sys
+
+import klayout.db as db
+
+# pair: layer, first box and second box in nm, with the gap that each case sets
+PAIRS = [
+    # long edges facing, line ends flush, as the flow's deck misses them
+    ("M2.S.1", 20, lambda gap: [(0, 0, 200, 18), (0, 18 + gap, 200, 36 + gap)], 15, 18),
+    # a line end against a long edge
+    ("M3.S.2", 30, lambda gap: [(1000, 0, 1018, 300), (1018 + gap, 100, 1218 + gap, 118)], 20, 25),
+    # line end against line end
+    ("M2.S.4-5", 20, lambda gap: [(2000, 0, 2200, 18), (2200 + gap, 0, 2400 + gap, 18)], 28, 31),
+    # two pads of 30 nm
+    ("M1.S.3", 19, lambda gap: [(3000, 0, 3030, 30), (3030 + gap, 0, 3060 + gap, 30)], 25, 27),
+]
+
+
+def write(path, bad):
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("spacing_case")
+    for _, layer, boxes, bad_gap, good_gap in PAIRS:
+        index = layout.layer(layer, 0)
+        for box in boxes(bad_gap if bad else good_gap):
+            top.shapes(index).insert(db.DBox(*(value / 1000.0 for value in box)))
+    layout.write(path)
+
+
+if __name__ == "__main__":
+    folder = sys.argv[1]
+    write(f"{folder}/bad.gds", True)
+    write(f"{folder}/good.gds", False)
+    print(" ".join(rule for rule, *_ in PAIRS))
