@@ -63,7 +63,8 @@ ECO_LEVELS := taa_bank_tile_eco duisburg_taa_eco
 include flow/eco.mk
 
 # M1 to M3 spacing by edge length over the whole die, which the flow's deck leaves out at
-# short edges (signoff/decks/metal_spacing.drc)
+# short edges: signoff/decks/metal_spacing.drc, which sign-off's drc runs as an own deck,
+# on one GDS alone
 .PHONY: check-spacing-bad $(LEVELS:%=check-spacing-%) $(ECO_LEVELS:%=check-spacing-%)
 define spacing_check
 check-spacing-$(1): $(2)
@@ -142,7 +143,7 @@ check-scan-final: $(LEVELS:%=build/%/final.odb)
 	status=0; for level in $(LEVELS); do python3 tests/scan/check_scan.py $$level --stage final || status=1; done; exit $$status
 
 own-checks: flat-timing check-scan-final check-fourstate check-latency check-vt-share check-reset-paths \
-	$(PARTITIONS:%=check-floorplan-%) $(LEVELS:%=check-spacing-%)
+	$(PARTITIONS:%=check-floorplan-%)
 
 # The late change is signed off after the original levels, on its own databases. The
 # hand-off takes its parasitics from the sign-off runs, so it starts once they have ended.

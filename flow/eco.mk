@@ -168,6 +168,6 @@ flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing FLAT_OUT_taa_bank_tile=build/signoff/taa_bank_tile_eco \
 		FLAT_OUT_duisburg_taa=build/signoff/duisburg_taa_eco FLAT_DIR=build/flat-eco
 
-eco-checks: flat-timing-eco check-scan-eco check-eco-equivalence report-sram-inputs-eco $(ECO_LEVELS:%=check-spacing-%)
+eco-checks: flat-timing-eco check-scan-eco check-eco-equivalence report-sram-inputs-eco
 
 signoff-eco: signoff-taa_bank_tile_eco signoff-duisburg_taa_eco

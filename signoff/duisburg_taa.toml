@@ -117,3 +117,7 @@ reason = "descriptor bits 63:35 are reserved and ignored (interface, section Des
 [[rebuilt]]
 committed = "signoff/duisburg_taa.power.toml"
 built = "build/duisburg_taa/power_sources.toml"
+
+# M1 to M3 spacing by edge length, which the flow's deck leaves out at short edges
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]

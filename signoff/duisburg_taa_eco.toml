@@ -135,3 +135,7 @@ max = 24
 [[goal]]
 figure = "bench_starved_wait_cycles"
 max = 24
+
+# M1 to M3 spacing by edge length, which the flow's deck leaves out at short edges
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]

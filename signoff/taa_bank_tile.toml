@@ -58,3 +58,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["scan_mode"]
 reason = "scan_mode only bypasses the reset synchronizers, which sit in the top, and is declared here to keep one scan interface at every level"
+
+# M1 to M3 spacing by edge length, which the flow's deck leaves out at short edges
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]

@@ -59,3 +59,7 @@ reason = "scan_mode only bypasses the reset synchronizers, which sit in the top,
 # the bench runs the extract inside the whole block, whose tiles hold the SRAMs
 [[macro]]
 name = "fakeram_256x64"
+
+# M1 to M3 spacing by edge length, which the flow's deck leaves out at short edges
+[decks]
+own = ["signoff/decks/metal_spacing.drc"]

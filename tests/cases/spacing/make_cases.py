@@ -12,8 +12,12 @@ PAIRS = [
     ("M3.S.2", 30, lambda gap: [(1000, 0, 1018, 300), (1018 + gap, 100, 1218 + gap, 118)], 20, 25),
     # line end against line end
     ("M2.S.4-5", 20, lambda gap: [(2000, 0, 2200, 18), (2200 + gap, 0, 2400 + gap, 18)], 28, 31),
+    # a via pad's 34 nm edge 15 nm from a wire, which the flow's deck drops
+    ("M3.S.1", 30, lambda gap: [(4000, 0, 4090, 34), (4090 + gap, -200, 4108 + gap, 300)], 15, 25),
     # two pads of 30 nm
-    ("M1.S.3", 19, lambda gap: [(3000, 0, 3030, 30), (3030 + gap, 0, 3060 + gap, 30)], 25, 27),
+    ("M2.S.3", 20, lambda gap: [(3000, 0, 3030, 30), (3030 + gap, 0, 3060 + gap, 30)], 25, 27),
+    # two M1 stripes
+    ("M1.S.1", 19, lambda gap: [(5000, 0, 5018, 200), (5018 + gap, 0, 5036 + gap, 200)], 15, 18),
 ]
 
 
