@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made between 2026-12-25 and 2026-12-31 (UTC) at 943 ps with 28 ps setup
+Every run below was made between 2026-12-25 and 2027-01-02 (UTC) at 943 ps with 28 ps setup
 uncertainty and 5% derates (10% on the SRAM). Setup is read at the slow corner (SS, 0.63 V,
 100 C) and hold at the fast corner (FF). Placement timing uses ideal clocks and the
 platform's wire parasitics. After the clock tree the clocks are propagated, with placement
@@ -1242,3 +1242,53 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=6 build/taa_bank_tile/final.gds views-taa_bank_tile`` from an empty build folder, flow of commit a33aa21, 2027-01-02 00:45 to 04:52
+     - tile
+     - final, GDS and views; the same result as on 2026-12-30 and 2026-12-31
+     - +8.5 (sign-off)
+     -
+     - +8.1 at FF (sign-off)
+     -
+     - 9 router markers after the fix stage; 5 M3 gaps under 18 nm and 1,787 M3.S.2 gaps (own deck)
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml --only drc --seed 1 -j 4``, 2027-01-02 04:59 to 05:09
+     - tile
+     - SIGNOFF PARTIAL; drc OPEN; the deck's 36 windows of seed 1 mark 7 M2.S.6, 9 M3.S.6 and 1 V1.S.3 and no gap under 18 nm
+     -
+     -
+     -
+     -
+     - 17 deck markers
+     -
+     - ``closure.rst``
+   * - Route stage cut to the first route, and the fix stage's route of every signal net with the clock nets held (a second checkout of commit a33aa21 with the change), 2027-01-02 01:51 to 05:45
+     - tile
+     - final and GDS; not taken into the flow
+     - -228.2 (flow, after a threshold-voltage ECO of 252 cells)
+     - -16,563.5
+     - -33.9 (flow)
+     -
+     - 0 router markers in 20 rounds; no gap under 18 nm, 1,917 M3.S.2 gaps (own deck)
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_bank_tile.toml -j 8 --record``, 2027-01-02 05:50 to 06:04
+     - tile
+     - SIGNOFF OPEN (open: routing, drc with the own deck's gaps, lvs, electrical)
+     - +8.5
+     -
+     - +8.1 at FF
+     -
+     - 65 routing markers; 26 deck markers; own deck 9 M3.S.1, 1,787 M3.S.2
+     -
+     - ``closure.rst``
+   * - CI on a clean clone of commit a33aa21 (``.ci/run``, empty HOME, at nice 19 beside two layout runs), 2027-01-02 01:52 to 02:17
+     - all
+     - passed in 24 min 42 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -

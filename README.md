@@ -35,7 +35,7 @@ Which layout each level's figures, GDS and views stand for:
 
 | Level | Last finished layout | Its RTL | Its sign-off | Carries the mends |
 |---|---|---|---|---|
-| `taa_bank_tile` | 2026-12-31 15:35 to 20:17 from an empty build folder, 6 threads, flow of commit bc162a8 (the same route-stage result, 9 fix-stage markers and sign-off misses as its layout of 2026-12-30 with the flow of commit 22fdf79) | current (the tile's RTL is unchanged by the mends) | SIGNOFF OPEN, 2026-12-31 20:18 (open: routing, drc, lvs, electrical) | yes |
+| `taa_bank_tile` | 2027-01-02 00:45 to 04:52 from an empty build folder, 6 threads, flow of commit a33aa21, whose tile stages are those of commit bc162a8 (the same route-stage result, 9 fix-stage markers and sign-off misses as its layouts of 2026-12-30 and 2026-12-31) | current (the tile's RTL is unchanged by the mends) | SIGNOFF OPEN, 2027-01-02 05:50 to 06:04 (open: routing, drc, lvs, electrical) | yes |
 | `taa_extract` | 2026-12-31 15:35 to 20:23, 8 threads, flow of commit bc162a8 (route stage 16:07 to 17:46, fix stage 18:38 to 20:17) | current | SIGNOFF FAIL, 2026-12-31 20:26 (failed: clocks and IR drop, which had no pending row then; open: slack, electrical) | yes, but its views are not yet read by any top |
 | `duisburg_taa` | 2026-12-27 21:49 to 2026-12-28 00:46, flow of commit 9662ac9, over the partitions' views of 2026-12-28 | before commit 69ade32 | SIGNOFF OPEN, 2026-12-28 21:46 to 22:56 | **no**: its descriptor queue and register block are those before the mends |
 | late change, tile | 2026-12-27, ECO stage of commit 3f4008f, on the tile of 2026-12-27 | the tile's, with the aging patch | SIGNOFF OPEN, 2026-12-27 11:06 to 11:39 | the tile's RTL has no mend; its base layout is not the current tile's |
@@ -47,10 +47,12 @@ views do **not** carry the mends; they are for integration trials only.
 
 - `taa_bank_tile`: setup (+8.5 ps at SS), hold (+8.1 ps at FF), port register skew
   (42.2 ps) and IR drop pass, and so do the bench, coverage, mutants, gate simulation,
-  equivalence and crossings (sign-off of 2026-12-31 20:18). Open are 65 routing markers
-  with 4 shorts (LVS 2 shorts) and 26 deck markers, left by the fix stage's route of its
-  86 repaired nets with every other net held (9 router markers after 17 rounds), and 15
-  slew misses. The grant-to-address slack is +42.1 ps to the addresses, under the 60 ps
+  equivalence and crossings (sign-off of 2027-01-02 05:50 to 06:04). Open are 65 routing
+  markers with 4 shorts (LVS 2 shorts), 26 deck markers and 5 M3 gaps under 18 nm (15
+  and 3 nm, at x 92.7 to 92.9 um, y 24.3 to 27.3 um), left by the fix stage's route of
+  its 86 repaired nets with every other net held (9 router markers after its round), 1,787
+  M3 gaps of 19 to 23 nm at via pads' ends, which the platform's router lays in any route
+  of this kit, and 15 slew misses. The grant-to-address slack is +42.1 ps to the addresses, under the 60 ps
   target (`scripts/report_sram_inputs.tcl` on the same layout's sign-off of 2026-12-30
   23:43).
 - `taa_extract`: its fix stage repairs on the first route's wires and then routes the
@@ -84,10 +86,10 @@ Timing at placement uses ideal clocks and the platform's wire parasitics at the 
 (SS, 0.63 V, 100 C) with 5% derates and 10% on the SRAM, whose view is typical only, so
 every placement figure is an estimate. Figures marked routed come from the sign-off runs,
 on extracted parasitics at each corner; the SRAM's view is typical only, so those are
-estimates as well. The sign-off runs are: tile 2026-12-31 from 20:18, on its layout of
-2026-12-31 15:35 to 20:17 (flow of commit bc162a8), with the same figures as its sign-off
+estimates as well. The sign-off runs are: tile 2027-01-02 05:50 to 06:04, on its layout of
+2027-01-02 00:45 to 04:52 (flow of commit a33aa21), with the same figures as its sign-off
 of 2026-12-30 23:43 to 2026-12-31 00:04 on its layout of that day (flow of commit
-22fdf79); extract 2026-12-31 from 20:26, on its layout of 2026-12-31 15:35 to 20:23 (flow
+22fdf79), and the own metal spacing deck's; extract 2026-12-31 from 20:26, on its layout of 2026-12-31 15:35 to 20:23 (flow
 of commit bc162a8, the current RTL); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
 flow, over the tile's views of 2026-12-28 06:27, which the tile's new route replaced
 afterwards, and the extract's views of its route of 10:16); and for
@@ -112,7 +114,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 42.2 ps, clock-pin slew 50.9 ps (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04); extract fails: 72.1 ps at SS on 167 of 1,159 port registers and clock-pin slew 134.1 ps at TT on 93 pins, the landing registers (the extract's sign-off of 2026-12-31 20:26; it passed on the layout of 2026-12-30 with 31.3 ps and 54.6 ps) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-off of 2026-12-30 23:43), extract 0.546% on VSS, over the limit (the extract's sign-off of 2026-12-31 20:26; 0.33% on the layout of 2026-12-30), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: no router marker after the route stage's second route, 9 after the fix stage's route of its 86 repaired nets; sign-off judges 65 markers with 4 shorts (LVS 2 shorts) and the DRC deck 26 (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04); extract: no router marker after the fix stage's route of the whole design (6 rounds), routing, DRC deck and LVS pass (the extract's sign-off of 2026-12-31 20:26); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
+| Routing | no overflow, no DRC marker | tile: no router marker after the route stage's second route, 9 after the fix stage's route of its 86 repaired nets; sign-off judges 65 markers with 4 shorts (LVS 2 shorts) and the DRC deck 26 (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04), and the own metal spacing deck 5 M3 gaps under 18 nm and 1,787 M3 gaps of 19 to 23 nm at via pads' ends (its sign-off of 2027-01-02 05:50 to 06:04); extract: no router marker after the fix stage's route of the whole design (6 rounds), routing, DRC deck and LVS pass (the extract's sign-off of 2026-12-31 20:26); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
@@ -121,7 +123,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | extract SIGNOFF FAIL (failed: clocks, ir, which had no pending row when it ran; open: slack, electrical; 2026-12-31 20:26); tile SIGNOFF OPEN (open: routing, drc, lvs, electrical; 2026-12-31 20:18, as on 2026-12-30 23:43); before: top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | extract SIGNOFF FAIL (failed: clocks, ir, which had no pending row when it ran; open: slack, electrical; 2026-12-31 20:26); tile SIGNOFF OPEN (open: routing, drc, lvs, electrical; 2027-01-02 05:50 to 06:04, as on 2026-12-30 23:43, with the own deck's gaps under drc); before: top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -149,8 +151,19 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   clock-net wires and routes the signal nets again around them. The held route of the changed nets alone (2026-12-31 06:38 to 08:40)
   ended at 466 markers and read hold -36.2 ps in the flow.
 - Tile: its fix stage routes only the 86 nets that its repair changed, with every other
-  net held, and ends 17 router rounds at 9 markers, which sign-off judges as 65 routing
-  markers with 4 shorts, 2 LVS shorts and 26 deck markers; 15 pins miss the slew limit.
+  net held, and ends at 9 router markers, which sign-off judges as 65 routing markers
+  with 4 shorts, 2 LVS shorts, 26 deck markers and 5 M3 gaps under 18 nm (own deck); 15
+  pins miss the slew limit. A route of every signal net after the repair, with the clock
+  nets held, reached no marker and no gap under 18 nm but left setup at -228.2 ps
+  (2027-01-02, runs/closure.rst, section Metal gaps that the deck leaves out), so it was
+  not taken into the flow.
+- Metal spacing: sign-off's DRC deck does not judge M1 to M3 gaps that touch an edge of
+  36 nm or less, and reads only some windows of a large die (`tool:` row `metal-spacing`
+  in `signoff/pending`). The own deck `signoff/decks/metal_spacing.drc` stands in: sign-off
+  runs it on the whole GDS of every level. It finds 1,787 M3 gaps of 19 to 23 nm at via
+  pads' 34 nm ends on the tile, which the kit's manual sets at 25 nm and the platform's
+  technology LEF at 18 nm, so every route of this flow has them. The extract, the top and
+  the late change have not been judged by it yet.
 - Late change (records of 2026-12-27): the repair on the routed tile runs hold repair
   before setup repair, and the setup repair's buffers on the read-macro select took the
   hold margin of reader 5's return queue (-26.9 ps at FF); its return queues' read-data
@@ -187,15 +200,19 @@ closure work by class is recorded in `runs/closure.rst`. In short:
 - The threshold-voltage ECO (`flow/common/vt_eco.tcl`) judges each swap by the slack
   through the swapped cell alone; a swap also changes the cell's input capacitance, which
   the final stage's and sign-off's timing read but the ECO's acceptance does not.
-- `make signoff` has not been run end to end on a clean checkout; each level was built
-  by its own `make` targets.
+- `make signoff` has not been run end to end on a clean checkout. A run from one stopped
+  in the top's fix stage, whose input report the reroute stage did not write when it
+  had no channel net to lay again; the stage now writes it, and a failing level no
+  longer stops the levels after it. Neither change has yet been run through the top,
+  since no top was laid out after them.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command, which judges
 every level), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`),
-Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 with pytest, and ImageMagick
-for the layout pictures. `make model` also needs `rumur` (Debian package) and a C compiler.
+Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`) for the GDS and the own metal spacing deck, Python 3 with pytest, and
+ImageMagick for the layout pictures. `make model` also needs `rumur` (Debian package) and a C compiler.
 
 ## Use
 
@@ -205,7 +222,8 @@ The test command, which CI runs, is:
 
 It runs the reference-model tests, the read-latency check, the four-state check, the
 unit benches of starts that wait (`make check-waiting`, with its bad cases), the
-threshold-voltage ECO's check of its own swaps on a size swap (`make check-vt-eco-bad`), the
+threshold-voltage ECO's check of its own swaps on a size swap (`make check-vt-eco-bad`),
+the own metal spacing deck on its bad and good cases (`make check-spacing-bad`), the
 testbench with coverage and mutants at every level, the tile's flow through detailed
 placement with its floorplan, scan and constraint checks, and `signoff run --early` on
 every level. `.ci/run` installs what it needs and calls it.
@@ -217,7 +235,9 @@ Other targets:
 | `make place` | both partitions from RTL to a placed database |
 | `make place-duisburg_taa` | partition views and the top to a placed database |
 | `make gds-LEVEL` | one level through clock tree, global and detailed routing, fill and GDS |
-| `make signoff` | every level to GDS, `signoff run` on each (partitions before the top), the project's own checks, the late change and its sign-off at both levels with its checks, then both hand-offs |
+| `make signoff` | every level to GDS, `signoff run` on each (partitions before the top), the project's own checks, the late change and its sign-off at both levels with its checks, then both hand-offs; each step runs on whatever the verdicts before it, and the exit status is 0 only if every sign-off says SIGNOFF PASS |
+| `make signoff-verdicts` | the verdict of each level's last sign-off, from `build/signoff/NAME/report.json` |
+| `make check-spacing-LEVEL` | the own metal spacing deck on one level's GDS alone (sign-off runs it too) |
 | `make handoff` | GDS, LEF, Liberty and SPEF for each corner, netlist and SDC of every level, and the passing-bus pin order, under `build/handoff/` |
 | `make handoff-eco` | the same for the late change under `build/handoff-eco/`, with the extract unchanged |
 | `make eco-taa_bank_tile` | the late change as an ECO on the routed tile: patch, placement of the new cells, route, fill |
