@@ -1292,3 +1292,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      -
+   * - CI on a clean clone of commit 2c3e3b6 (``.ci/run``, empty HOME, at nice 19 beside a sign-off run), 2027-01-02 05:51 to 06:06
+     - all
+     - passed in 14 min 12 s; the metal spacing bad case marked as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     -
