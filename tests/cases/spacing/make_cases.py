@@ -1,5 +1,5 @@
-"""Writes bad.gds and good.gds for the metal spacing deck: the same four pairs of
-shapes, too close in the first and at the manual's spacing in the second."""
+"""Writes bad.gds and good.gds for the metal spacing deck: the same pairs of shapes, too
+close in the first and at the manual's spacing in the second."""
 import sys
 
 import klayout.db as db
@@ -18,6 +18,12 @@ PAIRS = [
     ("M2.S.3", 20, lambda gap: [(3000, 0, 3030, 30), (3030 + gap, 0, 3060 + gap, 30)], 25, 27),
     # two M1 stripes
     ("M1.S.1", 19, lambda gap: [(5000, 0, 5018, 200), (5018 + gap, 0, 5036 + gap, 200)], 15, 18),
+    # two M2 wires whose corners are 7 nm apart in x and in y (9.9 nm), 15 nm (21.2 nm) in
+    # the good case; no edge faces another, and the kit's deck marks the pair only where
+    # one of sign-off's windows covers it
+    ("M2.S.6", 20, lambda gap: [(6000, 0, 6200, 18), (6200 + gap, 18 + gap, 6400 + gap, 36 + gap)], 7, 15),
+    # a line end 12 nm to the side of and 10 nm past the end of an M3 wire (15.6 nm)
+    ("M3.S.6", 30, lambda gap: [(7000, 0, 7018, 300), (7018 + 12, 300 + gap, 7036 + 12, 500 + gap)], 10, 17),
 ]
 
 
