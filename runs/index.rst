@@ -1302,3 +1302,13 @@ is the standard-cell area without macros, taps or fill.
      -
      -
      -
+   * - ``signoff run signoff/taa_bank_tile.toml -j 3 --record``, 2027-01-02 06:41 to 07:17, with the own deck's corner-to-corner rules (commit a35329d)
+     - tile
+     - SIGNOFF OPEN (open: routing, drc with the own deck's gaps, lvs, electrical)
+     - +8.5
+     -
+     - +8.1 at FF
+     -
+     - 65 routing markers; 26 deck markers; own deck 9 M3.S.1, 1,787 M3.S.2, 36 M2.S.6 and 68 M3.S.6 (18 and 34 places)
+     -
+     - ``closure.rst``
