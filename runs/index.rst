@@ -1312,3 +1312,23 @@ is the standard-cell area without macros, taps or fill.
      - 65 routing markers; 26 deck markers; own deck 9 M3.S.1, 1,787 M3.S.2, 36 M2.S.6 and 68 M3.S.6 (18 and 34 places)
      -
      - ``closure.rst``
+   * - ``make NUM_CORES=12 build/taa_extract/final.gds views-taa_extract`` (commit 7f11b7f; floorplan to clock tree held from 00:45 to 00:56 at 8 threads), 2027-01-02 06:41 to 08:32
+     - extract
+     - global route to views; first route 0 markers, repair, route of the whole design again 0 markers in 8 rounds, threshold-voltage ECO (30 cells)
+     - +22.7 (flow)
+     -
+     - -90.6 (flow)
+     -
+     - 0
+     -
+     - ``closure.rst``
+   * - ``signoff run signoff/taa_extract.toml -j 2 --record``, 2027-01-02 09:56 to 11:04
+     - extract
+     - SIGNOFF FAIL (failed: drc, the own deck's M3.S.2, no pending row then; open: slack, clocks, ir, electrical); the other figures as on 2026-12-31
+     - -24.5
+     - -87.5
+     - -30.7 at FF
+     -
+     - own deck 2,161 M3.S.2, no S.1 or S.6
+     -
+     - ``closure.rst``

@@ -36,7 +36,7 @@ Which layout each level's figures, GDS and views stand for:
 | Level | Last finished layout | Its RTL | Its sign-off | Carries the mends |
 |---|---|---|---|---|
 | `taa_bank_tile` | 2027-01-02 00:45 to 04:52 from an empty build folder, 6 threads, flow of commit a33aa21, whose tile stages are those of commit bc162a8 (the same route-stage result, 9 fix-stage markers and sign-off misses as its layouts of 2026-12-30 and 2026-12-31) | current (the tile's RTL is unchanged by the mends) | SIGNOFF OPEN, 2027-01-02 06:41 to 07:17, with the own deck's corner-to-corner rules (open: routing, drc, lvs, electrical) | yes |
-| `taa_extract` | 2026-12-31 15:35 to 20:23, 8 threads, flow of commit bc162a8 (route stage 16:07 to 17:46, fix stage 18:38 to 20:17) | current | SIGNOFF FAIL, 2026-12-31 20:26 (failed: clocks and IR drop, which had no pending row then; open: slack, electrical) | yes, but its views are not yet read by any top |
+| `taa_extract` | 2027-01-02, flow of commit 7f11b7f: floorplan to clock tree 00:45 to 00:56 at 8 threads, global route to views 06:41 to 08:32 at 12 threads; the same layout figures as its layout of 2026-12-31 (commit bc162a8, 8 threads) | current | SIGNOFF FAIL, 2027-01-02 09:56 to 11:04 (failed: drc, the own deck's M3.S.2 gaps, which had no pending row then; open: slack, clocks, ir, electrical) | yes; the top laid out from 09:55 reads its views |
 | `duisburg_taa` | 2026-12-27 21:49 to 2026-12-28 00:46, flow of commit 9662ac9, over the partitions' views of 2026-12-28 | before commit 69ade32 | SIGNOFF OPEN, 2026-12-28 21:46 to 22:56 | **no**: its descriptor queue and register block are those before the mends |
 | late change, tile | 2026-12-27, ECO stage of commit 3f4008f, on the tile of 2026-12-27 | the tile's, with the aging patch | SIGNOFF OPEN, 2026-12-27 11:06 to 11:39 | the tile's RTL has no mend; its base layout is not the current tile's |
 | late change, top | the top of 2026-12-28 00:46 read over the changed tile's views | before commit 69ade32 | SIGNOFF OPEN, 2026-12-28 00:48 to 02:07 | **no** |
@@ -60,7 +60,8 @@ views do **not** carry the mends; they are for integration trials only.
   23:43).
 - `taa_extract`: its fix stage repairs on the first route's wires and then routes the
   whole design again (commit 7c5de0c). That route reached no marker in 6 router rounds,
-  and sign-off passes routing, the DRC deck and LVS (2026-12-31 20:26). It misses setup
+  and sign-off passes routing, the kit's DRC deck and LVS (2026-12-31 20:26, and the same
+  on its layout of 2027-01-02, signed off 09:56 to 11:04). It misses setup
   by 24.5 ps at SS (17 of 25,692 endpoints, `desc_group_q[2]` into reader 7's
   `overrun_count[0]`) and hold by 35.1 ps at SS, 26.4 ps at TT and 30.7 ps at FF (287
   endpoints at FF, the return-data inputs `ret_data` into the landing registers
@@ -73,7 +74,9 @@ views do **not** carry the mends; they are for integration trials only.
   design laid the clock nets again and undid that work on the tree (runs/closure.rst,
   section The extract routed again whole after its repair). The threshold-voltage ECO
   stage after the fix stage swapped 30 cells: of the 1,631 paths under 5 ps of hold, 25
-  had a logic cell with a slower flavour and setup slack to give.
+  had a logic cell with a slower flavour and setup slack to give. The own metal spacing
+  deck finds 2,161 M3 gaps of 21 nm at via pads' ends on it, and no gap under 18 nm and
+  no corner under 20 nm (sign-off of 2027-01-02 09:56 to 11:04).
 
 No ECO script or patch has become unneeded: the late change's patch, its ECO stage and
 the top's reading of it are those that the next layouts run.
@@ -93,7 +96,8 @@ estimates as well. The sign-off runs are: tile 2027-01-02 06:41 to 07:17, on its
 2027-01-02 00:45 to 04:52 (flow of commit a33aa21), with the same figures as its sign-off
 of 2026-12-30 23:43 to 2026-12-31 00:04 on its layout of that day (flow of commit
 22fdf79), and the own metal spacing deck's; extract 2026-12-31 from 20:26, on its layout of 2026-12-31 15:35 to 20:23 (flow
-of commit bc162a8, the current RTL); top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
+of commit bc162a8, the current RTL), with the same figures on 2027-01-02 09:56 to 11:04 on
+its layout of that day (flow of commit 7f11b7f), and the own deck's; top 2026-12-28 15:26 to 16:12 (the layout of commit 9662ac9's
 flow, over the tile's views of 2026-12-28 06:27, which the tile's new route replaced
 afterwards, and the extract's views of its route of 10:16); and for
 the late change the tile 2026-12-27 11:06 to 11:39 (the ECO stage of commit 3f4008f) and
@@ -117,7 +121,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Clock insertion delay, slow corner | about 250 ps in each partition | tile 280.3 ps (its sign-off of 2026-12-28 21:20 to 21:43), extract 379.6 ps (the extract's sign-off of 2026-12-28 14:35 to 14:48; mean register arrival that the port-skew check reads, routed) | tile 282.8 ps (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Clocks, partitions | port registers within 47.2 ps of the mean, clock-pin slew at most 60 ps | tile passes: 42.2 ps, clock-pin slew 50.9 ps (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04); extract fails: 72.1 ps at SS on 167 of 1,159 port registers and clock-pin slew 134.1 ps at TT on 93 pins, the landing registers (the extract's sign-off of 2026-12-31 20:26; it passed on the layout of 2026-12-30 with 31.3 ps and 54.6 ps) | tile 50.2 ps on 2 of 796 and 381.1 ps on 56 of 7,175 pins (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39) | the partitions' sign-off runs |
 | Static IR drop | 0.5% per partition, 2.5% top | tile 0.46% (VDD; its sign-off of 2026-12-30 23:43), extract 0.546% on VSS, over the limit (the extract's sign-off of 2026-12-31 20:26; 0.33% on the layout of 2026-12-30), top 2.31% (the top's sign-off, 15:26 to 16:12) | tile 0.46% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39), top 2.32% (the ECO top's sign-off, 2026-12-28 00:48 to 02:07) | the levels' sign-off runs |
-| Routing | no overflow, no DRC marker | tile: no router marker after the route stage's second route, 9 after the fix stage's route of its 86 repaired nets; sign-off judges 65 markers with 4 shorts (LVS 2 shorts) and the DRC deck 26 (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04), and the own metal spacing deck 5 M3 gaps under 18 nm, 1,787 M3 gaps of 19 to 23 nm at via pads' ends and corners closer than 20 nm at 18 places on M2 and 34 on M3 (its sign-off of 2027-01-02 06:41 to 07:17); extract: no router marker after the fix stage's route of the whole design (6 rounds), routing, DRC deck and LVS pass (the extract's sign-off of 2026-12-31 20:26); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
+| Routing | no overflow, no DRC marker | tile: no router marker after the route stage's second route, 9 after the fix stage's route of its 86 repaired nets; sign-off judges 65 markers with 4 shorts (LVS 2 shorts) and the DRC deck 26 (the tile's sign-off of 2026-12-30 23:43 to 2026-12-31 00:04), and the own metal spacing deck 5 M3 gaps under 18 nm, 1,787 M3 gaps of 19 to 23 nm at via pads' ends and corners closer than 20 nm at 18 places on M2 and 34 on M3 (its sign-off of 2027-01-02 06:41 to 07:17); extract: no router marker after the fix stage's route of the whole design (6 rounds), routing, the kit's DRC deck and LVS pass (the extract's sign-off of 2026-12-31 20:26, and of 2027-01-02 09:56 to 11:04), and the own deck finds 2,161 M3 gaps of 21 nm at via pads' ends (2027-01-02); top: 45 edges over capacity on one net (`net4201`) after 40 global-route rounds, 13 router markers after the route's second run and 2 after the stage that lays channel nets again, both judged by sign-off (shorts against VDD on M3), LVS 1 short; the DRC deck passes (2026-12-28 07:38 to 08:34) | tile: 263 edges over capacity after 40 rounds, 4 router markers after the second route; sign-off judges 2 (M3 spacing against VSS), and the DRC deck and LVS pass (2026-12-27 11:06 to 11:39); top: the reused top's 2 shorts (2026-12-28 00:48 to 02:07) | the levels' `make` runs and sign-off runs |
 | Utilization after scan | tiles 52%, extract 55% | 52.1%, 55.2% | unchanged | `scripts/check_floorplan.tcl` on `place.odb` |
 | SLVT share | at most 32% per partition and flat | tile 13.6%, extract 14.5%, top 9.0%, flat 13.4% (routed), `scripts/check_vt_share.py --stage final`, 2026-12-28 00:50 | tile 14.3% (the ECO route stage's cell mix, 04:20); flat not measured | `scripts/check_vt_share.py --stage final` |
 | Cells, tile | about 20,000 plus 8 macros | 15,621 plus 8 macros at synthesis (22% under) | 2,417 added and 1,071 removed by the patch; 2,617 added in all with repair and scan delay cells | `make synth-taa_bank_tile`, `RETURN_DEPTH` = 8; `make eco-taa_bank_tile` |
@@ -126,7 +130,7 @@ views, written again on 2026-12-27 16:36 with the input slew limit).
 | Coverage of lines and branches | at least 90% | top 98.0% and 98.0%, tile 94.4% and 94.9%, extract 99.0% and 98.7% | tile 100% and 100% (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | `make ci` on a clean clone, 2026-12-25; ECO bench runs, 2026-12-26 |
 | Mutants caught | 26 of 30 and 14 of 20 in control | top 29 of 30 and 20 of 20, tile 30 of 30 and 20 of 20, extract 30 of 30 and 20 of 20 | tile 100% of the mutants and of the control mutants (the ECO tile's sign-off, 2026-12-27 11:06 to 11:39); top passes (ECO bench runs, 2026-12-26) | same runs |
 | Scan shift through every chain | every chain | every chain of the routed netlists: tile 4 (third floorplan, 21:17), top 22 (2026-12-28, 00:50 to 01:01), extract 4 (16:45) | tile 4 chains of 1,800, 1,792, 1,791 and 1,792 flops (`make check-scan-eco`, 2026-12-27 05:53) | `tests/scan/check_scan.py LEVEL --stage final`; `make check-scan-eco` |
-| Sign-off | SIGNOFF PASS at every level | extract SIGNOFF FAIL (failed: clocks, ir, which had no pending row when it ran; open: slack, electrical; 2026-12-31 20:26); tile SIGNOFF OPEN (open: routing, drc, lvs, electrical; 2027-01-02 06:41 to 07:17, as on 2026-12-30 23:43, with the own deck's gaps under drc); before: top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
+| Sign-off | SIGNOFF PASS at every level | extract SIGNOFF FAIL (failed: drc, the own deck's M3.S.2 gaps, which had no pending row when it ran; open: slack, clocks, ir, electrical; 2027-01-02 09:56 to 11:04); tile SIGNOFF OPEN (open: routing, drc, lvs, electrical; 2027-01-02 06:41 to 07:17, as on 2026-12-30 23:43, with the own deck's gaps under drc); before: top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 21:46 to 22:56) | tile SIGNOFF OPEN (open: routing, slack, clocks, electrical; 2026-12-27 11:06 to 11:39), top SIGNOFF OPEN (open: routing, lvs, slack, clocks, electrical, levels; 2026-12-28 00:48 to 02:07) | `signoff run signoff/LEVEL.toml`, `signoff run signoff/LEVEL_eco.toml` |
 
 The cell counts are estimates in the specification. `RETURN_DEPTH` was set to 8, the upper
 end of its range, because the tile synthesized to 12,854 cells at 6. The extract is over its
@@ -165,10 +169,10 @@ closure work by class is recorded in `runs/closure.rst`. In short:
   36 nm or less, and reads only some windows of a large die (`tool:` row `metal-spacing`
   in `signoff/pending`). The own deck `signoff/decks/metal_spacing.drc` stands in: sign-off
   runs it on the whole GDS of every level. It finds 1,787 M3 gaps of 19 to 23 nm at via
-  pads' 34 nm ends on the tile, which the kit's manual sets at 25 nm and the platform's
+  pads' 34 nm ends on the tile and 2,161 of 21 nm on the extract, which the kit's manual sets at 25 nm and the platform's
   technology LEF at 18 nm, so every route of this flow has them. It also measures corner
   to corner on M2 and M3 (S.6, 20 nm), which the kit's deck judges in the windows only:
-  the tile has 18 such places on M2 and 34 on M3, and the tile's route of every signal
+  the tile has 18 such places on M2 and 34 on M3 (the extract none), and the tile's route of every signal
   net that ended with no router marker (2027-01-02) 65 and 341, nearly all at 19.7 nm,
   line ends on neighbouring tracks 8 nm apart along the track. The router marks none of
   them, although the technology LEF gives both layers a 20 nm convex-corner spacing, so
