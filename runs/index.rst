@@ -1332,3 +1332,13 @@ is the standard-cell area without macros, taps or fill.
      - own deck 2,161 M3.S.2, no S.1 or S.6
      -
      - ``closure.rst``
+   * - CI on a clean clone of commit 78e7abc (``.ci/run``, empty HOME, at nice 19 beside three layout runs), 2027-01-02 11:11 to 11:30
+     - all
+     - passed in 19 min 8 s; the metal spacing bad case with its eight pairs marked as expected
+     -
+     -
+     -
+     -
+     -
+     -
+     -
