@@ -148,8 +148,8 @@ closure work by class is recorded in `runs/closure.rst`. In short:
 - Layout of the current RTL: the top and the late change's tile and top have no
   finished layout on it (see the table in Status). The extract's views of its layout of
   2027-01-02 (08:32) exist, and the top's layout over them (10 threads) and the late
-  change's ECO stage on the current tile (3 threads) were started at 09:55 with the flow
-  of commit 7f11b7f; both were still in detailed routing when these records were
+  change's ECO stage on the current tile (3 threads) were started at 09:55 in a checkout of
+  commit a35329d; both were still in detailed routing when these records were
   written. The late change's top is then read over the new top, and flat timing and both
   hand-offs are written again from the final databases.
 - Extract: routed again whole after its repair, it misses setup by 24.5 ps and hold by
